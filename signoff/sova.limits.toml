@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# sova.limits.toml
+# Sign-off limits of the SOVA equalizer block
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "sky130hd"
+cells = 72000                 # ceiling, twice the planned 36,000
+
+[limits]
+ir_drop_pct = 3
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met5"
+
+# ----------------------------------------------------------------------
+# SRAM power
+# ----------------------------------------------------------------------
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+sky130_sram_1kbyte_1rw1r_8x1024_8 = 5.0
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 12.12
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 100.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# channelizer link
+[[timing.port]]
+name      = "chan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+
+# soft-bit stream
+[[timing.port]]
+name      = "soft_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+
+# configuration ring
+[[timing.port]]
+name       = "ring_*"
+modes      = ["func"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 20
+
+# other ports in functional mode
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 20
+
+# every port in scan shift
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 20
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# burst of 256 symbols with eight hypotheses, traceback included
+[[goal]]
+figure = "bench_burst_cycles"
+max    = 2400
+
+# four 512x32, two 256x32 and two 1024x8 SRAMs
+[[goal]]
+figure = "macro_area_um2"
+min    = 1926000
