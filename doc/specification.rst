@@ -317,7 +317,7 @@ one cycle.
 ------------------
 
 Soft bit k decides transmitted bit k. The reference model places the
-frequency pulse of bit k at input sample 16k + 25 + tau/2, counted from the
+frequency pulse of bit k at input sample 16k + 22 + tau/2, counted from the
 sample that carries ``chan_first``, where tau is the timing word of the
 hypothesis that matches the burst. The main Laurent pulse of bit k-1 then
 lies on matched-filter output k, and branch j of step k covers bits k-3

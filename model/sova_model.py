@@ -114,9 +114,11 @@ def to_signed(values, bits):
 
 def cic_decimate(samples):
     mask = (1 << CIC_BITS) - 1
-    stage = np.asarray(samples, dtype=np.int64)
-    for _ in range(4):
-        stage = np.cumsum(stage) & mask
+    stage = np.cumsum(np.asarray(samples, dtype=np.int64)) & mask
+
+    # each later integrator adds the registered value of the one before
+    for _ in range(3):
+        stage = np.cumsum(np.concatenate(([0], stage[:-1]))) & mask
     decimated = stage[DECIMATION - 1::DECIMATION]
     for _ in range(4):
         decimated = (decimated - np.concatenate(([0], decimated[:-1]))) & mask
@@ -461,11 +463,11 @@ def gmsk_burst(rng, symbols, timing=0.0, doppler=0.0, phase=None,
     bits = rng.integers(0, 2, last_bit - first_bit)
     q = phase_pulse()
 
-    # Laurent pulse of symbol n centred at input sample 16 n + 33 + timing / 2,
+    # Laurent pulse of symbol n centred at input sample 16 n + 30 + timing / 2,
     # which puts its frequency pulse centre half a symbol earlier
     n = np.arange(sample_count, dtype=float)
     centre = (SAMPLES_PER_SYMBOL * (np.arange(first_bit, last_bit) + PULSE_LEAD_SYMBOLS)
-              + 17 + timing / 2.0 - SAMPLES_PER_SYMBOL / 2.0)
+              + 14 + timing / 2.0 - SAMPLES_PER_SYMBOL / 2.0)
     grid = np.arange(len(q)) / PULSE_RESOLUTION
     signal_phase = np.zeros(sample_count)
     for bit, middle in zip(bits, centre):
