@@ -101,12 +101,17 @@ def case_list():
              Plan(0, 100, hypothesis=1, residual=RESIDUAL, timing_error=0.4)]
     cases.append(Case("phase", 15, [setting], plans))
 
-    # ring_hold
-    before = config([600, -900], [8, 24], 2, 48)
-    after = config([-2500, 1200, 300], [48, 2, 33], 3, 52)
-    plans = [Plan(0, 48, hypothesis=0, noise=8000.0), Plan(0, 48, hypothesis=1, noise=8000.0),
-             Plan(1, 52, hypothesis=2, noise=8000.0), Plan(1, 52, hypothesis=0, noise=8000.0)]
-    cases.append(Case("ring_hold", 16, [before, after], plans))
+    # ring_hold: the hold for D arrives while A is searched, B stored and C written
+    first = spread(rng, 8, 100)
+    second = config([-2500, 1200, 300], [48, 2, 33], 3, 52)
+    third = config([600, -900], [8, 24], 2, 48)
+    plans = [Plan(0, 100, hypothesis=5, noise=8000.0),
+             Plan(0, 34, cut=True, extra=3, hypothesis=1, noise=8000.0),
+             Plan(0, 100, hypothesis=6, noise=8000.0),
+             Plan(1, 52, hypothesis=2, noise=8000.0),
+             Plan(2, 48, hypothesis=0, noise=8000.0),
+             Plan(2, 48, hypothesis=1, noise=8000.0)]
+    cases.append(Case("ring_hold", 16, [first, second, third], plans))
 
     # ring_nohold
     before = config([1000, -1000], [12, 20], 2, 48)
