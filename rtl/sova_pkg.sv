@@ -6,7 +6,7 @@
 package sova_pkg;
 
   // reliability window
-  localparam int RELIABILITY_DEPTH = 20;
+  localparam int RELIABILITY_DEPTH = 28;
 
   // configuration ring
   localparam int RING_LENGTH       = 188;
