@@ -185,6 +185,6 @@ module sample_ring
   assign ring_fraction = fraction_delay[1];
 
   // control must wait for hyp_start_ready
-  start_when_ready : assert property (@(posedge clk) disable iff (!rst_n) !hyp_start || hyp_start_ready);
+  start_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hyp_start || hyp_start_ready);
 
 endmodule

@@ -166,7 +166,7 @@ module sova_tb;
   int order_tail = 0;
 
   // ====================================================================
-  // Run settings and shared state
+  // Run settings and bench state
   // ====================================================================
 
   string       test_name;
@@ -837,9 +837,9 @@ module sova_tb;
         end
       end
 
-      // A second write of the same image, requested as soon as the first
-      // write's burst starts, so that the host re-asserts ring_hold once it
-      // has seen held low.
+      // Another write follows as soon as the first burst after a change
+      // starts, so that the host re-asserts ring_hold once it has seen held
+      // low. It repeats the image unless the next burst needs a new one.
       RUN_RING_HOLD: begin
         if (scenario_step == 0 && in_event && change_number > 0 && in_event_offset == 0
             && config_image[burst_config[in_event_burst]] !== config_image[burst_config[0]]) begin
@@ -1204,8 +1204,8 @@ module sova_tb;
     read_settings();
     settle_ns = 1.0;
 
-    // Most runs start in reset; one starts from whatever state the
-    // design powers up in and resets later.
+    // Most runs start in reset. One starts from whatever state the
+    // design powers up in and is reset later.
     random_start_active = random_start;
     if (random_start) begin
       rst_n            = 1'b1;
