@@ -1,0 +1,235 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Synthesis, layout and checks of the equalizer
+# ----------------------------------------------------------------------
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+TOP   := sova
+BUILD := build/$(TOP)
+KIT   := $(PDK_ROOT)/sky130A/libs.ref
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route gds signoff ci clean
+.PHONY: check-placed equivalence early check-floorplan bench FORCE
+
+all: gds
+
+# ======================================================================
+# Sources and views
+# ======================================================================
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lef/$(sram).lef)
+
+# The kit's SRAM views limit address and mask slew to 0.04 ns, which stops
+# buffering at the slow corner. The flow reads copies without that limit,
+# and the constraints set a design limit in its place.
+$(BUILD)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's SRAM LEFs give their inputs no gate area, so the router would
+# see no antenna risk on the nets into them. The copies give each input
+# pin the gate area of a small cell.
+$(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+UNITS_DIR     := $(BUILD)/units
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_LEFS) tools/synth.tcl
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP).sdc $(UNITS_DIR)/cells_by_unit.txt
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),0) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/results.txt
+
+$(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# A second run keeps every module, so that cells can be counted by unit.
+$(UNITS_DIR)/cells_by_unit.txt: $(SYNTH_INPUTS) scripts/count_cells.py
+	mkdir -p $(UNITS_DIR)
+	$(call synthesize,$(UNITS_DIR),1) || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) > $@
+	cat $@
+
+# ======================================================================
+# Layout flow
+# ======================================================================
+
+ORFS_RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/$(TOP)/base
+ORFS_MARKS   := $(BUILD)/orfs/marks
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_HOME=$(CURDIR)/$(BUILD) \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# The netlist comes from synthesis, so the flow's own synthesis files are
+# never remade. A changed netlist or SDC removes the first database instead,
+# and an unchanged one leaves the layout as it is.
+define hand_over
+	mkdir -p $(@D)
+	if cmp -s $< $@; then touch $@; else cp $< $@ && rm -f $(ORFS_RESULTS)/1_synth.odb; fi
+endef
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	$(hand_over)
+
+$(ORFS_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	$(hand_over)
+
+# Scripts and settings that the flow reads without tracking them: a change
+# removes the database of the step that reads them, and the flow goes on
+# from there.
+define restart
+$(ORFS_MARKS)/$(1): $(wildcard $(2))
+	mkdir -p $$(@D)
+	rm -f $(ORFS_RESULTS)/$(1).odb
+	touch $$@
+endef
+
+$(eval $(call restart,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/scan_replace.tcl))
+$(eval $(call restart,2_2_floorplan_macro,flow/outline.tcl))
+$(eval $(call restart,3_2_place_iop,flow/outline.tcl flow/pins.tcl))
+$(eval $(call restart,3_3_place_gp,flow/scan_stitch.tcl))
+$(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl))
+$(eval $(call restart,4_1_cts,flow/post_cts.tcl $(FUNC_SDC)))
+
+FLOW_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS) \
+	$(addprefix $(ORFS_MARKS)/,2_1_floorplan 2_2_floorplan_macro 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts)
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) FORCE
+	$(ORFS) floorplan
+
+$(ORFS_RESULTS)/3_place.odb: $(FLOW_INPUTS) FORCE
+	$(ORFS) place
+
+$(ORFS_RESULTS)/4_cts.odb: $(FLOW_INPUTS) FORCE
+	$(ORFS) cts
+
+$(ORFS_RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
+	$(ORFS) route
+
+$(ORFS_RESULTS)/6_final.odb: $(FLOW_INPUTS) FORCE
+	$(ORFS) finish
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+cts: $(ORFS_RESULTS)/4_cts.odb
+route: $(ORFS_RESULTS)/5_route.odb
+
+# ======================================================================
+# Views of the placed and the final layout
+# ======================================================================
+
+PLACE_DIR      := $(BUILD)/place
+PLACED_DB      := $(ORFS_RESULTS)/3_place.odb
+PLACED_DEF     := $(PLACE_DIR)/$(TOP).def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+FINAL_DIR := $(BUILD)/final
+FINAL_DB  := $(ORFS_RESULTS)/6_final.odb
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_DB) flow/write_views.tcl
+	mkdir -p $(PLACE_DIR)
+	VIEW_DB=$(PLACED_DB) VIEW_DEF=$(PLACED_DEF) VIEW_NETLIST=$(PLACED_NETLIST) \
+		$(call route_script,flow/write_views.tcl,$(PLACE_DIR)/views.log,2)
+
+gds: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DB) flow/write_views.tcl
+	mkdir -p $(FINAL_DIR)
+	VIEW_DB=$(FINAL_DB) VIEW_DEF=$(FINAL_DIR)/$(TOP).def VIEW_NETLIST=$(FINAL_DIR)/$(TOP).v \
+		$(call route_script,flow/write_views.tcl,$(FINAL_DIR)/views.log,2)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+# Constraints, placement, macros and supplies of the placed database, in
+# each mode.
+check-placed: $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/check_placed.tcl
+	mkdir -p $(PLACE_DIR)
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		log=$(PLACE_DIR)/check_$$(basename $$sdc .sdc).log; \
+		CHECK_DB=$(PLACED_DB) CHECK_SDC=$$sdc CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_RC=$(PLATFORM)/setRC.tcl \
+			$(call route_script,flow/check_placed.tcl,$$log,2) || { tail -40 $$log; exit 1; }; \
+		tail -8 $$log; \
+	done
+
+equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove,$(PLACED_NETLIST))
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Floorplan and scan targets hold at the first placement of the scan
+# netlist, before repair adds buffers.
+check-floorplan: $(PLACED_DB)
+	test -f scripts/check_floorplan.tcl
+	CHECK_DB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
+		$(call route_script,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log,2) \
+		|| { tail -40 $(PLACE_DIR)/check_floorplan.log; exit 1; }
+	tail -8 $(PLACE_DIR)/check_floorplan.log
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+signoff: gds
+	signoff run signoff/$(TOP).toml
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# Steps after placement take the placed database as it stands, so that a
+# failed placement is not run again by each of them.
+CI_STEPS  := bench synth place check-placed equivalence early check-floorplan
+CI_PLACED := -o $(PLACED_DB)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "==== $$step"; \
+		case $$step in synth|place|bench) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		if $(MAKE) --no-print-directory $$options $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "==== $$step failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
