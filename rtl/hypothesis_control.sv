@@ -406,8 +406,8 @@ module hypothesis_control
   // Checks
   // ==================================================================
 
-  start_front_end_when_ready : assert property (@(posedge clk) disable iff (!rst_n) !hyp_start || hyp_start_ready);
-  pending_in_range : assert property (@(posedge clk) disable iff (!rst_n) !(hyp_start && pending == 2'd3));
-  front_latency_kept : assert property (@(posedge clk) disable iff (!rst_n) !(step_valid && step_first) || $past(hyp_start, FRONT_LATENCY));
+  start_front_end_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hyp_start || hyp_start_ready);
+  pending_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hyp_start && pending == 2'd3));
+  front_latency_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_valid && step_first) || $past(hyp_start, FRONT_LATENCY));
 
 endmodule

@@ -140,7 +140,7 @@ module soft_stream
   // Checks
   // ==================================================================
 
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) !(stream_start && stream_busy));
-  beat_not_lost : assert property (@(posedge clk) disable iff (!rst_n) !(arrival[1] && staged));
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stream_start && stream_busy));
+  beat_not_lost : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival[1] && staged));
 
 endmodule

@@ -108,6 +108,6 @@ module survivor_store
     end
   end
 
-  bank_read_before_write : assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && write_step == 9'd0 && unread[write_bank]));
+  bank_read_before_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && write_step == 9'd0 && unread[write_bank]));
 
 endmodule

@@ -43,7 +43,6 @@ module traceback
   output logic [SOFT_BITS-1:0]                                   soft_write_data
 );
 
-  localparam int STORED_ENTRIES  = RELIABILITY_DEPTH - STATE_BITS;
   localparam int INDEX_BITS      = 5;
   localparam int RELIABLE        = 2 ** RELIABILITY_BITS - 1;
 
@@ -99,7 +98,7 @@ module traceback
 
   // With the lag, the last reliability row belongs to one frame past row 0,
   // whose row count has wrapped to all ones.
-  localparam logic [7:0] LAST_ROW = LAG ? 8'hff : 8'h00;
+  localparam logic [7:0] LAST_ROW = (LAG == 1) ? 8'hff : 8'h00;
 
   logic reading;
   logic decision_phase;
@@ -241,10 +240,13 @@ module traceback
   always_comb begin
     if (!tail_phase) begin
       magnitude = word_odd ? survivor_read_data[29:24] : reliability_hold;
-    end else if (tail_index < INDEX_BITS'(STATE_BITS)) begin
-      magnitude = RELIABILITY_BITS'(RELIABLE);
     end else begin
-      magnitude = tail[tail_index];
+      magnitude = RELIABILITY_BITS'(RELIABLE);
+      for (int entry = STATE_BITS; entry < RELIABILITY_DEPTH; entry++) begin
+        if (tail_index == INDEX_BITS'(entry)) begin
+          magnitude = tail[entry];
+        end
+      end
     end
   end
 
@@ -281,7 +283,7 @@ module traceback
   // Checks
   // ==================================================================
 
-  one_trace_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) !(trace_start && trace_busy));
-  tail_kept_until_used : assert property (@(posedge clk) disable iff (!rst_n) !(capture && (tail_waiting || (trace_busy && tail_phase))));
+  one_trace_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(trace_start && trace_busy));
+  tail_kept_until_used : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture && (tail_waiting || (trace_busy && tail_phase))));
 
 endmodule
