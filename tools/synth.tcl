@@ -3,8 +3,8 @@
 # Synthesis of the equalizer at the slow corner
 # ----------------------------------------------------------------------
 
-# Words from make: top, out, sdc, libs, tech_lef, lefs, files, and
-# optionally units (1 keeps every module for the count by unit).
+# Words from make: top, out, libs, tech_lef, lefs, files, and optionally
+# sdc and units (1 keeps every module for the count by unit).
 set units 0
 foreach {name value} $argv {
     set $name $value
@@ -40,7 +40,9 @@ if {$units} {
 }
 
 read_rtl -top $top {*}$files
-read_sdc -read_dir /opt/signoff $sdc
+if {[info exists sdc] && $sdc ne ""} {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 # The gate of an always-enabled branch would be swept without this.
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp_*}]

@@ -10,6 +10,7 @@
 SYNTHESIS_TOOL   := gatesyn
 ROUTER_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
+SIMULATOR_TOOL   := poppy
 
 # The flow runs every layout step in the router.
 export OPENROAD_EXE := $(shell command -v $(ROUTER_TOOL))
@@ -70,4 +71,57 @@ define prove
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml > equiv.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
 	tail -3 $(EQUIV_DIR)/equiv.log
+endef
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# $(call build_bench,FOLDER,EXTRA_FILES): the testbench as one program,
+# with the quiet SRAM models and the kit's cell models.
+build_bench = mkdir -p $(1) && $(SIMULATOR_TOOL) verilate --binary --timing --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --assert \
+	--top-module $(TOP)_tb --Mdir $(1) -o bench -j 2 -O1 \
+	$(RTL_FILES) $(wildcard tb/models/*.sv) $(CELL_MODELS) $(BENCH_FILES) $(2) > $(1)/build.log 2>&1
+
+# ======================================================================
+# Equivalence of a restructured unit
+# ======================================================================
+
+UNIT_EQUIV_DIR = $(realpath $(BUILD))/unit_equiv
+
+# $(call prove_unit,MODULE,COMMIT,CLOCK): the unit as it is now, after
+# synthesis, against the unit's RTL at COMMIT, register by register.
+define prove_unit
+	rm -rf $(UNIT_EQUIV_DIR)/$(1) && mkdir -p $(UNIT_EQUIV_DIR)/$(1)/inputs
+	git show $(2):rtl/$(1).sv > $(UNIT_EQUIV_DIR)/$(1)/reference_unit.sv
+	$(SYNTHESIS_TOOL) ref --top $(1) --lib $(SLOW_LIB) -o $(UNIT_EQUIV_DIR)/$(1)/inputs/reference.v \
+		rtl/sova_pkg.sv $(UNIT_EQUIV_DIR)/$(1)/reference_unit.sv > $(UNIT_EQUIV_DIR)/$(1)/reference.log 2>&1
+	$(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(UNIT_EQUIV_DIR)/$(1)/synth \
+		libs "$(SLOW_LIB)" tech_lef $(TECH_LEF) lefs "$(CELL_LEF)" files "rtl/sova_pkg.sv rtl/$(1).sv" \
+		> $(UNIT_EQUIV_DIR)/$(1)/synth.log 2>&1
+	cp $(UNIT_EQUIV_DIR)/$(1)/synth/$(1).v $(UNIT_EQUIV_DIR)/$(1)/inputs/netlist.v
+	cp -r $(UNIT_EQUIV_DIR)/$(1)/synth/stages $(UNIT_EQUIV_DIR)/$(1)/inputs/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: ['$(realpath $(SLOW_LIB))']" \
+		"mode: strict" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [$(3)]" \
+		"hints: ['inputs/stages']" \
+		"threads: 2" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		> $(UNIT_EQUIV_DIR)/$(1)/job.yaml
+	cd $(UNIT_EQUIV_DIR)/$(1) && $(EQUIVALENCE_TOOL) --config job.yaml > equiv.log 2>&1 \
+		|| { tail -20 $(UNIT_EQUIV_DIR)/$(1)/equiv.log; exit 1; }
+	grep -m1 'Verdict' $(UNIT_EQUIV_DIR)/$(1)/equiv.log
 endef
