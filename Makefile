@@ -13,7 +13,7 @@ KIT   := $(PDK_ROOT)/sky130A/libs.ref
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds signoff ci clean
-.PHONY: check-placed equivalence early check-floorplan bench FORCE
+.PHONY: check-placed equivalence early check-floorplan bench trace-compare loop-equivalence FORCE
 
 all: gds
 
@@ -199,6 +199,25 @@ check-floorplan: $(PLACED_DB)
 		$(call route_script,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log,2) \
 		|| { tail -40 $(PLACE_DIR)/check_floorplan.log; exit 1; }
 	tail -8 $(PLACE_DIR)/check_floorplan.log
+
+# Every bench run on the current RTL against the port traces of the
+# reference RTL, on every port and clock edge.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TRACE_DIR   := $(BUILD)/trace
+
+trace-compare:
+	rm -rf $(TRACE_DIR)
+	$(call build_bench,$(TRACE_DIR)/program,tests/trace/port_trace.sv tests/trace/trace_bind.sv) \
+		|| { tail -20 $(TRACE_DIR)/program/build.log; exit 1; }
+	scripts/port_traces.sh compare $(TRACE_DIR)/program/bench tests/traces $(TRACE_DIR)/runs
+
+# The restructured add-compare-select against the plain version that the
+# reference traces were recorded with.
+LOOP_REFERENCE := a529c02
+
+loop-equivalence:
+	mkdir -p $(BUILD)
+	$(call prove_unit,acs_array,$(LOOP_REFERENCE),trellis_clk)
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
