@@ -1,0 +1,232 @@
+..
+   ----------------------------------------------------------------------
+   README.rst
+   Metric difference clamp, the functional ECO
+   ----------------------------------------------------------------------
+
+===========================
+Metric Difference Clamp ECO
+===========================
+
+1 Change
+========
+
+The ECO revision clamps the metric difference that each state feeds to the
+reliability update at a ceiling held in the configuration ring, so that the
+soft bits follow the LLR scaling of the ground decoder. The clamp acts on the
+registered delta of each state (``u_acs_array.delta``) on its way into the
+reliability rows, ahead of its fanout::
+
+    delta_used[s'] = min(delta_reg[s'], {ceiling[3:0], 2'b11})
+
+A ceiling c clamps at 4c + 3, from 3 to 63. The clamped value takes the place
+of the delta everywhere in the register exchange: it is stored as the first
+stored entry of the row and compared with every older entry, including the
+exit entry. Path metrics, decisions, scores and the choice of the best
+hypothesis do not change.
+
+At its reset value 15 the ceiling clamps at 63, which no delta exceeds, so
+the revision behaves as the base. Entries that were never compared
+keep their initial 63, among them the three newest entries of every row, so a
+soft bit under a lower ceiling has a magnitude of either 63 or at most 4c + 3.
+
+2 Configuration ring
+====================
+
+The ring of the revision is four bits longer, with ``RING_LENGTH`` = 192.
+Every other field keeps its place. The new field is listed below.
+
+===========  ===========  =====  ==============================================
+Bits         Field        Reset  Meaning
+===========  ===========  =====  ==============================================
+191 : 188    ``ceiling``  15     Clamp of the metric difference at
+                                 {ceiling, 2'b11}
+===========  ===========  =====  ==============================================
+
+A host must shift exactly 192 bits for every write, and a full read-back
+takes 192 edges. The ceiling is shifted in last. A host that still sends a
+188-bit frame leaves the ceiling holding the first four bits of the previous
+image, and reads back every field four bits late. Like every ring field the
+ceiling is read by the core without a copy, so it may only change under the
+hold protocol. It is used at every trellis step.
+
+3 Implementation
+================
+
+The RTL change is a new output ``ceiling`` of ``config_ring``, wired by the
+top to a new input of ``reliability_update``. There the limit
+{ceiling, 2'b11} is formed once and each state's delta passes through a 6-bit
+minimum before it reaches the rows. The four ceiling flops are set flops on
+``ring_clk``, at the head of the chain next to ``ring_in``.
+
+The clamp lies in series with every path from the delta registers into the
+rows and into the exit value. The ceiling flops reach the same registers
+under the bound that the constraints set on every ring field (one core
+period).
+
+4 Building the revision
+=======================
+
+The base stays as it is. The RTL, model and test changes of the revision
+are kept as ``eco/clamp.patch``, which make applies with ``patch -p1`` to a
+copy of the last commit. The copy builds in its own build folder with the
+flow of the base. The make targets are listed below.
+
+===============  ==============================================================
+Target           Work
+===============  ==============================================================
+``eco-tree``     Copies the last commit to ``build/sova/eco/tree``, applies the
+                 patch and regenerates every case folder with the patched
+                 model. The copy is made again when the patch or the commit
+                 changes, and its build folder is kept.
+``eco-bench``    Runs the model's self-check, builds the testbench with the
+                 port recorder, runs the twelve listed runs and the ceiling
+                 run, and compares the port traces with the base's
+                 (``build/sova/eco/compare.txt``)
+``eco-trial``    Synthesizes and places the copy, synthesizes the changed
+                 modules alone, reports the delta paths of both placed
+                 layouts and writes ``build/sova/eco/trial/report.txt``
+===============  ==============================================================
+
+The patch touches the files below.
+
+=============================  ===============================================
+File                           Change
+=============================  ===============================================
+``rtl/sova_pkg.sv``            ``RING_LENGTH`` 192, ``CEILING_BITS``,
+                               ``DEFAULT_CEILING``
+``rtl/config_ring.sv``         Field ``ceiling`` at bit 188, reset 15
+``rtl/sova.sv``                Ceiling wired to the reliability update
+``rtl/reliability_update.sv``  Clamp of the registered delta
+``model/sova_model.py``        Ring field and clamp, ring length 192
+``model/gen_cases.py``         192-bit images, the ``ceiling`` case
+``model/test_model.py``        Ring image and clamp checks
+``model/README.rst``           Clamp named in the model's data path
+``tb/sova_tb.sv``              192-bit ring writes and reset image, run
+                               ``ceiling``
+``tests/cases/README.rst``     Image width and the ``ceiling`` case
+=============================  ===============================================
+
+5 Verification
+==============
+
+5.1 Testbench
+-------------
+
+The testbench of the revision writes 192 bits at every ring write and
+checks the read-back of the old image, which includes the ceiling's reset
+value. Every case folder but ``ceiling`` keeps the ceiling at 15. The case
+``ceiling`` sends two bursts at each of the ceilings 15, 7, 2 and 0, and the
+generator checks that every lowered ceiling changes at least one beat of each
+of its bursts. Its run is started apart from the design's list of runs,
+which holds twelve at most.
+
+5.2 Port traces
+---------------
+
+A run of the revision is compared with the base's recorded port traces
+(``tests/traces``) on every port but ``ring_out``. ``ring_out`` differs,
+because the read-back is four bits longer and the held flag is reported at
+other edges.
+
+The longer ring writes shift the timing of everything after them. The first
+write of each run ends 4 ring cycles (33 core cycles) later than in the base.
+The bench also draws its random gaps, stalls and idle data from one generator
+on every core cycle, so after the first write these draws fall on other
+cycles. The comparison therefore takes the following, run by run:
+
+#. The channelizer transfers (``chan_valid`` and ``chan_ready`` high), burst
+   by burst, with ``chan_first``, ``chan_i`` and ``chan_q``.
+#. The stream transfers (``soft_valid`` and ``soft_ready`` high), burst by
+   burst, with ``soft_last`` and ``soft_data``.
+#. The lengths of the ``rst_n`` and ``ring_rst_n`` pulses and the number of
+   ``ring_hold`` requests.
+#. Each ring write, which must be the base's frame followed by the ceiling
+   bits 1111.
+
+A burst cut by a reset compares on the transfers that both runs made,
+because the bench places resets by its own cycle count. Bursts that a ring
+shift without hold overlaps are left out, as the bench leaves their values
+unchecked. Their fields pass through intermediate values during the shift,
+and those of the longer ring differ from the base's. For information the
+comparison also aligns the first channel transfers and reports how many
+edges then agree on every port but ``ring_out``, with data ignored while its
+valid is low.
+
+5.3 Results
+-----------
+
+The results of ``make eco-bench`` are listed below. The model's self-check
+passed (12 tests), and so did all thirteen bench runs, each comparing every
+beat with the model.
+
+=====================  ========  =====  ====================================
+Run                    Bursts    Trace  Edge by edge after alignment
+=====================  ========  =====  ====================================
+workload               6         equal  every edge, 33 cycles later
+stalls                 4         equal  until the first stall draw
+longest                1         equal  every edge, 33 cycles later
+long_short             4         equal  every edge, 33 cycles later
+phase                  3         equal  every edge, 33 cycles later
+ring_hold              6         equal  until the second ring write
+ring_nohold            3 of 6    equal  until a burst under the shift
+ring_reset             2         equal  until the second ring write
+core_reset             3         equal  until the first gap draw
+both_resets            2         equal  until the first ring write
+reset_sweep            8         equal  every edge, 33 cycles later
+hypotheses             8         equal  until the first gap draw
+ceiling                8         none   no base trace
+=====================  ========  =====  ====================================
+
+In ``core_reset`` the reset falls after 194 transfers of burst 1, against
+195 in the base, because a gap draw moved. The 194 transfers are equal.
+
+6 Trial run
+===========
+
+The clamp's delay was measured before RTL freeze by a trial run of the
+patched copy through synthesis and placement with the base's flow, at the
+slow corner (ss, 100 C, 1.60 V, with the 5% derate of the constraints).
+Both placed layouts were timed with ideal clocks and wires estimated from
+placement, on every path from the 48 delta registers into the 1,200 row
+registers. The clamp's delay is the base's worst slack less the revision's.
+
+================================================  ==========  ==========
+Figure                                            Base        Revision
+================================================  ==========  ==========
+Worst slack, delta registers to rows              4.445 ns    2.199 ns
+Worst arrival, delta registers to rows            6.905 ns    9.140 ns
+Worst slack, delta registers to any endpoint      3.346 ns    1.925 ns
+Worst slack, ceiling flops to rows                n/a         1.756 ns
+================================================  ==========  ==========
+
+The clamp costs 2.25 ns, and the median change of arrival over the 1,200
+endpoints is 2.42 ns. The change at single endpoints ranges from -2.5 to
++4.8 ns, because repair buffers the delta fanout differently in the two
+placements. The base must keep 2.25 + 0.5 = 2.75 ns on every such path. It
+keeps 4.45 ns at its worst row register, and no endpoint falls below
+2.75 ns. The worst path from the delta registers leads through the exit
+value into the survivor word (``u_survivor_store.write_word``), which the
+clamp also lengthens. It keeps 3.35 ns in the base.
+
+Synthesis of the copy, less the base, is listed below.
+
+================================  ==========  ==========  ========  =====
+Synthesis                         Base        Revision    Cells     Flops
+================================  ==========  ==========  ========  =====
+Whole design, flat                25,317      25,379      +62       +4
+Whole design, modules kept        25,042      27,300      +2,258    +4
+``reliability_update`` alone      6,858       7,312       +454      0
+``config_ring`` alone             384         392         +8        +4
+================================  ==========  ==========  ========  =====
+
+The flat figure is the net of the change and of other choices that timing
+makes in the unchanged units. The run that keeps every module gives the
+count by unit, but there the bound on the ring fields matches no register,
+because it names them by their flat names. The ceiling's paths into the
+rows are then timed as a synchronous crossing at the nearest pair of edges,
+and repair grows ``reliability_update`` by 3,392 cells. The changed modules
+are therefore also synthesized alone and without constraints. Alone, the
+reliability update grows by more than the clamp itself, because synthesis
+maps the 200 compares of the rows again once their delta comes through the
+clamp. The count of the ECO on the routed base is set by its own script.
