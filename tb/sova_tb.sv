@@ -22,6 +22,7 @@ module sova_tb;
   localparam int  SAMPLES_PER_SYMBOL = 16;
   localparam int  CORE_RESET_CYCLES  = 4;
   localparam int  RING_RESET_CYCLES  = 4;
+  localparam int  IGNORED_SHIFTS     = 2;
   localparam int  START_GUARD        = 4;
   localparam int  HOLD_SETTLE        = 5;
   localparam int  HEADER_MARGIN      = 64;
@@ -231,6 +232,7 @@ module sova_tb;
 
   // ring reset pin and ring host
   bit                     ring_reset_request        = 1'b0;
+  int                     release_shifts_left       = 0;
   bit                     ring_reset_owned          = 1'b0;
   int                     ring_low_posedges         = 0;
   int                     ring_cycles_since_release = 0;
@@ -370,7 +372,7 @@ module sova_tb;
       hold_writes = 1'b0;
     end else if (test_name == "ring_reset") begin
       run_kind = RUN_RING_RESET;
-      scenario_steps_needed = 1;
+      scenario_steps_needed = 2;
       bursts_needed = 3;
     end else if (test_name == "core_reset") begin
       run_kind    = RUN_CORE_RESET;
@@ -848,12 +850,17 @@ module sova_tb;
         end
       end
 
-      // ring reset alone while the first burst is searched
+      // Ring reset alone while the first burst is searched. The run ends
+      // only after the next write has read back the reset image, which
+      // checks that the shift edges around the reset were ignored.
       RUN_RING_RESET: begin
         if (scenario_step == 0 && in_event && in_event_burst == 1
             && in_event_offset == burst_sample_count[1] / 16) begin
           ring_reset_request = 1'b1;
           scenario_step = 1;
+        end else if (scenario_step == 1 && !ring_reset_request && ring_rst_n && release_shifts_left == 0
+                     && host_state == HOST_RELEASE_WAIT) begin
+          scenario_step = 2;
         end
       end
 
@@ -1404,11 +1411,14 @@ module sova_tb;
         ring_reset_owned = 1'b0;
         ring_cycles_since_release = 0;
       end else if (ring_reset_request && ring_rst_n) begin
-        ring_reset_request = 1'b0;
-        ring_rst_n         = 1'b0;
-        ring_reset_owned   = 1'b1;
+        ring_reset_request  = 1'b0;
+        ring_rst_n          = 1'b0;
+        ring_reset_owned    = 1'b1;
+        release_shifts_left = IGNORED_SHIFTS + 1;
       end
 
+      // Shift edges in the ring reset and on the first two edges after its
+      // release must be ignored, so ones are shifted in until then.
       if (random_start_active) begin
         ring_hold = random_next() % 2;
         ring_en   = random_next() % 2;
@@ -1416,7 +1426,18 @@ module sova_tb;
       end else if (!ring_rst_n) begin
         ring_x_checks = 1'b1;
         host_abort();
+        if (release_shifts_left > 0) begin
+          ring_en = 1'b1;
+          ring_in = 1'b1;
+        end
       end else begin
+        if (release_shifts_left > 0) begin
+          release_shifts_left--;
+          if (release_shifts_left == 0) begin
+            ring_en = 1'b0;
+            ring_in = 1'b0;
+          end
+        end
         if (ring_x_checks && $isunknown(ring_sample)) begin
           report_error("ring_out is unknown");
         end
