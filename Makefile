@@ -211,13 +211,14 @@ trace-compare:
 		|| { tail -20 $(TRACE_DIR)/program/build.log; exit 1; }
 	scripts/port_traces.sh compare $(TRACE_DIR)/program/bench tests/traces $(TRACE_DIR)/runs
 
-# The restructured add-compare-select against the plain version that the
-# reference traces were recorded with.
+# The two trellis loops against the plain versions that the reference
+# traces were recorded with.
 LOOP_REFERENCE := a529c02
 
 loop-equivalence:
 	mkdir -p $(BUILD)
 	$(call prove_unit,acs_array,$(LOOP_REFERENCE),trellis_clk)
+	$(call prove_unit,reliability_update,$(LOOP_REFERENCE),trellis_clk)
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench

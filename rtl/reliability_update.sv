@@ -23,10 +23,12 @@ module reliability_update
   // L-1 are stored. Entries older than the first step of a hypothesis never
   // reach the exit or the tail, so the rows are not cleared.
   localparam int FIRST_STORED = STATE_BITS;
-  localparam int LAST_STORED  = RELIABILITY_DEPTH - 1;
+  localparam int STORED_COUNT = RELIABILITY_DEPTH - STATE_BITS;
 
-  logic                        hard        [STATE_COUNT][FIRST_STORED:LAST_STORED];
-  logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][FIRST_STORED:LAST_STORED];
+  // Stored entry e sits at index e - FIRST_STORED, so that every tool numbers
+  // the row bits alike.
+  logic                        hard        [STATE_COUNT][STORED_COUNT];
+  logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][STORED_COUNT];
   logic [RELIABILITY_BITS-1:0] exit_value  [STATE_COUNT];
 
   // ==================================================================
@@ -42,8 +44,8 @@ module reliability_update
     assign state_delta = delta[state*RELIABILITY_BITS +: RELIABILITY_BITS];
 
     always_ff @(posedge trellis_clk) begin
-      hard[state][FIRST_STORED]        <= decision[state];
-      reliability[state][FIRST_STORED] <= state_delta;
+      hard[state][0]        <= decision[state];
+      reliability[state][0] <= state_delta;
     end
 
     for (genvar entry = FIRST_STORED + 1; entry <= RELIABILITY_DEPTH; entry++) begin : g_entry
@@ -51,14 +53,14 @@ module reliability_update
       logic                        differ;
       logic [RELIABILITY_BITS-1:0] updated;
 
-      assign selected_reliability = decision[state] ? reliability[UPPER][entry-1] : reliability[LOWER][entry-1];
-      assign differ               = hard[UPPER][entry-1] ^ hard[LOWER][entry-1];
+      assign selected_reliability = decision[state] ? reliability[UPPER][entry-1-FIRST_STORED] : reliability[LOWER][entry-1-FIRST_STORED];
+      assign differ               = hard[UPPER][entry-1-FIRST_STORED] ^ hard[LOWER][entry-1-FIRST_STORED];
       assign updated              = (differ && state_delta < selected_reliability) ? state_delta : selected_reliability;
 
       if (entry < RELIABILITY_DEPTH) begin : g_stored
         always_ff @(posedge trellis_clk) begin
-          hard[state][entry]        <= decision[state] ? hard[UPPER][entry-1] : hard[LOWER][entry-1];
-          reliability[state][entry] <= updated;
+          hard[state][entry-FIRST_STORED]        <= decision[state] ? hard[UPPER][entry-1-FIRST_STORED] : hard[LOWER][entry-1-FIRST_STORED];
+          reliability[state][entry-FIRST_STORED] <= updated;
         end
       end else begin : g_exit
         assign exit_value[state] = updated;
@@ -73,8 +75,8 @@ module reliability_update
   assign exit_reliability = exit_value[best_state];
 
   always_comb begin
-    for (int entry = FIRST_STORED; entry <= LAST_STORED; entry++) begin
-      tail_reliability[(entry-FIRST_STORED)*RELIABILITY_BITS +: RELIABILITY_BITS] = reliability[tail_state][entry];
+    for (int index = 0; index < STORED_COUNT; index++) begin
+      tail_reliability[index*RELIABILITY_BITS +: RELIABILITY_BITS] = reliability[tail_state][index];
     end
   end
 

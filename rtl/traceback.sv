@@ -59,7 +59,7 @@ module traceback
   // ==================================================================
 
   logic                        capture;
-  logic [RELIABILITY_BITS-1:0] tail [STATE_BITS:RELIABILITY_DEPTH-1];
+  logic [RELIABILITY_BITS-1:0] tail [RELIABILITY_DEPTH-STATE_BITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +77,7 @@ module traceback
     end
     if (capture) begin
       for (int entry = STATE_BITS; entry < RELIABILITY_DEPTH; entry++) begin
-        tail[entry] <= tail_reliability[(entry-STATE_BITS)*RELIABILITY_BITS +: RELIABILITY_BITS];
+        tail[entry-STATE_BITS] <= tail_reliability[(entry-STATE_BITS)*RELIABILITY_BITS +: RELIABILITY_BITS];
       end
     end
   end
@@ -244,7 +244,7 @@ module traceback
       magnitude = RELIABILITY_BITS'(RELIABLE);
       for (int entry = STATE_BITS; entry < RELIABILITY_DEPTH; entry++) begin
         if (tail_index == INDEX_BITS'(entry)) begin
-          magnitude = tail[entry];
+          magnitude = tail[entry-STATE_BITS];
         end
       end
     end
