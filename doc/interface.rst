@@ -73,7 +73,9 @@ unchanged, until the transfer. ``chan_ready`` never depends on
 
 ``started`` is low while the core is in reset and for the first 4 ``clk``
 cycles after the core reset is released. ``hold_sync`` is ``ring_hold`` after
-a two-flop synchronizer on ``clk``. Slots are described in section 6.
+a two-flop synchronizer on ``clk``. The next slot is the slot that the new
+burst would take. It is the slot of the open burst when the cut drops that
+burst, and the other slot otherwise (section 6).
 
 3.2 Burst framing
 -----------------
@@ -148,10 +150,14 @@ burst is 129 beats.
 
 Bursts leave in the order in which their first samples were accepted, and a
 dropped burst leaves nothing. A burst leaves after the traceback of its last
-hypothesis. Each soft bank has one read port, so the stream makes at most one
-transfer in any two consecutive ``clk`` cycles. The 129 beats of a 256-symbol
-burst therefore take at least 257 cycles, from the header transfer to the
-last.
+hypothesis. Each soft bank has one read port, and the stream reads one soft
+bit per cycle, so while ``soft_ready`` stays high the beats of a burst are
+two cycles apart. With ``soft_ready`` held high, the last beat of a
+256-symbol burst is transferred 258 cycles after its header. After the sink
+has held ``soft_ready`` low, a beat that waited can be followed by the next
+in the following cycle, because reads go on while a beat waits. The header
+of a burst is transferred two cycles or more after the last beat of the
+burst ahead of it.
 
 ======================
 5 Configuration ring
@@ -208,8 +214,9 @@ all of the following are true:
 * ``hold_sync`` is high.
 * The writer is idle.
 * Every accepted burst that was not dropped has been searched and traced
-  back. No burst is being stored, waiting to be searched, in the front end or
-  the trellis, or waiting for or in traceback.
+  back. No burst has ended with its last samples still on the way to the
+  ring, and none is waiting to be searched, in the front end or the trellis,
+  or waiting for or in traceback.
 
 The stream may still be sending while ``held`` is high. While ``hold_sync``
 is high no burst starts (section 3.2), so ``held`` stays high until
@@ -271,7 +278,7 @@ Survivor banks              A hypothesis writes the bank named by a flag that to
                             hypothesis two starts later, across bursts too, shares the bank.
                             It never writes a survivor word in or before the cycle in which
                             the earlier hypothesis's traceback last reads that word. Its
-                            first ring read is delayed as little as this needs.
+                            start is delayed until the rule holds.
 Tracebacks                  One traceback runs at a time, in hypothesis order. A traceback that
                             is ready early waits.
 Soft-store halves           A traceback writes its burst's half of the current bank while the
@@ -290,7 +297,7 @@ Hold and burst start        While ``hold_sync`` is high, the first sample of a b
 
 The survivor rule costs no cycle between hypotheses of one burst. A short
 burst that follows a long one at once waits before its second hypothesis. The
-stall is derived in the Block Specification, section 4.2.
+stall is given in the Block Specification, section 4.2.
 
 ==========
 7 Resets
@@ -326,9 +333,11 @@ The first cycles after each release behave as follows:
   ``hold_sync`` is high, because the block is empty.
 * Soft-bit stream. ``soft_valid`` stays low until a new burst has been
   searched.
-* Ring. Shift edges are ignored while the ring is in reset and on at least
-  the first two ``ring_clk`` edges after ``ring_rst_n`` rises. A host that
-  follows section 5.3 waits for held = 1 in any case.
+* Ring. Shift edges are ignored while the ring is in reset and on the first
+  two ``ring_clk`` edges after ``ring_rst_n`` rises, which the ring reset
+  synchronizer takes. A third edge can be lost when ``ring_rst_n`` rises
+  within the recovery time of the first. A host that follows section 5.3
+  waits for held = 1 in any case.
 
 A sink that holds part of a burst without its ``soft_last`` when a core
 reset occurs must discard that part. In ``test_mode`` the synchronizers are bypassed and the resets follow the pins.

@@ -14,8 +14,8 @@ Pascoite-SOVA Block Specification
 
 Pascoite-SOVA (block ``sova``) is the soft-output Viterbi equalizer for GMSK
 bursts of a spaceborne AIS and VDES receiver. It is one flat sky130hd block
-clocked at 82.5 MHz, with about 36,000 standard cells (estimated) and eight
-SRAM macros. The block takes 16-bit I/Q samples from the channelizer,
+clocked at 82.5 MHz, with about 25,300 standard cells and eight SRAM
+macros. The block takes 16-bit I/Q samples from the channelizer,
 decimates them by 8 to two samples per symbol, stores each detected burst and
 searches it over up to eight Doppler and timing hypotheses. The soft bits of
 the best hypothesis leave on a 16-bit stream behind a header beat that names
@@ -59,7 +59,7 @@ testbench.
 =======================  ===============  ========================================
 Parameter                Value            Meaning
 =======================  ===============  ========================================
-``RELIABILITY_DEPTH``    20               Reliability window L in symbols, 12 to 28
+``RELIABILITY_DEPTH``    28               Reliability window L in symbols, 12 to 28
 ``RING_LENGTH``          188              Ring bits (192 in the ECO revision)
 ``MIN_SYMBOLS``          32               Shortest burst that is searched
 ``MAX_SYMBOLS``          504              Largest burst limit in use
@@ -68,42 +68,55 @@ Parameter                Value            Meaning
 ``HYPOTHESIS_COUNT``     8                Largest number of hypotheses per burst
 =======================  ===============  ========================================
 
-L sets the size of the reliability update (8 x L entries of 7 bits) and is
-chosen from the first synthesis against the planned cell count. Throughput
-does not depend on it.
+L sets the size of the reliability update and was chosen from the first
+synthesis as the value from 12 to 28 that brings the block nearest the
+planned 36,000 cells, which is 28. Even at 28 the netlist stays about 30%
+below the plan, because the matched filter has constant taps, the branch
+metrics are differential and only entries 3 to L-1 of the register exchange
+are stored (section 3.8). No logic was added to reach the planned size.
+Throughput does not depend on L.
 
 ====================
 2 Units and pipeline
 ====================
 
-The units, their modules and their rates are listed below, with the
-latencies that this specification fixes. The remaining stage counts are set
-by the RTL and are entered in the last column at RTL freeze.
+The units, their modules, rates and register stages are listed below. The
+cell and register counts come from the synthesis that keeps every module,
+at reliability depth 28 with the restructured add-compare-select (commit
+a99bc7c). The flat netlist of the same RTL is given in section 9.
 
-====================  ========================  =====================  ==============================  ============
-Unit                  Module                    Rate                   Fixed here                      RTL stages
-====================  ========================  =====================  ==============================  ============
-CIC decimator         ``cic_decimator``         1 input per cycle      Integrators update in the       to be filled
-                                                                       transfer cycle
-Ring writer           ``sample_ring``           1 write in 8 cycles                                    to be filled
-Hypothesis reader     ``sample_ring``           3 samples per cycle    Read data 2 cycles after        2
-                                                                       the address
-Timing interpolator   ``timing_interpolator``   2 samples per cycle                                    to be filled
-NCO and derotator     ``nco``, ``derotator``    2 samples per cycle                                    to be filled
-Matched filter        ``matched_filter``        1 symbol per cycle     3 fill cycles per hypothesis    to be filled
-Branch metrics        ``branch_metric``         1 step per cycle       Output register is the step     to be filled
-                                                                       register of the trellis
-ACS array             ``acs_array``             1 step per cycle       One stage, closed loop, then    1
-                                                                       decisions and delta registered
-Reliability update    ``reliability_update``    1 step per cycle       One stage, closed loop          1
-Survivor store        ``survivor_store``        1 half-word per cycle                                  to be filled
-Traceback             ``traceback``             1 step per cycle       Read data 2 cycles after        to be filled
-                                                                       the address
-Soft store            ``soft_store``            1 write per cycle                                      to be filled
-Soft stream           ``soft_stream``           1 beat in 2 cycles     One read port per bank          to be filled
-Control               ``hypothesis_control``                                                           to be filled
-Configuration ring    ``config_ring``           1 bit per ring cycle                                   1
-====================  ========================  =====================  ==============================  ============
+====================  =========================  =======================  ==========  ======  =========
+Unit                  Module                     Rate                     Stages      Cells   Registers
+====================  =========================  =======================  ==========  ======  =========
+CIC decimator         ``cic_decimator``          1 input per cycle        4           3,096   582
+Sample ring           ``sample_ring``            1 write in 8 cycles,     0 write,    419     209
+                                                 3 samples read a cycle   2 read
+Timing interpolator   ``timing_interpolator``    2 samples per cycle      2           1,358   206
+NCO                   ``nco``                    2 phases per cycle       beside      817     112
+                                                                          the read
+Derotator             ``derotator``              2 samples per cycle      2           3,644   138
+Matched filter        ``matched_filter``         1 symbol per cycle       1           1,287   179
+Branch metrics        ``branch_metric``          1 step per cycle         3           2,852   193
+ACS array             ``acs_array``              1 step per cycle         1           2,009   139
+Reliability update    ``reliability_update``     1 step per cycle         1           7,156   1,400
+Survivor store        ``survivor_store``         1 half-word per cycle    1           188     85
+Traceback             ``traceback``              1 step per cycle         N + 3       594     236
+                                                                          cycles
+Soft store            ``soft_store``             1 write, 1 read a cycle              48      22
+Soft stream           ``soft_stream``            1 beat in 2 cycles                   163     56
+Control               ``hypothesis_control``                                          744     143
+Configuration ring    ``config_ring``            1 bit per ring cycle     1           578     191
+Synchronizers, clock  ``sync_2ff``,                                                   89      6
+gate and top          ``reset_sync``,
+                      ``clock_gate``, ``sova``
+Total                                                                                 25,042  3,897
+====================  =========================  =======================  ==========  ======  =========
+
+The CIC stages run from the transfer of input sample 8k+7 to the ring write
+of decimated sample k, and the ring writer adds none. A hypothesis start is
+followed by three reads that fill the matched filter, so its first trellis
+step arrives 14 cycles after the start. The control holds this front
+latency as a constant, and an assertion checks it in every bench run.
 
 The two trellis recursions get no pipeline stage. The ACS loop runs from the
 path-metric registers through normalization, the branch-metric add, the
@@ -113,6 +126,17 @@ difference back to the rows. The decisions and the saturated metric
 difference (delta) of every state are registered between the two loops,
 outside both. The reliability update therefore works one cycle behind the
 ACS, and each loop still advances one step per cycle.
+
+The add-compare-select array was restructured after its plain version was
+committed as the reference (commit a529c02), because synthesis built the
+plain add and compare as a ripple that missed the loop at the slow corner.
+It takes the sign of c0 - c1 from a carry-save sum and a parallel-prefix
+carry, takes delta from the same sum, and computes both candidates beside
+the compare, so the decision drives only the last multiplexer. The RTL
+matches the recorded port traces of the reference RTL in every bench run
+(``make trace-compare``), and the equivalence checker proves the ACS array
+and the reliability update equal to their reference versions
+(``make loop-equivalence``).
 
 ======================
 3 Bit-exact arithmetic
@@ -151,8 +175,11 @@ decimating example of the CIC filter Python examples (Example 2) sizes its
 registers from the same order, ratio and delay. The gain is exactly 2^12, so
 the output is bits 27 to 12.
 
-All registers are cleared when a burst starts. With x the sign-extended
-input sample n, every register modulo 2^28, and old values on the right::
+All registers are cleared when a burst starts. The integrators are
+registers in cascade, and each adds the registered value of the stage
+before it, so input sample n reaches i4 three updates after it enters i1.
+With x the sign-extended input sample n, every register modulo 2^28, and
+old values on the right::
 
     i4 <= i4 + i3     i3 <= i3 + i2     i2 <= i2 + i1     i1 <= i1 + x[n]
 
@@ -292,8 +319,14 @@ tie), and E(k) concerns bit c(k-L).
 
 Entry j at step k depends only on steps k-j to k. A row value from before
 the first step therefore reaches only the survivor words k < L, which are
-never read, so an implementation need not clear the rows and still matches
-the model at every port.
+never read. The RTL does not clear the rows at a hypothesis start and still
+matches the model at every port.
+
+Entries 0 to 2 of a row settle to (s'[0], 63), (s'[1], 63) and (s'[2], 63),
+and entry 3 is (dec[s'], delta[s']), because the two predecessors always
+differ in their oldest state bit. The RTL therefore stores only entries 3 to
+L-1 as registers, 8 x (L - 3) x 7 = 1,400 flops at L = 28, and the
+traceback takes the tail entries 0 to 2 as 63.
 
 3.9 Traceback and soft bits
 ---------------------------
@@ -345,9 +378,8 @@ the previous burst has started, so bursts are searched in arrival order. The
 number of hypotheses H is latched when the search starts, and hypothesis h
 takes its Doppler and timing words when it starts. Each hypothesis reads
 N+3 cycles, and the first read of hypothesis h+1 follows the last read of
-hypothesis h with no gap, unless the survivor bank rule (section 4.2) delays
-it. The parameters and a first-step flag travel with the samples, and the
-trellis clears its metrics and rows on the flag. One traceback runs at a
+hypothesis h with no gap, unless a rule of section 4.2 delays it. The parameters and a first-step flag travel with the samples, and the
+trellis takes its path metrics as 0 on the flag. One traceback runs at a
 time, in hypothesis order. A burst leaves after the traceback of its last
 hypothesis, and bursts leave in arrival order. Burst framing and the use of
 the two slots are specified in the Interface Specification, sections 3
@@ -367,26 +399,40 @@ The hypothesis g that starts two after h, across bursts too, writes the bank
 of h. Hypothesis g must not write survivor word j in or before the cycle of the
 last read that the traceback of h makes of word j. That traceback reads the
 decisions of word j at its step j and the reliability of word j at its step
-j-L. The control delays the first ring read of g as little as the rule needs,
-and an assertion in the RTL checks the rule.
+j-L. Writes of g ascend from word 0 and reads of h descend to word 0, so word 0
+binds.
 
-Writes of g ascend from word 0 and reads of h descend to word 0, so word 0
-binds. Let r(h) be the first read cycle of h, and B the cycles from the write
-of the last word of h to the first traceback read of it, including any wait
-for an earlier traceback. The rule then needs::
+The control keeps the rule by delaying the start of g. A hypothesis may
+start when any of the following holds:
 
-    r(g) - r(h) >= 2 N(h) - 1 + B
+* Fewer than two hypotheses have started and not finished their traceback.
+* The traceback two back has passed its last read, or has ended.
+* The next decision row that the traceback two back reads is row 7 or lower.
 
-Without a stall, r(g) - r(h) = N(h) + N(h+1) + 6, which gives the stall::
+Step 0 of g reaches its bank 16 cycles after the start, and the traceback
+reads one decision row every two cycles, so row 0 has been read by then. An
+assertion in the RTL checks in every bench run that step 0 is never written
+to a bank whose row 0 is still unread.
 
-    stall(g) = max(0, N(h) - N(h+1) + B - 7)
+Within a burst N is constant and the rule costs no cycle. A long burst
+followed at once by a short one stalls the second hypothesis of the short
+burst, by slightly less than N(h) - N(h+1) cycles. The traceback of the
+short burst's first hypothesis then waits for the long burst's last
+traceback, and no later stall follows. The measured stalls are listed below
+(commit 58b42e1).
 
-Within a burst N is constant and the stall is zero while B <= 7 (planned
-B = 3). A long burst followed at once by a short one stalls the second
-hypothesis of the short burst, by 376 cycles for 480 then 100 symbols at
-B = 3. The traceback of the short burst's first hypothesis then waits for the
-long burst's last traceback, and no later stall follows in the planned
-pipeline.
+===============  ==========================================  ============
+Bench run        Bursts                                      Stall cycles
+===============  ==========================================  ============
+``workload``     6 x 256 symbols, 8 hypotheses               0
+``long_short``   480 then 100 symbols, 7 hypotheses          374
+===============  ==========================================  ============
+
+A burst shorter than L + 9 = 37 symbols waits for a second reason, because
+the traceback keeps one tail at a time. With two hypotheses untraced, the
+next start waits until a traceback ends, since its forward pass could
+otherwise end before the tail ahead of it is used. This costs up to 14
+cycles a hypothesis (``hypotheses`` run).
 
 4.3 Cycle budget
 ----------------
@@ -396,38 +442,34 @@ the cycles from the handshake of a burst's last input sample, with the engine
 idle, to the handshake of its header beat, with ``soft_ready`` held high, for
 N = 256 and eight hypotheses. It must stay below 2,400 cycles.
 
-The eight hypotheses read back to back, and the tracebacks of the first seven
-run while later hypotheses are read, because a traceback takes N cycles and a
-hypothesis is read for N+3. Only the last traceback adds to the figure::
+The workload run measured 2,353 cycles at commit 58b42e1, against 2,354
+planned. The eight hypotheses start N + 3 cycles apart, and the tracebacks
+of the first seven run while later hypotheses are read, because a traceback
+takes N + 3 cycles. Only the last traceback adds to the figure. The measured
+spans for N = 256 are listed below.
 
-    burst_cycles = 8 (N + 3) + N + S + L_in + L_fe + L_tb + L_hdr
+======================================================  ========
+Span                                                    Cycles
+======================================================  ========
+Last input transfer to the first hypothesis start       7
+Starts of hypotheses 1 to 7, 7 x (N + 3)                1,813
+Front latency, last start to its first step             14
+First to last trellis step, N - 1                       255
+Last trellis step to the traceback start                3
+Traceback, N + 3                                        259
+Traceback end to the header transfer                    2
+Total                                                   2,353
+======================================================  ========
 
-The terms are given in the table below for N = 256. The latencies are set by
-the RTL, and their planned values are shown until they are measured.
-
-==========  ====================================================  =========  ============
-Term        Span                                                  Planned    RTL
-==========  ====================================================  =========  ============
-8 (N+3)     Ring reads of eight hypotheses                        2,072      2,072
-N           Traceback of the last hypothesis                      256        256
-S           Stalls of the survivor bank rule                      0          to be filled
-L_in        Last input transfer to the first ring read            8          to be filled
-L_fe        Last ring read to the last trellis step               10         to be filled
-L_tb        Last trellis step to the first traceback step         5          to be filled
-L_hdr       Last traceback step to the header handshake           3          to be filled
-Total                                                             2,354      to be filled
-==========  ====================================================  =========  ============
-
-L_in covers the CIC, the last ring write, the stored flag and the search
-start. L_fe covers the 2-cycle ring read and the interpolator, derotator,
-matched filter and branch metrics. L_tb covers the decision register, the
-exit selection, the last survivor write and the 2-cycle survivor read. The
-fixed terms take 2,328 cycles, which leaves 71 cycles for latencies and
-stalls. The planned sum of 26 leaves a margin of 45 cycles.
+The first span covers the CIC stages and the last ring write, the stored
+flag and the search start. The three cycles after the last step are the
+decision register, the tail capture and the traceback start. The traceback
+writes its first soft bit 4 cycles after it starts. The header is presented
+in the cycle after the traceback ends and transferred in the next.
 
 At full input rate a burst at its limit arrives in 16 (N + 5) cycles, which
-is 4,176 cycles for N = 256. Its search takes about 2,354 cycles and its 129
-beats at least 257 cycles, so bursts of equal length at full rate are never
+is 4,176 cycles for N = 256. Its search takes 2,353 cycles, and its beats leave
+at one in two cycles, so bursts of equal length at full rate are never
 held back by the engine or the stream while ``soft_ready`` stays high. The
 same holds for every N from 32 to 504.
 
@@ -437,9 +479,14 @@ same holds for every N from 32 to 504.
 
 Every SRAM is a kit macro behind a wrapper. Port 0 writes and port 1 reads.
 The macros give read data after the falling edge, so each wrapper registers
-it next to the bank, and read data is valid two cycles after the address.
-The kit has typical Liberty models only for these macros, so their timing at
-the slow and fast corners is an estimate.
+it next to the bank on the following rising edge. Read data is therefore
+valid two cycles after the address is presented. The ring and survivor
+wrappers take the macro output at every edge. The soft-bank wrapper takes
+it only on the edge after a read and holds it until the next read, so that
+the stream can keep a finished beat there while the sink stalls. A read of
+the row that port 0 writes in the same cycle is not defined, and the
+scheduling rules never make one. The kit has typical Liberty models only for
+these macros, so their timing at the slow and fast corners is an estimate.
 
 ==============  ====================================  ======  ============  ============
 Memory          Macro                                 Count   Writer        Reader
@@ -556,8 +603,8 @@ synchronizers are bypassed, so the resets follow the pins.
 Assertion clears every control register at once. Data registers have no
 reset, and their contents are discarded by the cleared valid flags. The
 trellis needs no clearing after a reset, because its metrics are forced to 0
-by the first-step flag and its rows need none (section 3.8). The minimum lengths below
-cover each synchronizer with margin. The ring minimum is 33 ``clk`` cycles,
+by the first-step flag and its rows need none (section 3.8). The minimum
+lengths below cover each synchronizer with margin. The ring minimum is 33 ``clk`` cycles,
 so it also covers the core reset that it drives. After a ring reset the core
 is released first, and the fields keep their reset values until the host
 shifts the ring.
@@ -588,12 +635,16 @@ Mode        ``scan_en``   ``test_mode``   Use
 ==========  ============  ==============  =====================================
 
 Every flip-flop is a scan flop. Eight chains run on ``clk`` (``scan_in[7:0]``)
-and one on ``ring_clk`` (``scan_in[8]``), and no chain crosses a clock. Clock
-gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
-wrapper, with the test enable tied to ``scan_en``. The ACS, reliability and
+and one on ``ring_clk`` (``scan_in[8]``), and no chain crosses a clock. The
+layout flow replaces the flops after the floorplan and stitches the chains
+by location after the first global placement, which gives eight chains of
+463 flops on ``clk`` and one of 193 on ``ring_clk``. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with
+the test enable tied to ``scan_en``. The ACS, reliability and
 branch-metric output registers share one gate, so the loops see no skew
-between gated and free clocks. It is enabled while a step is in the front end
-or the trellis.
+between gated and free clocks. It is enabled from the cycle before a step
+reaches the branch-metric output registers until the last decision of a
+hypothesis has been registered.
 
 =========================
 7 Floorplan and power
@@ -605,29 +656,33 @@ or the trellis.
 The outline is an L. The channelizer, already placed, takes the north-east
 quarter of the bounding box, and the notch holds no rows, cells or wires.
 Utilization is the area of standard cells, taps and macros over the area of
-the L. It is 44% at the first placement of the scan-inserted netlist, and the
-outline is frozen at RTL freeze. The sizes are derived below from the planned
-cell area and the macro sizes of the kit.
+the L-shaped core. The target is 44% at the first placement of the
+scan-inserted netlist. The outline was sized for it from the first whole
+netlist and frozen at RTL freeze (commit cde7e49). The sizes are derived
+below.
 
-=========================  ==================  ======================================
-Quantity                   Value               Basis
-=========================  ==================  ======================================
-Ring banks                 4 x 0.2845 mm2      683.1 x 416.54 um each
-Survivor banks             2 x 0.1907 mm2      479.78 x 397.5 um each
-Soft banks                 2 x 0.2033 mm2      455.3 x 446.46 um each
-Macros                     1.926 mm2           Sum of the above
-Standard cells and taps    0.40 mm2            36,000 cells, estimated
-L at 44%                   5.29 mm2            (1.926 + 0.40) / 0.44
-Bounding box               3.00 x 2.36 mm      The L is three quarters of the box
-Notch                      1.50 x 1.18 mm      North-east quarter
-Utilization on the L       43.8%               2.326 / 5.31
-Utilization on the box     32.9%               2.326 / 7.08
-=========================  ==================  ======================================
+=========================  =======================  ======================================
+Quantity                   Value                    Basis
+=========================  =======================  ======================================
+Ring banks                 4 x 0.2845 mm2           683.1 x 416.54 um each
+Survivor banks             2 x 0.1907 mm2           479.78 x 397.5 um each
+Soft banks                 2 x 0.2033 mm2           455.3 x 446.46 um each
+Macros                     1.926 mm2                Sum of the above
+Cells and taps             0.349 mm2                First placement of the scan-inserted
+                                                    netlist, about 40,800 taps included
+Die (bounding box)         2972.52 x 2341.92 um     6,961,404 um2, on the site and row grid
+Notch                      From (1486.26, 1172.32)  North-east quarter of the die
+Core margins               10.12 um, 10.88 um       In x and in y, inner edges included
+L-shaped core              5.111 mm2                Core bounding box less the notch
+Utilization on the L       44.52%                   (1.926 + 0.349) / 5.111
+=========================  =======================  ======================================
 
-Sign-off measures utilization on the bounding box, so the frozen outline is
-locked as the bounding box's die area. The project's floorplan check measures
-the 44% on the L. The cell area is replaced by the figure of the first
-synthesis before the outline is frozen.
+The utilization was read by the floorplan check at the first placement. The
+plan's outline of 3.0 x 2.36 mm assumed 0.40 mm2 of cells and taps, and the
+smaller netlist (section 1.2) shrank the die to the figures above. Sign-off
+measures utilization on the bounding box of the core, so the frozen outline
+is locked as the bounding box's die area, and the floorplan check in CI
+measures the 44% on the L.
 
 7.2 Macro placement
 -------------------
@@ -635,30 +690,42 @@ synthesis before the outline is frozen.
 The data flow sets the placement. Every face of these macros carries signal
 pins (write data and mask on the south face, read data on the north face,
 port 0 controls on the west face, port 1 address on the east face), so no
-face abuts the core edge. Macros stand at least 60 um apart, and at least
-30 um stays free on every face, which holds tapped rows (14 um or more) and
-room to route. Orientations are R0 or MX only.
+face abuts the core edge. Orientations are R0 or MX only. The macros are
+placed at the lower-left corners below.
 
-=================  ==========================================  =============
-Macros             Place                                       Orientation
-=================  ==========================================  =============
-Ring banks         2 x 2 array in the south-east arm           Lower row R0,
-                                                               upper row MX
-Survivor banks     Beside the trellis region at the elbow      R0 or MX
-Soft banks         Column along the west edge, near the        R0 or MX
-                   stream pins
-=================  ==========================================  =============
+=============================  ==========  ====================  ===========
+Instance                       Macro       Lower-left corner     Orientation
+=============================  ==========  ====================  ===========
+``u_sample_ring`` bank 0       32x512      1476.14, 53.46        R0
+``u_sample_ring`` bank 1       32x512      2239.28, 53.46        R0
+``u_sample_ring`` bank 2       32x512      1476.14, 639.96       MX
+``u_sample_ring`` bank 3       32x512      2239.28, 639.96       MX
+``u_survivor_store`` bank 0    32x256      956.34, 1245.50       R0
+``u_survivor_store`` bank 1    32x256      956.34, 1749.20       MX
+``u_soft_store`` bank 0        8x1024      50.14, 665.24         R0
+``u_soft_store`` bank 1        8x1024      50.14, 1237.94        MX
+=============================  ==========  ====================  ===========
 
-The ring banks face their read data into a shared channel between the two
-rows, and their write faces point out, the upper row towards the CIC. The
-array is 2 x 683.1 + 60 = 1,426 um wide, which fits the 1,500 um arm with
-30 um to the east edge. Its two rows take 833 um of the 1,180 um arm height,
-and the rest holds the channel, the south clearance, and the CIC and ring
-writer under the channelizer pins. The front end lies at the west end of the
-channel. The ACS, reliability and branch-metric registers are placed as one
-region at the elbow of the L, next to the survivor banks, because the loops
-and the decision fanout into 8 x L rows are the critical paths. The ring and
-test logic lie along the south edge.
+The four ring banks form a 2 x 2 array in the south-east arm. Their read
+faces look into a channel of 169.96 um between the two rows, and their write
+faces point out, the upper row towards the CIC. The array spans 1,446.24 um
+(two banks and a column gap of 80.04 um), from the elbow to 40.02 um short of
+the east core edge. The band of 104.94 um between the upper row and the
+notch holds the CIC and the ring writer under the channelizer pins. The
+front end lies at the west end of the read channel.
+
+The survivor banks stand against the vertical edge of the notch, just north
+of the elbow, with their read faces across a channel of 106.20 um. The ACS,
+reliability and branch-metric registers are placed as one region at the
+elbow below them, because the loops and the decision fanout into 8 x L rows
+are the critical paths. The soft banks stand against the west edge on
+either side of a channel of 126.24 um, which the stream pins enter. The ring
+and test logic lie along the south edge.
+
+Every face keeps 40 um or more from the core edge, against the 30 um that
+tapped rows and routing need, and the nearest pair of macros stands
+80.04 um apart, against 60 um. Every top edge lies 0.8 um above a multiple
+of 6.9 um, where columns of these SRAMs routed cleanly.
 
 7.3 Pins
 --------
@@ -696,8 +763,8 @@ field at bits 191:188, so the ECO revision has ``RING_LENGTH`` = 192. Its
 reset value 15 clamps at 63, which leaves the behaviour of the base unchanged,
 because delta never exceeds 63.
 
-The change is about 130 gates inside the reliability loop and four
-configuration flops at the tail of the ring. The routed base stays frozen,
+The change is about 130 gates inside the reliability loop (estimated) and
+four configuration flops at the input end of the ring, next to ``ring_in``. The routed base stays frozen,
 clock tree included. At most 300 cells are added or moved, and the new flops
 go on existing ``ring_clk`` leaves and into the ring's scan chain. The base
 keeps the registered delta as the insertion point, free placement sites near
@@ -708,22 +775,33 @@ leaf nets.
 ------------------
 
 The clamp is a 4-bit compare, a select buffer and a 6-bit multiplexer in
-series with every path from the delta registers into the reliability rows.
-By Liberty arithmetic at the slow corner it costs 1.95 to 2.93 ns, or 2.0 to
-3.1 ns with the 5% derate (estimated). The base keeps setup slack of the
-clamp delay plus 0.5 ns on every such path. The clamp delay is measured by a
-trial run of the patched RTL through the base flow before RTL freeze.
+series with every path from the delta registers into the reliability rows
+and into the exit value. By Liberty arithmetic at the slow corner it was
+estimated at 1.95 to 2.93 ns, or 2.0 to 3.1 ns with the 5% derate. The base
+keeps setup slack of the clamp delay plus 0.5 ns on every such path.
 
-==========================================  ==================  ============
-Quantity                                    Planned             Measured
-==========================================  ==================  ============
-Clamp delay, slow corner with derate        3.1 ns (estimate)   to be filled
-Reserve kept on delta-to-row paths          3.6 ns              to be filled
-Time left on those paths in the base        8.22 ns             to be filled
-==========================================  ==================  ============
+The clamp delay was measured before RTL freeze by a trial run of the patched
+RTL through synthesis and placement with the base flow, recorded with the
+ECO patch (commit c99222b). Both placed layouts were timed at the slow corner
+with the 5% derate, ideal clocks and wires estimated from placement. The
+clamp's delay is the base's worst slack on the delta-to-row paths less the
+revision's, 4.445 - 2.199 = 2.25 ns, and the median change of arrival over
+the 1,200 row endpoints is 2.42 ns. The figures are listed below.
 
-The time left is the period less the setup uncertainty and the reserve,
-12.12 - 0.3 - 3.6 = 8.22 ns.
+============================================  ==================  ======================
+Quantity                                      Planned             Measured
+============================================  ==================  ======================
+Clamp delay, slow corner with derate          3.1 ns (estimate)   2.25 ns
+Reserve on delta-to-row paths                 3.6 ns              2.75 ns
+Worst slack on those paths in the base        3.6 ns or more      4.445 ns placed,
+                                                                  4.18 ns routed
+Worst slack, delta through the exit value     3.6 ns or more      3.35 ns placed,
+into the survivor word, base                                      3.20 ns routed
+============================================  ==================  ======================
+
+The routed figures were measured once on the routed base, with extracted
+parasitics and propagated clocks. The exit path keeps 1.93 ns with the clamp
+in the trial run, so the reserve holds there as well.
 
 8.3 Verification of the revision
 --------------------------------
@@ -735,22 +813,48 @@ on every port but ``ring_out``, whose read-back is four bits longer. The ECO
 database is proved equal to the patched RTL and signed off at the same
 targets.
 
-==========================
-9 Figures to be measured
-==========================
+==================
+9 Measured figures
+==================
 
-The figures below are planned or estimated. The measured column is filled
-from the runs at RTL freeze and at sign-off.
+The throughput figure and its spans are given in section 4.3, the outline
+and the utilization on the L in section 7.1, and the clamp's delay in
+section 8.2. The other figures are listed below against their targets.
 
-==========================================  ====================  ============
-Figure                                      Planned or estimated  Measured
-==========================================  ====================  ============
-``burst_cycles`` (N = 256, 8 hypotheses)    2,354                 to be filled
-Standard cells                              36,000                to be filled
-Standard-cell area                          0.40 mm2              to be filled
-Utilization on the L                        44%                   to be filled
-Worst setup slack, ``clk``, slow corner     0 ns or more          to be filled
-Worst hold slack, fast corner               0 ns or more          to be filled
-Static IR drop, worst rail                  below 3%              to be filled
-ECO cells added or moved                    about 134             to be filled
-==========================================  ====================  ============
+The cell figures come from synthesis of the RTL at reliability depth 28
+(commit a99bc7c). The layout figures were measured by the first whole
+sign-off run that completed every check (run signoff-2, on commit 8f41e9d
+with the layout changes that its run record lists). Paths through the
+SRAMs rest on typical-only timing views, so their slack at the slow and
+fast corners is an estimate. The worst setup path lies in the branch metrics
+and touches no SRAM. Power and IR drop are estimates for the same reason,
+because the SRAM power is only what their Liberty views state plus the
+5 mW that sign-off adds to each macro.
+
+==========================================  ======================  ======================
+Figure                                      Target or plan          Measured
+==========================================  ======================  ======================
+Standard cells, flat netlist                36,000 planned          25,298 (buffers and
+                                                                    ties aside)
+Registers                                                           3,897
+Cells and taps, final layout                0.40 mm2 planned        0.358 mm2
+Utilization on the core's bounding box      about 33%               33.3%
+Worst setup slack, ``func``, ss             0 ns or more            +0.385 ns
+``chan_first`` to ``chan_ready``, ss        0 ns or more            +0.839 ns
+Worst hold slack, ff                        0 ns or more            +0.129 ns
+Clock skew                                                          0.21 ns
+Static IR drop, worst rail                  3% or less              0.32% (estimate)
+Power, workload run, ``func``, tt                                   98.1 mW, of which
+                                                                    70.9 mW in the SRAMs
+                                                                    (estimate)
+DRC violations                              0                       0
+LVS                                         clean                   clean
+ECO cells added or moved                    300 or fewer            not measured yet
+Sign-off of the ECO revision                the same targets        not run yet
+==========================================  ======================  ======================
+
+DRC and LVS treat the SRAMs as black boxes, and density was not checked. The
+power comes from activity without cell delays, so glitch power is left out.
+The run did not pass as a whole. Its comparison of registers with the RTL
+failed on the numbering of the register-exchange rows, which was changed
+afterwards (commit 58b42e1), so the block is not yet signed off.
