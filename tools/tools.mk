@@ -12,6 +12,9 @@ ROUTER_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
 SIMULATOR_TOOL   := poppy
 
+# Four-state runs of the scan and reset checks.
+SIMULATE := tools/simulate.sh
+
 # The flow runs every layout step in the router.
 export OPENROAD_EXE := $(shell command -v $(ROUTER_TOOL))
 
