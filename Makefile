@@ -12,8 +12,9 @@ KIT   := $(PDK_ROOT)/sky130A/libs.ref
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff ci clean
-.PHONY: check-placed equivalence early check-floorplan bench trace-compare loop-equivalence FORCE
+.PHONY: all synth floorplan place cts route gds views signoff ci clean
+.PHONY: check-placed equivalence equivalence-final early check-floorplan bench trace-compare loop-equivalence FORCE
+.PHONY: clock-report power-sources scan-shift scan-shift-placed scan-shift-negative four-state four-state-negative
 
 all: gds
 
@@ -112,14 +113,17 @@ $(ORFS_MARKS)/$(1): $(wildcard $(2))
 endef
 
 $(eval $(call restart,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/scan_replace.tcl))
-$(eval $(call restart,2_2_floorplan_macro,flow/outline.tcl))
+$(eval $(call restart,2_2_floorplan_macro,flow/outline.tcl flow/macros.tcl))
+$(eval $(call restart,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart,3_2_place_iop,flow/outline.tcl flow/pins.tcl))
 $(eval $(call restart,3_3_place_gp,flow/scan_stitch.tcl))
 $(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl))
 $(eval $(call restart,4_1_cts,flow/post_cts.tcl $(FUNC_SDC)))
+$(eval $(call restart,5_1_grt,flow/post_global_route.tcl))
 
+RESTARTS    := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt
 FLOW_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS) \
-	$(addprefix $(ORFS_MARKS)/,2_1_floorplan 2_2_floorplan_macro 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts)
+	$(addprefix $(ORFS_MARKS)/,$(RESTARTS))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) FORCE
 	$(ORFS) floorplan
@@ -171,6 +175,58 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DB)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ======================================================================
+# Hand-off views
+# ======================================================================
+
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_RULES    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Corner, cell library and extraction rules of each timing view.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+view_lib      = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+view_rules    = $(RC_RULES).$(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom)).calibre
+
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC  := $(VIEWS_DIR)/$(TOP)_views.sdc
+VIEWS     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+views: $(VIEWS)
+
+# A timing view would count the port driver into every arc, so the views
+# are written from constraints without it.
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(VIEW_SDC) flow/write_handoff.tcl
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(call view_lib,$*) $(SRAM_LIBS)" HANDOFF_SDC=$(VIEW_SDC) \
+	HANDOFF_RULES=$(call view_rules,$*) HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib \
+		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/$*.log,8) \
+		|| { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: $(FINAL_DB) $(FUNC_SDC) flow/write_handoff.tcl
+	mkdir -p $(VIEWS_DIR)
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(FUNC_SDC) \
+	HANDOFF_LEF=$(VIEWS_DIR)/$(TOP).lef HANDOFF_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	HANDOFF_WRITE_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
+		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/abstract.log,8) \
+		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_DB) $(SHIFT_SDC) flow/write_handoff.tcl
+	mkdir -p $(VIEWS_DIR)
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(SHIFT_SDC) \
+	HANDOFF_WRITE_SDC=$@ \
+		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/shift.log,8) \
+		|| { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
+
+# ======================================================================
 # Checks
 # ======================================================================
 
@@ -188,6 +244,12 @@ check-placed: $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/check_placed.tcl
 equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call prove,$(PLACED_NETLIST))
 
+# The final netlist against the RTL. Sign-off's own comparison leaves the
+# row arrays of the register exchange to random runs, and this proves them.
+equivalence-final: EQUIV_DIR = $(realpath $(BUILD))/equiv_final
+equivalence-final: $(FINAL_DIR)/$(TOP).v $(SYNTH_NETLIST)
+	$(call prove,$(FINAL_DIR)/$(TOP).v)
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
@@ -195,6 +257,7 @@ early: $(PLACED_DEF)
 # netlist, before repair adds buffers.
 check-floorplan: $(PLACED_DB)
 	test -f scripts/check_floorplan.tcl
+	mkdir -p $(PLACE_DIR)
 	CHECK_DB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
 		$(call route_script,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log,2) \
 		|| { tail -40 $(PLACE_DIR)/check_floorplan.log; exit 1; }
@@ -221,10 +284,86 @@ loop-equivalence:
 	$(call prove_unit,reliability_update,$(LOOP_REFERENCE),trellis_clk)
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).bench -j 8
+
+# Latency and skew of each clock at each corner, and the plan of the
+# trees: the trellis branch level with the free registers, each SRAM with
+# its read-data registers, and room for four more flops on every leaf
+# that clocks the configuration ring, where sign-off judges clock slew.
+CTS_DIR := $(BUILD)/cts
+
+clock-report: $(ORFS_RESULTS)/4_cts.odb flow/clock_report.tcl
+	mkdir -p $(CTS_DIR)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		case $$corner in tt_*) limit=0.150 ;; *) limit= ;; esac; \
+		REPORT_DB=$< REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+		REPORT_SDC=$(FUNC_SDC) REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_CLOCK_SLEW=$$limit \
+			$(call route_script,flow/clock_report.tcl,$(CTS_DIR)/clock_$$corner.log,8) || status=1; \
+		echo "== $$corner"; sed -n '/^Clocks/,$$p' $(CTS_DIR)/clock_$$corner.log; \
+	done; \
+	exit $$status
+
+# The supplies are fed at the met5 strap ends on the outer edges. The
+# points are found on the final layout and must equal those that
+# signoff/$(TOP).toml lists.
+power-sources: $(FINAL_DB) flow/power_sources.tcl
+	SOURCES_DB=$< SOURCES_OUT=$(FINAL_DIR)/power_sources.toml \
+		$(call route_script,flow/power_sources.tcl,$(FINAL_DIR)/power_sources.log,2)
+	grep '^Power sources' $(FINAL_DIR)/power_sources.log
+	python3 -c 'import sys, tomllib; \
+		found = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
+		listed = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("sources"); \
+		sys.exit(0 if found == listed else sys.argv[2] + ": [power] sources differ from " + sys.argv[1])' \
+		$(FINAL_DIR)/power_sources.toml signoff/$(TOP).toml
+
+# ======================================================================
+# Scan and reset simulations
+# ======================================================================
+
+SRAM_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).sv)
+DFT_DIR     := $(BUILD)/dft
+
+# The chain record is written by the stitch after global placement, and
+# the placed and the final netlist must both shift in that order.
+scan-shift: $(FINAL_DIR)/$(TOP).v
+	python3 scripts/scan_shift.py --netlist $< --chains $(ORFS_RESULTS)/scan_chains.tsv \
+		--simulator $(SIMULATE) --models $(SRAM_MODELS) --out $(DFT_DIR)/scan_shift
+
+scan-shift-placed: $(PLACED_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --chains $(ORFS_RESULTS)/scan_chains.tsv \
+		--simulator $(SIMULATE) --models $(SRAM_MODELS) --out $(DFT_DIR)/scan_shift_placed
+
+scan-shift-negative: $(FINAL_DIR)/$(TOP).v
+	tests/scan/check_negative.sh $< $(ORFS_RESULTS)/scan_chains.tsv \
+		--simulator $(SIMULATE) --models $(SRAM_MODELS)
+
+four-state:
+	python3 scripts/four_state.py --simulator $(SIMULATE) --models $(SRAM_MODELS) --out $(DFT_DIR)/four_state
+
+four-state-negative:
+	tests/four_state/check_negative.sh --simulator $(SIMULATE) --models $(SRAM_MODELS)
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The sign-off command and the project's own checks all run, so that
+# every verdict is seen, and any failure fails the target. A run that
+# renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
+SIGNOFF_CHECKS := equivalence-final scan-shift four-state check-floorplan power-sources clock-report
+
+SIGNOFF_FLAGS ?=
 
 signoff: gds
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "==== $$check"; \
+		$(MAKE) --no-print-directory -o $(FINAL_DB) -o $(PLACED_DB) -o $(ORFS_RESULTS)/4_cts.odb $$check \
+			|| { status=1; echo "==== $$check failed"; }; \
+	done; \
+	exit $$status
 
 # ======================================================================
 # Continuous integration
@@ -232,14 +371,14 @@ signoff: gds
 
 # Steps after placement take the placed database as it stands, so that a
 # failed placement is not run again by each of them.
-CI_STEPS  := bench synth place check-placed equivalence early check-floorplan
+CI_STEPS  := bench four-state synth place check-placed equivalence early check-floorplan scan-shift-placed
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "==== $$step"; \
-		case $$step in synth|place|bench) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		case $$step in synth|place|bench|four-state) options= ;; *) options="$(CI_PLACED)" ;; esac; \
 		if $(MAKE) --no-print-directory $$options $$step; then \
 			passed=$$((passed + 1)); \
 		else \

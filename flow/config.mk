@@ -68,7 +68,9 @@ export MACRO_PLACE_HALO = 10 10
 export PRE_IO_PLACEMENT_TCL  = $(PROJECT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT)/flow/tie_padding.tcl
-export PLACE_DENSITY         = 0.60
+# At 0.60 the trellis logic packed against the south-west corner of the
+# first survivor bank, and global routing overflowed there by 21 tracks.
+export PLACE_DENSITY         = 0.45
 
 # Extracted wires load the nets more than the estimates that repair works
 # from. Repair aims this much under the slew and capacitance limits.
@@ -86,13 +88,20 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/tie_padding.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
+# One tree per clock. The trellis registers sit behind u_trellis_gate and
+# exchange data with free registers every cycle, so the gated branch is
+# balanced against the free ones. The SRAM clock pins are sinks of the
+# same tree, at the insertion delay of the registers beside them.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets
+
 # ======================================================================
 # Routing
 # ======================================================================
 
-export MIN_ROUTING_LAYER    = met1
-export MAX_ROUTING_LAYER    = met4
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tie_padding.tcl
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
 # ======================================================================
 # Final report

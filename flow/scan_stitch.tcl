@@ -391,9 +391,11 @@ proc build_tree {root limit leaf_cell trunk_cell} {
     set items [lmap iterm $loads {concat [pin_location $iterm] [list $iterm]}]
     set next_loads {}
     foreach group [split_groups $items $limit] {
-      set name "scan_enable_[incr ::scan_enable_count]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A cell and a net of one name break netlist readers, so the two
+      # names differ.
+      set number [incr ::scan_enable_count]
+      set buffer [odb::dbInst_create $block $master scan_enable_buffer_$number]
+      set net [odb::dbNet_create $block scan_enable_net_$number]
       set x 0
       set y 0
       foreach item $group {

@@ -1,0 +1,51 @@
+..
+   ----------------------------------------------------------------------
+   index.rst
+   Table of layout runs of the equalizer
+   ----------------------------------------------------------------------
+
+=================
+Runs of the block
+=================
+
+1 Runs
+======
+
+Every layout run that decided something is listed below, with its
+record. Whole sign-off runs take about 20 minutes on 8 cores, and a
+build from synthesis to GDS about 70 seconds. Runs 2 to 9 were made on
+the commit shown with the flow and sign-off changes that landed with
+these records. The RTL of a99bc7c and 8f41e9d is the same.
+
+WNS and hold are the worst setup and hold slack, positive where met, and
+come from sign-off with extracted parasitics where the stage is a
+sign-off, and from the flow's final report otherwise. Overflow is the
+excess over the adjusted capacity at the end of global routing. DRC is
+the count of sign-off's routing check and KLayout deck, with the
+router's own report in parentheses. Area is the standard-cell area
+without taps and fill.
+
+===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
+No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (um2)  Record
+===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
+1    signoff-1        a99bc7c  GDS, sign-off FAIL  +0.403    0         +0.131     22        0 (35)    307,003     signoff_1.rst
+2    signoff-2        8f41e9d  GDS, sign-off FAIL  +0.385    0         +0.129     21        0 (35)    307,067     signoff_2.rst
+3    density 0.55     a99bc7c  GDS, flow report    +0.85     0         not read   4         (35)      not read    place_density.rst
+4    density 0.50     a99bc7c  GDS, flow report    +0.50     0         not read   1         (35)      not read    place_density.rst
+5    density 0.45     a99bc7c  GDS, flow report    +0.37     0         not read   0         (35)      not read    place_density.rst
+6    signoff-3        8f41e9d  GDS, sign-off OPEN  +0.494    0         +0.134     0         0 (35)    315,820     signoff_3.rst
+7    skew 0.08        58b42e1  GDS, flow report    +0.29     0         not read   2         not read  not read    clock_skew.rst
+8    skew 0.08, 0.40  58b42e1  GDS, flow report    +0.71     0         not read   0         not read  not read    clock_skew.rst
+9    signoff-4        58b42e1  GDS, sign-off OPEN  +0.476    0         +0.126     0         0 (35)    308,866     signoff_4.rst
+===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
+
+2 Open items
+============
+
+The one open item of the last run stands in ``signoff/pending``. The
+rtl check pairs the bits of the register exchange's row arrays with the
+wrong entries, which is a fault of the command. The final netlist is
+proved equal to the RTL by ``make equivalence-final`` in its place. The
+block is not signed off while this item is open.
+
+The mutant survivors and their answers are in mutants.rst.
