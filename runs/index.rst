@@ -14,8 +14,9 @@ Runs of the block
 Every layout run that decided something is listed below, with its
 record. Whole sign-off runs take about 20 minutes on 8 cores, and a
 build from synthesis to GDS about 70 seconds. Runs 2 to 9 were made on
-the commit shown with the flow and sign-off changes that landed with
-these records. The RTL of a99bc7c and 8f41e9d is the same.
+the commit shown with flow and sign-off changes that landed later, in
+commit 4274e7c, and run 10 on the tree of that commit. The RTL of a99bc7c
+and 8f41e9d is the same, and so is that of 58b42e1 and 4274e7c.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -37,15 +38,14 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 7    skew 0.08        58b42e1  GDS, flow report    +0.29     0         not read   2         not read  not read    clock_skew.rst
 8    skew 0.08, 0.40  58b42e1  GDS, flow report    +0.71     0         not read   0         not read  not read    clock_skew.rst
 9    signoff-4        58b42e1  GDS, sign-off OPEN  +0.476    0         +0.126     0         0 (35)    308,866     signoff_4.rst
+10   signoff-5        4274e7c  GDS, sign-off PASS  +0.476    0         +0.126     0         0 (35)    308,866     signoff_5.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
-The one open item of the last run stands in ``signoff/pending``. The
-rtl check pairs the bits of the register exchange's row arrays with the
-wrong entries, which is a fault of the command. The final netlist is
-proved equal to the RTL by ``make equivalence-final`` in its place. The
-block is not signed off while this item is open.
+The last run, signoff-5, ended SIGNOFF PASS with every own check passed,
+and no item is pending. Its figures stand in
+``runs/signoff.csv``.
 
 The mutant survivors and their answers are in mutants.rst.
