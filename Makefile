@@ -12,7 +12,7 @@ KIT   := $(PDK_ROOT)/sky130A/libs.ref
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds views signoff ci clean
+.PHONY: all synth floorplan place cts route gds views picture signoff ci clean
 .PHONY: check-placed equivalence equivalence-final early check-floorplan bench trace-compare loop-equivalence FORCE
 .PHONY: clock-report power-sources scan-shift scan-shift-placed scan-shift-negative four-state four-state-negative
 
@@ -164,6 +164,14 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_DB) flow/write_views.tcl
 		$(call route_script,flow/write_views.tcl,$(PLACE_DIR)/views.log,2)
 
 gds: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+
+# The README's picture of the final layout, drawn by OpenROAD's viewer.
+picture: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_RESOLUTION=3.2 \
+		PICTURE_PNG=doc/images/$(TOP)_layout.png \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DB) flow/write_views.tcl
 	mkdir -p $(FINAL_DIR)

@@ -209,6 +209,15 @@ keeps 4.45 ns at its worst row register, and no endpoint falls below
 value into the survivor word (``u_survivor_store.write_word``), which the
 clamp also lengthens. It keeps 3.35 ns in the base.
 
+These figures come from the trial against the base of commit c99222b,
+placed at a density of 0.60. The trial was repeated against the base of
+commit 4274e7c, the signed-off layout, placed at 0.45 (``make eco-trial``,
+build/sova/eco/trial/report.txt). There the worst slack from the delta
+registers to the rows is 4.202 ns in the base and 2.478 ns in the
+revision, so the clamp costs 1.72 ns (median change 1.99 ns), and no base
+endpoint falls below 1.72 + 0.5 = 2.22 ns. The base also keeps the larger
+reserve of the first trial, 2.75 ns, at every row register.
+
 Synthesis of the copy, less the base, is listed below.
 
 ================================  ==========  ==========  ========  =====

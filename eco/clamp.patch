@@ -1,20 +1,18 @@
 diff --git a/model/README.rst b/model/README.rst
-index a09fe28..81ae1c1 100644
+index 9e5a52b..2802dd0 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -15,10 +15,11 @@ Reference model
- with NumPy. It follows the data path of the specification step by step: CIC
- decimation modulo 2^28, the timing interpolator, the NCO and derotator, the
- matched filter, the differential branch metrics, add-compare-select with
--normalization, the register-exchange reliability update, exit values,
--survivor words, traceback, soft bits, the choice of the best hypothesis and
--the output beats. Burst framing (limit, cut and dropped bursts) is modelled
+@@ -16,9 +16,10 @@ with NumPy. It follows the data path of the specification step by step: CIC
+ decimation modulo 2^28 with registered integrators, the timing interpolator,
+ the NCO and derotator, the matched filter, the differential branch metrics,
+ add-compare-select with normalization, the register-exchange reliability
+-update, exit values, survivor words, traceback, soft bits, the choice of the
+-best hypothesis and the output beats. Burst framing (limit, cut and dropped bursts) is modelled
 -on the accepted sample stream.
-+normalization, the register-exchange reliability update with the metric
-+difference clamped at the ring's ceiling, exit values, survivor words,
-+traceback, soft bits, the choice of the best hypothesis and the output
-+beats. Burst framing (limit, cut and dropped bursts) is modelled on the
-+accepted sample stream.
++update with the metric difference clamped at the ring's ceiling, exit
++values, survivor words, traceback, soft bits, the choice of the best
++hypothesis and the output beats. Burst framing (limit, cut and dropped
++bursts) is modelled on the accepted sample stream.
  
  The model reads its constants from the RTL packages, so that it follows the
  RTL: the reliability depth L from ``RELIABILITY_DEPTH`` in
@@ -267,7 +265,7 @@ index 757818b..495cb43 100644
  
  endmodule
 diff --git a/rtl/reliability_update.sv b/rtl/reliability_update.sv
-index af147e4..dcb812e 100644
+index 2ac5f32..57ae661 100644
 --- a/rtl/reliability_update.sv
 +++ b/rtl/reliability_update.sv
 @@ -12,6 +12,7 @@ module reliability_update
@@ -278,9 +276,9 @@ index af147e4..dcb812e 100644
    input  logic [2:0]                                             best_state,
    input  logic [2:0]                                             tail_state,
    output logic [RELIABILITY_BITS-1:0]                            exit_reliability,
-@@ -28,6 +29,14 @@ module reliability_update
-   logic                        hard        [STATE_COUNT][FIRST_STORED:LAST_STORED];
-   logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][FIRST_STORED:LAST_STORED];
+@@ -30,6 +31,14 @@ module reliability_update
+   logic                        hard        [STATE_COUNT][STORED_COUNT];
+   logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][STORED_COUNT];
    logic [RELIABILITY_BITS-1:0] exit_value  [STATE_COUNT];
 +  logic [RELIABILITY_BITS-1:0] delta_limit;
 +
@@ -293,7 +291,7 @@ index af147e4..dcb812e 100644
  
    // ==================================================================
    // Row update
-@@ -37,9 +46,11 @@ module reliability_update
+@@ -39,9 +48,11 @@ module reliability_update
      localparam int UPPER = (state >> 1) | 4;
      localparam int LOWER = state >> 1;
  
@@ -305,7 +303,7 @@ index af147e4..dcb812e 100644
 +    assign state_delta      = (registered_delta > delta_limit) ? delta_limit : registered_delta;
  
      always_ff @(posedge trellis_clk) begin
-       hard[state][FIRST_STORED]        <= decision[state];
+       hard[state][0]        <= decision[state];
 diff --git a/rtl/sova.sv b/rtl/sova.sv
 index 7dfa243..d892687 100644
 --- a/rtl/sova.sv
@@ -359,7 +357,7 @@ index a20c686..8635f5d 100644
    // sample path
    localparam int SAMPLE_BITS       = 16;
 diff --git a/tb/sova_tb.sv b/tb/sova_tb.sv
-index 5cc3b0c..36769c6 100644
+index 03aca7e..e0d09e1 100644
 --- a/tb/sova_tb.sv
 +++ b/tb/sova_tb.sv
 @@ -11,7 +11,7 @@ module sova_tb;
@@ -371,7 +369,7 @@ index 5cc3b0c..36769c6 100644
    localparam int  MAX_BURSTS         = 256;
    localparam int  MAX_CONFIGS        = 64;
    localparam int  MAX_SAMPLES        = 1 << 17;
-@@ -35,7 +35,7 @@ module sova_tb;
+@@ -36,7 +36,7 @@ module sova_tb;
    localparam real RING_PERIOD_NS     = 100.0;
    localparam real RING_PHASE_NS      = 3.331;
  
@@ -380,7 +378,7 @@ index 5cc3b0c..36769c6 100644
  
    // run kinds
    localparam int RUN_WORKLOAD    = 0;
-@@ -50,6 +50,7 @@ module sova_tb;
+@@ -51,6 +51,7 @@ module sova_tb;
    localparam int RUN_BOTH_RESETS = 9;
    localparam int RUN_RESET_SWEEP = 10;
    localparam int RUN_HYPOTHESES  = 11;
@@ -388,7 +386,7 @@ index 5cc3b0c..36769c6 100644
  
    // ring host states
    localparam int HOST_IDLE         = 0;
-@@ -391,6 +392,8 @@ module sova_tb;
+@@ -393,6 +394,8 @@ module sova_tb;
        run_kind      = RUN_HYPOTHESES;
        gap_percent   = 10;
        ready_percent = 70;

@@ -48,4 +48,5 @@ The last run, signoff-5, ended SIGNOFF PASS with every own check passed,
 and no item is pending. Its figures stand in
 ``runs/signoff.csv``.
 
-The mutant survivors and their answers are in mutants.rst.
+The mutant survivors and their answers are in mutants.rst, and the cell
+counts by unit with the choice of reliability depth in synthesis.rst.

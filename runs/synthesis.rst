@@ -1,0 +1,62 @@
+..
+   ----------------------------------------------------------------------
+   synthesis.rst
+   Cell counts and the choice of reliability depth
+   ----------------------------------------------------------------------
+
+=====================================
+Synthesis and the reliability depth
+=====================================
+
+1 Depth 20
+==========
+
+The first synthesis of the whole design (commit c17c295, reliability
+depth 20, slow corner, registers kept, flat) gave 22,772 cells and
+3,401 registers, 0.22 mm2 of standard cells beside 1.93 mm2 of SRAMs. The
+count by unit (modules kept) was 22,860, 64% of the planned 36,000. The
+synthesis estimate missed the clock by 2.35 ns on the add-compare-select
+loop (13.87 ns, a ripple of nand2 and o21ai cells over the add and the
+compare); after placement and repair the worst slack was +0.44 ns with
+ideal clocks, on the ``chan_first`` to ``chan_ready`` feed-through, and
+the ACS loop had +0.80 ns.
+
+2 Depth 28
+==========
+
+Each step of depth adds 56 register-exchange flops and about 290 cells,
+so the depth that comes nearest 36,000 cells within the allowed 12 to 28
+is 28 (commit 98d682c). The whole netlist then has 25,309 cells (25,298
+without buffers and ties, sign-off's figure) and 3,897 registers, about
+30% below the plan. The shortfall comes from the matched filter's
+constant taps, the differential branch metrics and the register exchange,
+which stores only entries 3 to 27 of each row because entries 0 to 2
+settle to constants. Nothing was padded and nothing cut.
+
+The count by unit below comes from the synthesis that keeps every module
+(``make synth``, build/sova/units/cells_by_unit.txt) at commit 58b42e1.
+
+=======================  ======  =========  ======
+Unit                      Cells  Registers   SRAMs
+=======================  ======  =========  ======
+reliability_update        7,156      1,400       0
+derotator                 3,644        138       0
+cic_decimator             3,096        582       0
+branch_metric             2,852        193       0
+acs_array                 2,009        139       0
+timing_interpolator       1,358        206       0
+matched_filter            1,287        179       0
+nco                         817        112       0
+hypothesis_control          744        143       0
+traceback                   594        236       0
+config_ring                 578        191       0
+sample_ring                 419        209       4
+survivor_store              188         85       2
+soft_stream                 163         56       0
+soft_store                   48         22       2
+glue and synchronizers       89          6       0
+Total                    25,042      3,897       8
+=======================  ======  =========  ======
+
+The flat synthesis of the same commit has 25,309 cells; the difference is
+logic that flat synthesis shares across module boundaries.
