@@ -379,7 +379,7 @@ signoff: gds
 
 # Steps after placement take the placed database as it stands, so that a
 # failed placement is not run again by each of them.
-CI_STEPS  := bench four-state synth place check-placed equivalence early check-floorplan scan-shift-placed
+CI_STEPS  := bench four-state synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
