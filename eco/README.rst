@@ -218,6 +218,12 @@ revision, so the clamp costs 1.72 ns (median change 1.99 ns), and no base
 endpoint falls below 1.72 + 0.5 = 2.22 ns. The base also keeps the larger
 reserve of the first trial, 2.75 ns, at every row register.
 
+After routing, ``make eco-routed-reserve`` times the same paths of the
+signed-off base (commit 4274e7c) with the slow-corner parasitics that
+sign-off extracted and the built clock tree. The worst slack from the
+delta registers into the rows is 3.231 ns, above the larger reserve of
+2.75 ns, so every such path keeps the clamp's delay plus 0.5 ns.
+
 Synthesis of the copy, less the base, is listed below.
 
 ================================  ==========  ==========  ========  =====

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # ======================================================================
-# Placed database
+# Placed or routed database
 # ======================================================================
 
 foreach lib $::env(DELTA_LIBS) {
@@ -13,7 +13,14 @@ foreach lib $::env(DELTA_LIBS) {
 read_db $::env(DELTA_DB)
 read_sdc $::env(DELTA_SDC)
 source $::env(DELTA_RC)
-estimate_parasitics -placement
+
+# A routed database is timed with the sign-off extraction and its clock tree
+if {[info exists ::env(DELTA_SPEF)] && $::env(DELTA_SPEF) ne ""} {
+  read_spef $::env(DELTA_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # ======================================================================
 # Paths

@@ -3,7 +3,7 @@
 # Patched copy, bench and trial run of the clamp
 # ----------------------------------------------------------------------
 
-.PHONY: eco-tree eco-bench eco-trial
+.PHONY: eco-tree eco-bench eco-trial eco-routed-reserve
 
 ECO_DIR   := $(BUILD)/eco
 ECO_TREE  := $(ECO_DIR)/tree
@@ -91,3 +91,17 @@ eco-trial: $(ECO_TREE)/patched $(PLACED_DB) $(SYNTH_NETLIST) $(UNITS_DIR)/cells_
 		--paths $(ECO_TRIAL)/base $(ECO_TRIAL)/revision > $(ECO_TRIAL)/report.txt \
 		|| { cat $(ECO_TRIAL)/report.txt; exit 1; }
 	cat $(ECO_TRIAL)/report.txt
+
+# The reserve on the routed base, with the parasitics that the last whole
+# sign-off run extracted at the slow corner.
+SIGNOFF_SPEF ?= build/signoff/sova/parasitics/ss_100C_1v60.spef
+
+eco-routed-reserve: $(FINAL_DB) $(ECO_PATH_LIBS) eco/delta_paths.tcl
+	test -f $(SIGNOFF_SPEF)
+	rm -rf $(ECO_TRIAL)/routed && mkdir -p $(ECO_TRIAL)/routed
+	DELTA_DB=$(FINAL_DB) DELTA_OUT=$(ECO_TRIAL)/routed DELTA_SDC=$(FUNC_SDC) DELTA_LIBS="$(ECO_PATH_LIBS)" \
+		DELTA_RC=$(PLATFORM)/setRC.tcl DELTA_SPEF=$(SIGNOFF_SPEF) \
+		$(call route_script,eco/delta_paths.tcl,$(ECO_TRIAL)/routed/paths.log,2) \
+		|| { tail -20 $(ECO_TRIAL)/routed/paths.log; exit 1; }
+	grep -m1 -A3 -i "slack\|endpoint" $(ECO_TRIAL)/routed/worst_path.txt | head -5
+	head -12 $(ECO_TRIAL)/routed/endpoints.txt

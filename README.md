@@ -40,7 +40,7 @@ into and out of the SRAMs rest on their typical-only timing views with a
 | SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | sign-off goals |
 | Cells (planned about 36,000) | ceiling 72,000 | 25,298 logic cells | sign-off size |
 | DRC and LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes) | sign-off drc, lvs |
-| ECO reserve on metric-difference-to-row paths | clamp delay + 0.5 ns | clamp 2.25 ns (c99222b) and 1.72 ns (4274e7c); the signed-off base keeps 4.20 ns, at least 2.75 ns needed | `make eco-trial`, `eco/README.rst` |
+| ECO reserve on metric-difference-to-row paths | clamp delay + 0.5 ns | clamp 2.25 ns (c99222b) and 1.72 ns (4274e7c); the signed-off base keeps 4.20 ns placed and 3.23 ns routed, at least 2.75 ns needed | `make eco-trial`, `eco/README.rst` |
 
 ## Status
 
