@@ -18,6 +18,10 @@ the commit shown with flow and sign-off changes that landed later, in
 commit 4274e7c, and run 10 on the tree of that commit. The RTL of a99bc7c
 and 8f41e9d is the same, and so is that of 58b42e1 and 4274e7c.
 
+Runs 11 and 12 are the trial runs of the ECO copy; their WNS is the
+worst slack from the metric-difference registers into the reliability
+rows.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -39,6 +43,8 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 8    skew 0.08, 0.40  58b42e1  GDS, flow report    +0.71     0         not read   0         not read  not read    clock_skew.rst
 9    signoff-4        58b42e1  GDS, sign-off OPEN  +0.476    0         +0.126     0         0 (35)    308,866     signoff_4.rst
 10   signoff-5        4274e7c  GDS, sign-off PASS  +0.476    0         +0.126     0         0 (35)    308,866     signoff_5.rst
+11   eco-trial-1      c99222b  placed, ECO copy    +2.199    0         not read   not read  not read  not read    eco/README.rst
+12   eco-trial-2      2ebeffa  placed, ECO copy    +2.478    0         not read   not read  not read  not read    eco/README.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
