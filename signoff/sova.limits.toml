@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 72000                 # ceiling, twice the planned 36,000
+cells = 51000                 # ceiling, twice the measured 25,300 at depth 28
 
 [limits]
 ir_drop_pct = 3
@@ -111,3 +111,8 @@ max    = 2400
 [[goal]]
 figure = "macro_area_um2"
 min    = 1926000
+
+# outline frozen with the RTL: 2972.52 um x 2341.92 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max    = 6961405
