@@ -25,11 +25,12 @@ module reliability_update
   localparam int FIRST_STORED = STATE_BITS;
   localparam int STORED_COUNT = RELIABILITY_DEPTH - STATE_BITS;
 
-  // Stored entry e sits at index e - FIRST_STORED, so that every tool numbers
-  // the row bits alike.
-  logic                        hard        [STATE_COUNT][STORED_COUNT];
-  logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][STORED_COUNT];
-  logic [RELIABILITY_BITS-1:0] exit_value  [STATE_COUNT];
+  // Stored entry e sits at index e - FIRST_STORED. Each row is a packed
+  // vector because readers flatten an unpacked row from its far end, and a
+  // packed row has one bit order in every tool.
+  logic [STORED_COUNT-1:0]                       hard        [STATE_COUNT];
+  logic [STORED_COUNT-1:0][RELIABILITY_BITS-1:0] reliability [STATE_COUNT];
+  logic [RELIABILITY_BITS-1:0]                   exit_value  [STATE_COUNT];
 
   // ==================================================================
   // Row update

@@ -353,15 +353,3 @@ sources.VGND = [
   ["met5", 2962.40, 1139.68],
   ["met5", 2962.40, 1166.88],
 ]
-
-# ----------------------------------------------------------------------
-# Comparison with the RTL
-# ----------------------------------------------------------------------
-
-# The comparison reads the two-dimensional row arrays as flat vectors and
-# pairs their bits with other entries, so these registers are compared
-# over its random runs instead. The equivalence checker proves the final
-# netlist equal to the RTL (make equivalence-final).
-[[retimed]]
-registers = ["u_reliability_update.*", "u_traceback.tail*"]
-reason    = "the row arrays are paired bit by bit with other entries by the comparison, so they rest on its random runs; the equivalence checker proves them (make equivalence-final)"
