@@ -265,7 +265,7 @@ index 757818b..495cb43 100644
  
  endmodule
 diff --git a/rtl/reliability_update.sv b/rtl/reliability_update.sv
-index 2ac5f32..57ae661 100644
+index d2e9c36..3168d57 100644
 --- a/rtl/reliability_update.sv
 +++ b/rtl/reliability_update.sv
 @@ -12,6 +12,7 @@ module reliability_update
@@ -276,11 +276,11 @@ index 2ac5f32..57ae661 100644
    input  logic [2:0]                                             best_state,
    input  logic [2:0]                                             tail_state,
    output logic [RELIABILITY_BITS-1:0]                            exit_reliability,
-@@ -30,6 +31,14 @@ module reliability_update
-   logic                        hard        [STATE_COUNT][STORED_COUNT];
-   logic [RELIABILITY_BITS-1:0] reliability [STATE_COUNT][STORED_COUNT];
-   logic [RELIABILITY_BITS-1:0] exit_value  [STATE_COUNT];
-+  logic [RELIABILITY_BITS-1:0] delta_limit;
+@@ -31,6 +32,14 @@ module reliability_update
+   logic [STORED_COUNT-1:0]                       hard        [STATE_COUNT];
+   logic [STORED_COUNT-1:0][RELIABILITY_BITS-1:0] reliability [STATE_COUNT];
+   logic [RELIABILITY_BITS-1:0]                   exit_value  [STATE_COUNT];
++  logic [RELIABILITY_BITS-1:0]                   delta_limit;
 +
 +  // ==================================================================
 +  // Metric difference clamp
@@ -291,7 +291,7 @@ index 2ac5f32..57ae661 100644
  
    // ==================================================================
    // Row update
-@@ -39,9 +48,11 @@ module reliability_update
+@@ -40,9 +49,11 @@ module reliability_update
      localparam int UPPER = (state >> 1) | 4;
      localparam int LOWER = state >> 1;
  
