@@ -102,6 +102,7 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/post_detail_route.tcl
 
 # ======================================================================
 # Final report
