@@ -122,10 +122,14 @@ set_output_delay {*}$ring_outside -min 0.0          [get_ports scan_out[8]]
 set crossing_bound [expr {min($core_period, $ring_period)}]
 
 # The core reads the ring fields without a copy, and the hold protocol
-# keeps them still while it does. Bound the wires to one core period and
-# leave out hold, which no field can break while it holds still.
+# keeps them still while it does. The host releases ring_hold after the
+# last shift edge, and the release reaches the core through a two-flop
+# synchronizer, so no field is read within two core periods of its last
+# change. Bound the wires to that and leave out hold, which no field can
+# break while it holds still.
+set field_bound [expr {2 * $core_period}]
 set ring_fields [get_cells u_config_ring.chain*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $ring_fields -to [get_clocks clk]
+set_max_delay $field_bound -ignore_clock_latency -from $ring_fields -to [get_clocks clk]
 set_false_path -hold -from $ring_fields -to [get_clocks clk]
 
 # The held flag returns to the ring through a two-flop synchronizer.

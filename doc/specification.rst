@@ -70,10 +70,12 @@ Parameter                Value            Meaning
 
 L sets the size of the reliability update and was chosen from the first
 synthesis as the value from 12 to 28 that brings the block nearest the
-planned 36,000 cells, which is 28. Even at 28 the netlist stays about 30%
-below the plan, because the matched filter has constant taps, the branch
-metrics are differential and only entries 3 to L-1 of the register exchange
-are stored (section 3.8). No logic was added to reach the planned size.
+first estimate of 36,000 cells, which is 28. Even at 28 the netlist stays
+about 30% below that estimate, because the matched filter has constant taps,
+the branch metrics are differential and only entries 3 to L-1 of the
+register exchange are stored (section 3.8). The planned size was corrected
+after trial synthesis to about 25,300 cells at L = 28, and the cell ceiling
+is 51,000, twice that figure. No logic was added to reach a size.
 Throughput does not depend on L.
 
 ====================
@@ -590,6 +592,10 @@ Ring fields         ring to core      No copy. Static while held or in core rese
 The ring fields carry no synchronizer. The hold handshake keeps them still
 whenever the core can use them, and a ring reset also resets the core. This
 is the reason that the constraints treat the field paths as asynchronous.
+Their wires are bound to two core periods, because the host releases
+``ring_hold`` only after the last shift edge and the release reaches the
+core through the two-flop synchronizer, so no field is read within two core
+periods of its last change.
 
 6.3 Resets
 ----------
@@ -682,7 +688,9 @@ plan's outline of 3.0 x 2.36 mm assumed 0.40 mm2 of cells and taps, and the
 smaller netlist (section 1.2) shrank the die to the figures above. Sign-off
 measures utilization on the bounding box of the core, so the frozen outline
 is locked as the bounding box's die area, and the floorplan check in CI
-measures the 44% on the L.
+measures the 44% on the L. The die area is held as a goal of at most
+6,961,405 um2, the bounding box of the outline frozen at RTL freeze, which
+sign-off's goals check compares with the final layout.
 
 7.2 Macro placement
 -------------------
@@ -834,8 +842,8 @@ because the SRAM power is only what their Liberty views state plus the
 ==========================================  ======================  ======================
 Figure                                      Target or plan          Measured
 ==========================================  ======================  ======================
-Standard cells, flat netlist                36,000 planned          25,298 (buffers and
-                                                                    ties aside)
+Standard cells, flat netlist                about 25,300 planned,   25,298 (buffers and
+                                            ceiling 51,000          ties aside)
 Registers                                                           3,897
 Cells and taps, final layout                0.40 mm2 planned        0.358 mm2
 Utilization on the core's bounding box      about 33%               33.3%

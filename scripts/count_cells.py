@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter
 
-PLANNED_CELLS = 36000
+PLANNED_CELLS = 25300
 REGISTER = re.compile(r"__(s?e?df|dl)[a-z]*_\d+$")
 MACRO = re.compile(r"^sky130_sram_")
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
