@@ -105,3 +105,90 @@ eco-routed-reserve: $(FINAL_DB) $(ECO_PATH_LIBS) eco/delta_paths.tcl
 		|| { tail -20 $(ECO_TRIAL)/routed/paths.log; exit 1; }
 	grep -m1 -A3 -i "slack\|endpoint" $(ECO_TRIAL)/routed/worst_path.txt | head -5
 	head -12 $(ECO_TRIAL)/routed/endpoints.txt
+
+# ======================================================================
+# Layout ECO on the routed base
+# ======================================================================
+
+ECO_CLAMP   := $(ECO_DIR)/clamp
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_FINAL   := $(ECO_DIR)/final
+ECO_RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/$(TOP)/eco
+ECO_DB      := $(ECO_LAYOUT)/$(TOP).odb
+
+.PHONY: eco-layout
+
+# The clamp of one state, synthesized alone from the patch's expression,
+# as a list of cells for the layout script.
+$(ECO_CLAMP)/clamp_cells.tcl: eco/metric_clamp.sv eco/metric_clamp.sdc eco/clamp_cells.py
+	rm -rf $(ECO_CLAMP)
+	$(call synthesize_clamp,$(ECO_CLAMP)) || { tail -20 $(ECO_CLAMP)/synth.log; exit 1; }
+	python3 eco/clamp_cells.py $(ECO_CLAMP)/metric_clamp.v $@
+
+# The edit, placement in free sites and incremental routing, on a copy of
+# the base's final database.
+$(ECO_DB): $(FINAL_DB) $(ECO_CLAMP)/clamp_cells.tcl eco/eco_layout.tcl
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
+	ECO_START_DB=$(FINAL_DB) ECO_CLAMP_CELLS=$(ECO_CLAMP)/clamp_cells.tcl ECO_OUT_DB=$@.partial \
+	ECO_REPORT=$(ECO_LAYOUT)/changes.tsv ECO_DRC_REPORT=$(ECO_LAYOUT)/route_drc.rpt \
+		$(call route_script,eco/eco_layout.tcl,$(ECO_LAYOUT)/eco.log,8) \
+		|| { grep -E 'ECO|ERROR' $(ECO_LAYOUT)/eco.log | tail -20; exit 1; }
+	grep '^ECO' $(ECO_LAYOUT)/eco.log
+	mv $@.partial $@
+
+# Sizing on the paths that the ECO made, timed with the slow corner's
+# extraction.
+ECO_REPAIRED_DB := $(ECO_LAYOUT)/$(TOP)_repaired.odb
+
+$(ECO_REPAIRED_DB): $(ECO_DB) eco/eco_repair.tcl $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIBS)
+	ECO_IN_DB=$(ECO_DB) ECO_OUT_DB=$@.partial ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_SDC=$(FUNC_SDC) \
+	ECO_RC_RULES=$(RC_RULES).max.calibre ECO_REPORT=$(ECO_LAYOUT)/repair.tsv \
+	ECO_DRC_REPORT=$(ECO_LAYOUT)/repair_drc.rpt \
+		$(call route_script,eco/eco_repair.tcl,$(ECO_LAYOUT)/repair.log,8) \
+		|| { grep -E 'ECO|ERROR|Error' $(ECO_LAYOUT)/repair.log | tail -20; exit 1; }
+	grep '^ECO' $(ECO_LAYOUT)/repair.log
+	mv $@.partial $@
+
+# The flow's final report and GDS merge run on the edited database as a
+# variant of the flow.
+$(ECO_RESULTS)/6_final.odb: $(ECO_REPAIRED_DB) $(FUNC_SDC)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_REPAIRED_DB) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FUNC_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || { tail -20 $(ECO_LAYOUT)/final.log; exit 1; }
+
+$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v &: $(ECO_RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(ECO_FINAL)
+	VIEW_DB=$< VIEW_DEF=$(ECO_FINAL)/$(TOP).def VIEW_NETLIST=$(ECO_FINAL)/$(TOP).v \
+		$(call route_script,flow/write_views.tcl,$(ECO_FINAL)/views.log,2)
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+# The chain record of the revision: the base's, with the ceiling flops
+# after chain[187] in the ring clock's chain.
+$(ECO_FINAL)/scan_chains.tsv: $(ORFS_RESULTS)/scan_chains.tsv eco/eco_chains.py
+	mkdir -p $(@D)
+	python3 eco/eco_chains.py $< $@
+
+eco-layout: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).odb \
+	$(ECO_FINAL)/scan_chains.tsv
+
+# Sign-off reads the patched copy's sources through a design description
+# whose paths lead into the copy.
+$(ECO_DIR)/design.json: $(ECO_TREE)/patched eco/eco_design.py
+	python3 eco/eco_design.py $(ECO_TREE) $@
+
+# The patched RTL's own netlist, which the ECO's netlist is compared with.
+ECO_SYNTH := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
+
+$(ECO_SYNTH): $(ECO_TREE)/patched
+	$(ECO_MAKE) synth
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SYNTH) $(ECO_DIR)/design.json
