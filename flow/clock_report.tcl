@@ -1,27 +1,26 @@
 # ----------------------------------------------------------------------
 # clock_report.tcl
-# Latency, skew and the clock plan of a built tree
+# Latency, skew, slew and the clock plan of the routed trees
 # ----------------------------------------------------------------------
 
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)
+
+set spef $::env(REPORT_SPEF)
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-source $::env(REPORT_RC)
-estimate_parasitics -placement
+
+# The port budgets ask for clock arrivals while the constraints are read,
+# and the timer then keeps nets reduced without the port loads that follow.
+# Reading the parasitics again brings those loads in.
+read_spef $spef
 
 set block [ord::get_db_block]
+set plan [expr {$::env(REPORT_MODE) eq "func"}]
 set failures 0
-
-# Bounds of the plan, in ns. Gated and free registers exchange data every
-# cycle, so their branches stay level. Each SRAM is read into the
-# registers beside it, and its clock pins keep to them as closely as
-# sign-off keeps a port register to the mean arrival, 2% of the period.
-set branch_bound 0.05
-set sram_bound   [expr {0.02 * [get_property [get_clocks clk] period]}]
-set ring_spare   4
 
 proc fail {text} {
   global failures
@@ -43,8 +42,17 @@ proc summary {label values} {
     [lindex $sorted 0] [mean $values] [lindex $sorted end]]
 }
 
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc lib_cell {iterm} {
+  return [get_property [get_property [sta_pin $iterm] liberty_port] lib_cell]
+}
+
 # Register clock pins behind a clock net, through the tree's buffers and
-# inverters but not through clock gates.
+# inverters but not through clock gates. The router's antenna diodes on
+# the clock nets are no sinks.
 proc sinks_below {net} {
   set found {}
   set pending [list $net]
@@ -57,6 +65,9 @@ proc sinks_below {net} {
       set inst [$iterm getInst]
       set inputs  [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      if {![[$inst getMaster] isBlock] && ![llength $outputs]} {
+        continue
+      }
       if {[[$inst getMaster] isBlock] || [llength $inputs] != 1 || [llength $outputs] != 1} {
         lappend found $iterm
       } elseif {[[lindex $outputs 0] getNet] ne "NULL"} {
@@ -67,8 +78,97 @@ proc sinks_below {net} {
   return $found
 }
 
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Every pin of a clock tree as {iterm kind}: the inputs and outputs of its
+# buffers, inverters, gates and clock gates, the antenna diodes on its
+# nets, and the clock pins of the registers and SRAMs where it ends.
+proc tree_pins {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend found [list $iterm "SRAM clock"]
+        continue
+      }
+      set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      if {![llength $outputs]} {
+        lappend found [list $iterm "antenna diode"]
+        continue
+      }
+      set cell [lib_cell $iterm]
+      if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+        lappend found [list $iterm "register clock"]
+        continue
+      }
+      if {[get_property $cell is_clock_gate]} {
+        set kind "clock gate"
+      } elseif {[get_property $cell is_buffer]} {
+        set kind buffer
+      } elseif {[get_property $cell is_inverter]} {
+        set kind inverter
+      } else {
+        set kind gate
+      }
+      lappend found [list $iterm $kind]
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend found [list $term $kind]
+          lappend pending [$term getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# ======================================================================
+# Parasitics against the layout
+# ======================================================================
+
+# Every net with a load must carry extracted parasitics. A SPEF of an
+# older layout leaves the nets of new or renamed cells without them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FAIL: parasitic annotation report not understood"
+  exit 1
+}
+set loaded {}
+foreach line [split $annotation "\n"] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set name [string trim $line]
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "FAIL: unannotated driver $name not found in the layout"
+    exit 1
+  }
+  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+    lappend loaded [get_full_name $net]
+  }
+}
+if {$partial > 0 || [llength $loaded] > 0} {
+  puts [format "FAIL: %s does not match the layout: %d loaded nets without parasitics (%s), %d partly annotated" \
+    $spef [llength $loaded] [lrange $loaded 0 4] $partial]
+  exit 1
 }
 
 # ======================================================================
@@ -99,61 +199,162 @@ foreach port {clk ring_clk} {
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
+# Bounds of the plan, in ns. Gated and free registers exchange data every
+# cycle, so their branches stay level. Each SRAM is read into the
+# registers beside it, and its clock pins keep to them as closely as
+# sign-off keeps a port register to the mean arrival, 2% of the period.
+# The plan is judged in functional mode, where the clock gates work. A
+# negative run can tighten each bound, never loosen it.
+proc tightened {name bound} {
+  if {[info exists ::env($name)] && $::env($name) ne "" && $::env($name) < $bound} {
+    return $::env($name)
+  }
+  return $bound
+}
+
+set branch_bound [tightened REPORT_BRANCH_BOUND 0.05]
+set sram_bound   [tightened REPORT_SRAM_BOUND [expr {0.02 * [get_property [get_clocks clk] period]}]]
+
 # ======================================================================
 # Gated and free branches
 # ======================================================================
 
-puts "Branches of clk (registers, least, mean and most latency in ns)"
-set gates {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    lappend gates $inst
+if {$plan} {
+  puts "Branches of clk (registers, least, mean and most latency in ns)"
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
   }
-}
-set gated {}
-foreach gate $gates {
-  set branch [lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] {latency [sta_pin $iterm]}]
-  summary "behind [$gate getName]" $branch
-  lappend gated {*}$branch
-  puts [format "  %-44s %5s  %7.3f" "[$gate getName]/CLK" "" [latency [sta_pin [$gate findITerm CLK]]]]
-}
+  set gated {}
+  foreach gate $gates {
+    set branch [lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] {latency [sta_pin $iterm]}]
+    summary "behind [$gate getName]" $branch
+    lappend gated {*}$branch
+    puts [format "  %-44s %5s  %7.3f" "[$gate getName]/CLK" "" [latency [sta_pin [$gate findITerm CLK]]]]
+  }
 
-set free {}
-foreach iterm [sinks_below [[$block findBTerm clk] getNet]] {
-  if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-    lappend free [latency [sta_pin $iterm]]
+  set free {}
+  foreach iterm [sinks_below [[$block findBTerm clk] getNet]] {
+    if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      lappend free [latency [sta_pin $iterm]]
+    }
   }
-}
-summary "free registers" $free
-if {[llength $gated] && abs([mean $gated] - [mean $free]) > $branch_bound} {
-  fail [format "gated and free branches of clk differ by %.3f ns" [expr {[mean $gated] - [mean $free]}]]
+  summary "free registers" $free
+  if {[llength $gated] && abs([mean $gated] - [mean $free]) > $branch_bound} {
+    fail [format "gated and free branches of clk differ by %.3f ns" [expr {[mean $gated] - [mean $free]}]]
+  }
 }
 
 # ======================================================================
 # SRAM clock pins
 # ======================================================================
 
-puts "SRAM clock pins against their read-data registers (ns)"
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set wrapper [regsub {\.u_macro$} [$inst getName] {}]
-  set readers {}
-  foreach register [get_cells -quiet "${wrapper}.rd_data*"] {
-    lappend readers [latency [get_pins [get_full_name $register]/CLK]]
-  }
-  if {![llength $readers]} {
-    fail "[$inst getName] has no read-data registers beside it"
-    continue
-  }
-  foreach port {clk0 clk1} {
-    set pin [get_pins [$inst getName]/$port]
-    set offset [expr {[latency $pin] - [mean $readers]}]
-    puts [format "  %-52s %7.3f  registers %7.3f  offset %+.3f" [get_full_name $pin] [latency $pin] [mean $readers] $offset]
-    if {abs($offset) > $sram_bound} {
-      fail [format "%s is %+.3f ns off its read-data registers" [get_full_name $pin] $offset]
+if {$plan} {
+  puts "SRAM clock pins against their read-data registers (ns)"
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
+    set wrapper [regsub {\.u_macro$} [$inst getName] {}]
+    set readers {}
+    foreach register [get_cells -quiet "${wrapper}.rd_data*"] {
+      lappend readers [latency [get_pins [get_full_name $register]/CLK]]
+    }
+    if {![llength $readers]} {
+      fail "[$inst getName] has no read-data registers beside it"
+      continue
+    }
+    foreach port {clk0 clk1} {
+      set pin [get_pins [$inst getName]/$port]
+      set offset [expr {[latency $pin] - [mean $readers]}]
+      puts [format "  %-52s %7.3f  registers %7.3f  offset %+.3f" [get_full_name $pin] [latency $pin] [mean $readers] $offset]
+      if {abs($offset) > $sram_bound} {
+        fail [format "%s is %+.3f ns off its read-data registers" [get_full_name $pin] $offset]
+      }
+    }
+  }
+}
+
+# ======================================================================
+# Slew on the clock trees
+# ======================================================================
+
+# The limits are read back from the timer through write_sdc, so that they
+# stand as the constraints left them: the design's own, and any that a
+# clock sets on its clock paths.
+write_sdc $::env(REPORT_SDC_COPY)
+set channel [open $::env(REPORT_SDC_COPY)]
+set constraints [split [read $channel] "\n"]
+close $channel
+
+set design_limit ""
+set clock_limits {}
+foreach line $constraints {
+  if {![string match "set_max_transition *" $line]} {
+    continue
+  }
+  if {[regexp {^set_max_transition\s+(\S+)\s+\[current_design\]$} $line -> value]} {
+    set design_limit $value
+  } elseif {[regexp {^set_max_transition\s+-clock_path\s+(?:-(?:rise|fall)\s+)?(\S+)\s+\[get_clocks\s+\{([^\}]*)\}\]$} $line -> value names]} {
+    foreach name $names {
+      if {![dict exists $clock_limits $name] || $value < [dict get $clock_limits $name]} {
+        dict set clock_limits $name $value
+      }
+    }
+  } elseif {![regexp {\s-data_path\s} $line] && ![regexp {\[get_ports\s} $line]} {
+    fail "clock slew limit not understood: $line"
+  }
+}
+
+puts "Clock tree slew (pins, worst slew and limit in ns)"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set limit $design_limit
+  if {[dict exists $clock_limits $name] && ($limit eq "" || [dict get $clock_limits $name] < $limit)} {
+    set limit [dict get $clock_limits $name]
+  }
+  if {$limit ne ""} {
+    set limit [tightened REPORT_SLEW_LIMIT $limit]
+  }
+
+  set pins {}
+  foreach source [get_property $clock sources] {
+    lappend pins {*}[tree_pins [[$block findBTerm [get_full_name $source]] getNet]]
+  }
+
+  # The walk must end at every clock pin of the clock's registers and SRAMs.
+  set reached [llength [lsearch -all -regexp -index 1 $pins {register clock|SRAM clock}]]
+  set expected [llength [all_registers -clock $clock -clock_pins]]
+  if {$reached != $expected} {
+    fail "$name: the tree walk reaches $reached register and SRAM clock pins of $expected"
+  }
+
+  set counts {}
+  set worst {}
+  set over {}
+  foreach entry $pins {
+    lassign $entry iterm kind
+    set pin [sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    dict incr counts $kind
+    if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew [get_full_name $pin]]
+    }
+    if {$limit ne "" && $slew > $limit} {
+      lappend over [list $slew [get_full_name $pin]]
+    }
+  }
+  dict for {kind values} $worst {
+    puts [format "  %-8s %-14s %5d  %7.3f  %6s  %s" $name $kind [dict get $counts $kind] [lindex $values 0] \
+      [expr {$limit eq "" ? "none" : [format %.3f $limit]}] [lindex $values 1]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    fail [format "%s slew %.3f ns at %s, over %.3f" $name {*}$entry $limit]
+  }
+  if {[llength $over] > 10} {
+    fail [format "%s: %d more clock tree pins over %.3f ns" $name [expr {[llength $over] - 10}] $limit]
   }
 }
 
@@ -162,10 +363,11 @@ foreach inst [$block getInsts] {
 # ======================================================================
 
 # The functional ECO adds four flops to the configuration ring on existing
-# leaves of ring_clk. Each leaf that clocks the ring takes four more flops
-# of its own kind beside its sinks, and the slew at every ring_clk
+# leaves of ring_clk. Each leaf that clocks the ring takes that many more
+# flops of its own kind beside its sinks, and the slew at every ring_clk
 # register must then stay under the limit given, at the corner where
 # sign-off judges clock slew. The reset synchronizer's leaf takes none.
+set ring_spare $::env(REPORT_RING_SPARE)
 set ring_sinks [sinks_below [[$block findBTerm ring_clk] getNet]]
 set leaves {}
 foreach iterm $ring_sinks {
@@ -173,50 +375,73 @@ foreach iterm $ring_sinks {
     dict lappend leaves [[$iterm getNet] getName] $iterm
   }
 }
-set slew_before 0.0
+set extracted {}
 foreach iterm $ring_sinks {
-  set slew_before [expr {max($slew_before, [get_property [sta_pin $iterm] slew_max])}]
+  dict set extracted [get_full_name [sta_pin $iterm]] [get_property [sta_pin $iterm] slew_max]
 }
-
-# The trial flops stay in this session, which writes no database.
-dict for {name iterms} $leaves {
-  set net [$block findNet $name]
-  set master [[[lindex $iterms 0] getInst] getMaster]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-  for {set i 0} {$i < $ring_spare} {incr i} {
-    set spare [odb::dbInst_create $block $master "ring_spare_${name}_$i"]
-    $spare setLocation $x $y
-    $spare setPlacementStatus PLACED
-    [$spare findITerm CLK] connect $net
-  }
-}
-estimate_parasitics -placement
-
-set slew_after 0.0
-set worst ""
-foreach iterm [sinks_below [[$block findBTerm ring_clk] getNet]] {
-  set slew [get_property [sta_pin $iterm] slew_max]
-  if {$slew > $slew_after} {
-    set slew_after $slew
-    set worst [get_full_name [sta_pin $iterm]]
-  }
-}
+set slew_before [tcl::mathfunc::max {*}[dict values $extracted]]
 puts [format "ring_clk: %d leaves clock the ring, %d to %d sinks each" [dict size $leaves] \
   [tcl::mathfunc::min {*}[lmap {name iterms} $leaves {llength $iterms}]] \
   [tcl::mathfunc::max {*}[lmap {name iterms} $leaves {llength $iterms}]]]
-puts [format "ring_clk: largest register clock slew %.3f ns, %.3f ns with %d more sinks a leaf (%s)" \
-  $slew_before $slew_after $ring_spare $worst]
-set slew_limit [expr {[info exists ::env(REPORT_CLOCK_SLEW)] ? $::env(REPORT_CLOCK_SLEW) : ""}]
-if {$slew_limit ne "" && $slew_after > $slew_limit} {
-  fail [format "ring_clk leaves with %d more sinks reach a slew of %.3f ns" $ring_spare $slew_after]
+
+if {$plan && $ring_spare > 0} {
+  # Spare flops have no extracted wires, so the leaves are estimated from
+  # the placement before and after they are added, and each leaf keeps
+  # its own difference between extraction and estimate. The trial flops
+  # stay in this session, which writes no database.
+  source $::env(REPORT_RC)
+  estimate_parasitics -placement
+  set offsets {}
+  foreach iterm $ring_sinks {
+    set net [[$iterm getNet] getName]
+    set pin [sta_pin $iterm]
+    set offset [expr {[dict get $extracted [get_full_name $pin]] - [get_property $pin slew_max]}]
+    if {![dict exists $offsets $net] || $offset > [dict get $offsets $net]} {
+      dict set offsets $net $offset
+    }
+  }
+
+  dict for {name iterms} $leaves {
+    set net [$block findNet $name]
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    for {set i 0} {$i < $ring_spare} {incr i} {
+      set spare [odb::dbInst_create $block $master "ring_spare_${name}_$i"]
+      $spare setLocation $x $y
+      $spare setPlacementStatus PLACED
+      [$spare findITerm CLK] connect $net
+    }
+  }
+  estimate_parasitics -placement
+
+  set slew_after 0.0
+  set worst ""
+  foreach iterm [sinks_below [[$block findBTerm ring_clk] getNet]] {
+    set slew [expr {[get_property [sta_pin $iterm] slew_max] + [dict get $offsets [[$iterm getNet] getName]]}]
+    if {$slew > $slew_after} {
+      set slew_after $slew
+      set worst [get_full_name [sta_pin $iterm]]
+    }
+  }
+  puts [format "ring_clk: largest register clock slew %.3f ns, %.3f ns with %d more sinks a leaf (%s)" \
+    $slew_before $slew_after $ring_spare $worst]
+  set slew_limit [expr {[info exists ::env(REPORT_RING_SLEW)] ? $::env(REPORT_RING_SLEW) : ""}]
+  if {$slew_limit ne ""} {
+    set slew_limit [tightened REPORT_RING_LIMIT $slew_limit]
+  }
+  if {$slew_limit ne "" && $slew_after > $slew_limit} {
+    fail [format "ring_clk leaves with %d more sinks reach a slew of %.3f ns" $ring_spare $slew_after]
+  }
+} else {
+  puts [format "ring_clk: largest register clock slew %.3f ns" $slew_before]
 }
 
 puts "clock_report: $failures failures"

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# reports.mk
+# Clock and path reports of the routed layout
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Revision under report
+# ======================================================================
+
+# The base revision by default; REPORT_REVISION=eco reports the ECO
+# revision from its own database and sign-off run.
+REPORT_REVISION ?= base
+
+revision_db.base      := $(FINAL_DB)
+revision_def.base     := $(FINAL_DIR)/$(TOP).def
+revision_signoff.base := build/signoff/$(TOP)
+revision_spares.base  := 4
+
+revision_db.eco       := $(BUILD)/eco/final/$(TOP).odb
+revision_def.eco      := $(BUILD)/eco/final/$(TOP).def
+revision_signoff.eco  := build/signoff/$(TOP)_eco
+revision_spares.eco   := 0
+
+ifeq ($(revision_db.$(REPORT_REVISION)),)
+$(error REPORT_REVISION is base or eco, not $(REPORT_REVISION))
+endif
+
+REVISION_DB      ?= $(revision_db.$(REPORT_REVISION))
+REVISION_DEF     ?= $(revision_def.$(REPORT_REVISION))
+SIGNOFF_SPEF_DIR ?= $(revision_signoff.$(REPORT_REVISION))/parasitics
+SIGNOFF_REPORT   ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF_DIR)))report.json
+REPORT_DIR       ?= build/reports/$(REPORT_REVISION)
+
+REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+REPORT_MODES   := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+REPORT_SPEFS    = $(foreach corner,$(REPORT_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
+
+.PHONY: worst-paths reports-negative
+
+# ======================================================================
+# Clock report
+# ======================================================================
+
+# Latency, skew and clock tree slew at each corner and mode, on the routed
+# database with the parasitics that sign-off extracted from it, and the
+# plan of the trees in functional mode: the trellis branch level with the
+# free registers, each SRAM with its read-data registers, and room for
+# four more flops on every leaf that clocks the configuration ring at the
+# corner where sign-off judges clock slew (150 ps at typical). The ECO
+# revision has its four flops already and takes no spares.
+
+# Tighter limits for a negative run: clock tree slew, the offset between
+# gated and free branches, the offset of SRAM clock pins and the slew on
+# ring leaves with spare flops, all in ns.
+CLOCK_SLEW_LIMIT ?=
+BRANCH_BOUND     ?=
+SRAM_BOUND       ?=
+RING_SLEW_LIMIT  ?=
+
+clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SDC) flow/clock_report.tcl
+	mkdir -p $(REPORT_DIR)
+	status=0; \
+	for corner in $(REPORT_CORNERS); do \
+		case $$corner in tt_*) ring_slew=0.150 ;; *) ring_slew= ;; esac; \
+		for pair in $(REPORT_MODES); do \
+			mode=$${pair%%:*}; \
+			log=$(REPORT_DIR)/clock_$${corner}_$$mode.log; \
+			REPORT_DB=$(REVISION_DB) REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+			REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+			REPORT_SDC=$${pair#*:} REPORT_MODE=$$mode REPORT_SDC_COPY=$(REPORT_DIR)/clock_$${corner}_$$mode.sdc \
+			REPORT_RING_SPARE=$(revision_spares.$(REPORT_REVISION)) REPORT_RING_SLEW=$$ring_slew \
+			REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+			REPORT_BRANCH_BOUND=$(BRANCH_BOUND) REPORT_SRAM_BOUND=$(SRAM_BOUND) REPORT_RING_LIMIT=$(RING_SLEW_LIMIT) \
+				$(call route_script,flow/clock_report.tcl,$$log,4) || status=1; \
+			echo "== $$corner $$mode"; \
+			grep -q '^Clocks' $$log && sed -n '/^Clocks/,$$p' $$log || tail -5 $$log; \
+		done; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# Worst paths by class
+# ======================================================================
+
+# The worst setup path of each class at the slow corner, and the worst
+# hold paths at the fast corner in both modes, in one table.
+# These are timed in OpenROAD, the timer that sign-off runs. The router's
+# timer derates the clock path to the reference pin of a port delay on
+# both sides without taking back their common part, which cost the
+# channelizer and stream ports 0.26 ns at the slow corner against
+# sign-off.
+WORST_RUNS := setup:func:ss_100C_1v60 hold:func:ff_n40C_1v95 hold:shift:ff_n40C_1v95
+WORST_LEFS  = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+worst-paths: $(REVISION_DEF) $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef $(SIGNOFF_SPEF_DIR)/ff_n40C_1v95.spef \
+		$(SRAM_LIBS) $(SRAM_LEFS) $(FUNC_SDC) $(SHIFT_SDC) flow/worst_paths.tcl
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/worst_paths.txt $(REPORT_DIR)/worst_*.part
+	status=0; \
+	for run in $(WORST_RUNS); do \
+		check=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%%:*}; \
+		case $$mode in func) sdc=$(FUNC_SDC) ;; shift) sdc=$(SHIFT_SDC) ;; esac; \
+		log=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.log; \
+		REPORT_DEF=$(REVISION_DEF) REPORT_LEFS="$(WORST_LEFS)" REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+		REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" REPORT_SDC=$$sdc \
+		WORST_CHECK=$$check WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+		WORST_OUT=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.part \
+			openroad -no_init -no_splash -threads 4 -exit flow/worst_paths.tcl > $$log 2>&1 \
+			|| { status=1; grep -E '^(ERROR|Error)' $$log || tail -5 $$log; }; \
+	done; \
+	{ echo "Worst paths of $(TOP), revision $(REPORT_REVISION)"; \
+	  echo "Layout $(REVISION_DEF), parasitics $(SIGNOFF_SPEF_DIR)"; \
+	  echo "Times in ns. Skew is the capture clock latency less the launch clock latency, each midway between early and late."; echo; \
+	  for run in $(WORST_RUNS); do \
+		check=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%%:*}; \
+		part=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.part; \
+		if test -f $$part; then cat $$part; else echo "$$check, mode $$mode, corner $$corner: failed"; echo; fi; \
+	  done; } > $(REPORT_DIR)/worst_paths.txt; \
+	cat $(REPORT_DIR)/worst_paths.txt; \
+	exit $$status
+
+# ======================================================================
+# Negative runs
+# ======================================================================
+
+# Both reports must fail on tightened limits, on parasitics that miss a
+# net of the layout, and on a worst slack that differs from sign-off's.
+reports-negative:
+	tests/reports/check_negative.sh REPORT_REVISION=$(REPORT_REVISION) REVISION_DB=$(REVISION_DB) \
+		REVISION_DEF=$(REVISION_DEF) SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
