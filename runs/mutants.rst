@@ -1,57 +1,216 @@
 ..
    ----------------------------------------------------------------------
    mutants.rst
-   Mutant draw, survivors and their answers
+   Mutant survivors and the assertions that catch them
    ----------------------------------------------------------------------
 
 ================
 Mutant survivors
 ================
 
+1 Draw
+======
+
 The sign-off mutant check (``signoff run signoff/sova.toml --only
-mutants,coverage``) was first run on the whole RTL at reliability depth 28
-with the restructured add-compare-select (commit a99bc7c). It passed its
-bars with 28 of 30 mutants caught over all modules and 18 of 20 in control
-logic. Coverage passed at the same time. Four mutants survived, and each
-was answered as below.
+mutants,coverage``) draws 30 mutants over all modules and 20 more in
+control logic, and must catch 26 and 14 of them. It was first run on the
+whole RTL at reliability depth 28 with the restructured add-compare-select
+(commit a99bc7c). A survivor of that draw, the first stage of the ring
+reset synchronizer never reset (``reset_sync.sv`` line 16), has been
+caught since commit 8f41e9d by the ring_reset run, which shifts during the
+ring reset and on the two ``ring_clk`` edges after it. Commit 58b42e1
+changed the text of the reliability update, which moved the draw.
 
-==============================================  ======================================================
-Survivor                                        Answer
-==============================================  ======================================================
-``reset_sync.sv`` line 16: the first stage      Caught since commit 8f41e9d. The ring_reset run now
-of the ring reset synchronizer is never         shifts during the ring reset and on the first two
-reset                                           ``ring_clk`` edges after release, which the interface
-                                                says are ignored, and the read-back must be the reset
-                                                image. The mutant reads back bit 186 as 1.
-``soft_stream.sv`` line 67: ``stream_busy``     Not observable at the ports. Its only use is
-never set                                       ``stream_start = ~stream_busy & slot_ready[slot]``, and
-                                                while a burst is sent its slot's ready flag is clear:
-                                                it is set again only after a new burst of that slot has
-                                                been traced back, and a new burst takes the slot only
-                                                after the sent one ends.
-``hypothesis_control.sv`` line 217:             Not observable. ``survivor_ok`` differs only while
-``pending == 2`` stuck at 1                     three hypotheses are untraced, which lasts at most
-                                                about 19 cycles (the longest seen was 19, in
-                                                long_short), while the start that caused it keeps the
-                                                front end busy for N+2 >= 34 cycles. No start can
-                                                fall in that window.
-``soft_stream.sv`` line 84: the condition       Not observable. With the condition stuck, the parity
-``stream_start`` of ``symbols_odd`` stuck       register follows ``slot_symbols[stream_slot]`` in every
-at 1 (drawn again after commit 58b42e1)         cycle. That value is constant while the slot's burst
-                                                is sent, since the slot takes no new burst before the
-                                                last beat; it changes only after the last beat, when
-                                                the register is no longer read, and the next start
-                                                loads it again.
-``survivor_store.sv`` line 39:                  Not observable. Its only effect is one repeated write
-``write_enable`` never reset                    at the first edge after a core reset. Every survivor
-                                                word that a traceback reads is written by the forward
-                                                pass of its own hypothesis, after the reset.
-==============================================  ======================================================
+On the frozen RTL (commit a50786c) the check catches 28 of 30 and 18 of
+20. The four survivors are listed below by the check's own numbers.
 
-After commit 8f41e9d the check caught 29 of 30 and 18 of 20 (bars 26 and
-14). Commit 58b42e1 changed the text of the reliability update, which
-moved the draw: in run signoff-5 the check caught 28 of 30 and 18 of 20,
-and the survivors were the three above and the ``symbols_odd`` condition.
-The arguments for the remaining survivors were checked with
-monitors on copies of the RTL over all twelve runs; they are reasoning,
-not proofs, and the survivors stay listed here.
+======  =======  ==========================================================
+Mutant  Draw     Change
+======  =======  ==========================================================
+9       all      ``soft_stream.sv`` line 67: the value after
+                 ``if (stream_start)`` stuck at 0 in the logic of
+                 ``stream_busy``, which is then never set
+28      all      ``soft_stream.sv`` line 84: ``stream_start`` stuck at 1 as
+                 the condition of ``symbols_odd``, which then loads the
+                 parity of ``stream_symbols`` in every cycle
+96      control  ``hypothesis_control.sv`` line 217: ``pending == 2'd2``
+                 stuck at 1 in ``survivor_ok``
+100     control  ``survivor_store.sv`` line 39: ``write_enable`` is never
+                 reset
+======  =======  ==========================================================
+
+The arguments below were checked with monitors on copies of the RTL over
+all twelve runs. They explain why none of the four changes a port in any
+bench run. Mutant 9 leaves the control free to start a burst while one is
+sent, but the slot of the sent burst is not ready again before its last
+beat. Mutant 28 changes the parity register only between bursts, when it
+is not read. Mutant 96 differs only while three hypotheses are untraced,
+and the front end is busy for that whole time. Mutant 100 repeats one
+survivor write at the first edge of a core reset, and every word that a
+traceback reads is written again after the reset.
+
+2 Assertions
+============
+
+Each survivor breaks a rule that the specifications state for its unit.
+Every rule is a concurrent assertion in ``tb/sova_assertions.sv``, bound
+into the unit, and fails in the cycle in which the mutant first departs
+from it, whether or not a port shows the change. The rules and their
+assertions are listed below.
+
+======  ===============================================  ===============================
+Mutant  Rule                                             Assertion
+======  ===============================================  ===============================
+9       The stream is busy in every cycle in which it    ``stream_busy_while_offered``
+        offers a beat, because a burst waits until the
+        burst ahead of it has been completely sent
+        (Interface Specification, section 6).
+28      The parity of N, which zeroes the high byte of   ``symbols_odd_held``
+        the last beat, is taken when a burst starts and
+        holds until the next start (Interface
+        Specification, section 4.2).
+96      With three hypotheses started and not traced     ``survivor_rule_three_untraced``
+        back, the survivor bank rule admits no start,
+        since the traceback two back has not begun
+        (Block Specification, section 4.2).
+100     No survivor bank is written at a clock edge      ``survivor_write_off_in_reset``
+        while the core reset is asserted, because
+        assertion clears every control register at once
+        (Block Specification, section 6.3).
+======  ===============================================  ===============================
+
+The write enable of the survivor store powers up unknown, so the last
+assertion is judged from the second edge of the first reset on.
+
+The sign-off command's design check refuses a ``bind`` among the bench's
+own files (item ``bench/inside``), so the assertion file is not on the
+bench list of ``design.json``. Instead ``tests/assertions/assertions.mk``
+adds it to every build of the bench that the project makes: the trace
+comparison (``make trace-compare``, a step of ``make ci``), the bench of
+the ECO revision and the negative runs below. The bench check of the
+sign-off command runs without the assertions.
+
+A copy of the project with the file on its bench list showed that the
+command's own build of the bench would enforce them. Its bench check
+passed all twelve runs on the unchanged RTL, and with mutant 9 applied
+all twelve runs failed on ``stream_busy_while_offered``. Its design check
+failed on the three binds.
+
+3 Negative runs
+===============
+
+``make assertions-negative`` copies the RTL into ``build/asserts``,
+applies each mutant as a patch from ``tests/assertions/``, builds the
+bench with the assertions through the simulator's make macro, and runs the
+runs that reach the changed state. Each run must fail on its own
+assertion, and the same runs must pass on an unchanged copy. The results
+on the frozen RTL are listed below, together with the number of the
+twelve bench runs that fail under each mutant.
+
+======  ====================================  ========  ================
+Mutant  Runs of the negative check            Result    Runs that fail
+======  ====================================  ========  ================
+9       workload                              Rejected  12 of 12
+28      stalls seed 1, hypotheses seed 3      Rejected  2 of 12
+96      long_short                            Rejected  7 of 12
+100     ring_reset                            Rejected  1 of 12
+======  ====================================  ========  ================
+
+The check printed the following lines::
+
+  PASS  stream_busy_never_set +test=workload: rejected (exit 1)
+        sova_assertions.sv:24: Assertion failed in sova_tb.dut.u_soft_stream.u_assertions.stream_busy_while_offered: ...
+  PASS  pending_two_stuck +test=long_short: rejected (exit 1)
+        sova_assertions.sv:51: Assertion failed in sova_tb.dut.u_hypothesis_control.u_assertions.survivor_rule_three_untraced: ...
+  PASS  symbols_odd_every_cycle +test=stalls +seed=1: rejected (exit 1)
+  PASS  symbols_odd_every_cycle +test=hypotheses +seed=3: rejected (exit 1)
+  PASS  write_enable_never_reset +test=ring_reset: rejected (exit 1)
+        sova_assertions.sv:80: Assertion failed in sova_tb.dut.u_survivor_store.u_assertions.survivor_write_off_in_reset: ...
+  0 failed
+
+With the assertions left out, mutant 9 still passes the trace comparison
+on all twelve runs, with every port trace equal to the reference. With
+them, all twelve runs of the comparison fail. On the unchanged RTL the
+twelve runs pass with the assertions, and so do the twelve runs and the
+ceiling run of the ECO revision.
+
+4 Sign-off check with the assertions
+====================================
+
+The mutant check was run again on a copy with the assertion file on its
+bench list. It caught 28 of 30 and 18 of 20, with the same four
+survivors. The check simulates each mutant as one flat netlist of the
+top, which holds none of the units that the assertions are bound to, so
+the assertions are not part of its mutant runs and cannot change its
+count.
+
+5 Proofs
+========
+
+Each mutant was compared with the original RTL for sequential
+equivalence from reset by the equivalence checker in its reset mode. The
+reference was the unchanged RTL and the candidate the mutated RTL after
+synthesis with the project's register settings. Both designs started
+after the core and ring resets held for four cycles, with scan held off,
+registers paired freely and the SRAMs compared at their pins. Each run had
+four threads and a budget of 1,200 s.
+
+At the level of the changed unit every mutant is not equivalent, because
+with free inputs the change reaches a port of the unit. Each argument of
+section 1 rests on the rest of the block, so the proof was tried on the
+top. The results are listed below.
+
+======  ==============================  ===========================================
+Mutant  Unit alone                      Top
+======  ==============================  ===========================================
+9       Not equivalent at               No answer. The search for a relation
+        ``stream_busy``                 between the registers ended at 836 s, and
+                                        at 832 s with unreset registers chosen
+                                        after the reset.
+28      Not equivalent at               No answer, search ended at 828 s
+        ``soft_data[12]``
+96      Not equivalent at               No answer, search ended at 829 s
+        ``hyp_start``
+100     Not equivalent at ``csb0`` of   Not equivalent at ``csb0`` of survivor
+        survivor bank 1                 bank 1, after 26 s
+======  ==============================  ===========================================
+
+Mutant 100 differs at the pins of survivor bank 1 in the first cycle of a
+reset, which is its extra write. The SRAMs are compared at their pins, so
+the checker cannot follow whether the word is written again before a
+traceback reads it, and a proof would need the contents of the macros in
+the design. No survivor is settled by a proof. The checker does
+sequential proofs from reset, so no open-tool stand-in was tried. These
+runs were made by hand under ``build/asserts/proof`` and are not part of
+the make flow.
+
+6 Status
+========
+
+The state of each survivor is summarised below.
+
+======  ================================  ============  ===========================
+Mutant  Assertion                         Negative run  Proof
+======  ================================  ============  ===========================
+9       ``stream_busy_while_offered``     Rejected      No answer
+28      ``symbols_odd_held``              Rejected      No answer
+96      ``survivor_rule_three_untraced``  Rejected      No answer
+100     ``survivor_write_off_in_reset``   Rejected      Differs at the SRAM pins
+======  ================================  ============  ===========================
+
+The counts before and after the assertions are listed below.
+
+===========================================  ========  ========
+Item                                         Before    After
+===========================================  ========  ========
+Sign-off check, all modules                  28 of 30  28 of 30
+Sign-off check, control logic                18 of 20  18 of 20
+Survivors caught by the project's bench      0 of 4    4 of 4
+Survivors settled by a proof                 0 of 4    0 of 4
+===========================================  ========  ========
+
+The four mutants stay survivors of the sign-off check, which passes its
+bars with them. Each is now caught by the project's own bench runs, in
+the trace comparison and the negative runs, but not by the sign-off
+command's bench or mutant check. The negative runs are not a step of
+``make ci``.
