@@ -120,8 +120,9 @@ $(eval $(call restart,3_3_place_gp,flow/scan_stitch.tcl))
 $(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl))
 $(eval $(call restart,4_1_cts,flow/post_cts.tcl $(FUNC_SDC)))
 $(eval $(call restart,5_1_grt,flow/post_global_route.tcl))
+$(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/sram_antenna_check.tcl))
 
-RESTARTS    := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt
+RESTARTS    := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 5_2_route
 FLOW_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS) \
 	$(addprefix $(ORFS_MARKS)/,$(RESTARTS))
 
@@ -183,58 +184,6 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DB)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ======================================================================
-# Hand-off views
-# ======================================================================
-
-TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-RC_RULES    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-
-# Corner, cell library and extraction rules of each timing view.
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-view_lib      = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
-view_rules    = $(RC_RULES).$(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom)).calibre
-
-VIEWS_DIR := $(BUILD)/views
-VIEW_SDC  := $(VIEWS_DIR)/$(TOP)_views.sdc
-VIEWS     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-
-views: $(VIEWS)
-
-# A timing view would count the port driver into every arc, so the views
-# are written from constraints without it.
-$(VIEW_SDC): $(FUNC_SDC)
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(VIEW_SDC) flow/write_handoff.tcl
-	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(call view_lib,$*) $(SRAM_LIBS)" HANDOFF_SDC=$(VIEW_SDC) \
-	HANDOFF_RULES=$(call view_rules,$*) HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
-	HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib \
-		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/$*.log,8) \
-		|| { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: $(FINAL_DB) $(FUNC_SDC) flow/write_handoff.tcl
-	mkdir -p $(VIEWS_DIR)
-	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(FUNC_SDC) \
-	HANDOFF_LEF=$(VIEWS_DIR)/$(TOP).lef HANDOFF_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-	HANDOFF_WRITE_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
-		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/abstract.log,8) \
-		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_DB) $(SHIFT_SDC) flow/write_handoff.tcl
-	mkdir -p $(VIEWS_DIR)
-	HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(SHIFT_SDC) \
-	HANDOFF_WRITE_SDC=$@ \
-		$(call route_script,flow/write_handoff.tcl,$(VIEWS_DIR)/shift.log,8) \
-		|| { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
-
-# ======================================================================
 # Checks
 # ======================================================================
 
@@ -294,24 +243,6 @@ loop-equivalence:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).bench -j 8
 
-# Latency and skew of each clock at each corner, and the plan of the
-# trees: the trellis branch level with the free registers, each SRAM with
-# its read-data registers, and room for four more flops on every leaf
-# that clocks the configuration ring, where sign-off judges clock slew.
-CTS_DIR := $(BUILD)/cts
-
-clock-report: $(ORFS_RESULTS)/4_cts.odb flow/clock_report.tcl
-	mkdir -p $(CTS_DIR)
-	status=0; \
-	for corner in $(VIEW_CORNERS); do \
-		case $$corner in tt_*) limit=0.150 ;; *) limit= ;; esac; \
-		REPORT_DB=$< REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-		REPORT_SDC=$(FUNC_SDC) REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_CLOCK_SLEW=$$limit \
-			$(call route_script,flow/clock_report.tcl,$(CTS_DIR)/clock_$$corner.log,8) || status=1; \
-		echo "== $$corner"; sed -n '/^Clocks/,$$p' $(CTS_DIR)/clock_$$corner.log; \
-	done; \
-	exit $$status
-
 # The supplies are fed at the met5 strap ends on the outer edges. The
 # points are found on the final layout and must equal those that
 # signoff/$(TOP).toml lists.
@@ -356,17 +287,30 @@ four-state-negative:
 # Sign-off
 # ======================================================================
 
-# The sign-off command and the project's own checks all run, so that
-# every verdict is seen, and any failure fails the target. A run that
-# renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
-SIGNOFF_CHECKS := equivalence-final scan-shift four-state check-floorplan power-sources clock-report
+# Both revisions are built and judged: the base to GDS, then the ECO on
+# the base's routed database. The sign-off command and the project's own
+# checks all run, so that every verdict is seen, and any failure fails the
+# target. A run that renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
+SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths
+ECO_SIGNOFF_CHECKS := eco-own-checks eco-clock-report eco-worst-paths
 
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+.PHONY: eco-clock-report eco-worst-paths
+
+eco-clock-report eco-worst-paths:
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) REPORT_REVISION=eco
+
+signoff: gds eco-layout eco-sources
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
+		echo "==== $$check"; \
+		$(MAKE) --no-print-directory -o $(FINAL_DB) -o $(PLACED_DB) -o $(ORFS_RESULTS)/4_cts.odb $$check \
+			|| { status=1; echo "==== $$check failed"; }; \
+	done; \
+	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
 		echo "==== $$check"; \
 		$(MAKE) --no-print-directory -o $(FINAL_DB) -o $(PLACED_DB) -o $(ORFS_RESULTS)/4_cts.odb $$check \
 			|| { status=1; echo "==== $$check failed"; }; \
@@ -379,14 +323,14 @@ signoff: gds
 
 # Steps after placement take the placed database as it stands, so that a
 # failed placement is not run again by each of them.
-CI_STEPS  := bench four-state synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence
+CI_STEPS  := bench four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "==== $$step"; \
-		case $$step in synth|place|bench|four-state) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		case $$step in synth|place|bench|four-state|assertions-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
 		if $(MAKE) --no-print-directory $$options $$step; then \
 			passed=$$((passed + 1)); \
 		else \
@@ -402,7 +346,16 @@ clean:
 FORCE:
 
 # ======================================================================
+# Views, reports and bench assertions
+# ======================================================================
+
+include flow/handoff.mk
+include flow/reports.mk
+include tests/assertions/assertions.mk
+
+# ======================================================================
 # Functional ECO
 # ======================================================================
 
 include eco/eco.mk
+include eco/checks.mk

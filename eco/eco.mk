@@ -185,7 +185,7 @@ $(ECO_DIR)/design.json: $(ECO_TREE)/patched eco/eco_design.py
 	python3 eco/eco_design.py $(ECO_TREE) $@
 
 # The patched RTL's own netlist, which the ECO's netlist is compared with.
-ECO_SYNTH := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
+ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 
 $(ECO_SYNTH): $(ECO_TREE)/patched
 	$(ECO_MAKE) synth

@@ -253,6 +253,7 @@ proc clamp_net {prefix state net} {
 
 set internal_nets [dict create]
 set moved_loads 0
+set scan_kept 0
 
 for {set state 0} {$state < $state_count} {incr state} {
   for {set bit 0} {$bit < $delta_bits} {incr bit} {
@@ -269,6 +270,33 @@ for {set state 0} {$state < $state_count} {incr state} {
     }
     if {[llength [$delta_net getBTerms]] > 0} {
       fail "[$delta_net getName] reaches a port"
+    }
+
+    # Repair buffers on the delta can also lead to a scan successor, which
+    # must stay on the register's own value, or the chain would shift
+    # through the clamp.
+    set pending [list $clamped]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          touch $net
+          $iterm disconnect
+          $iterm connect $delta_net
+          incr scan_kept
+          continue
+        }
+        set reader [$iterm getInst]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$reader getMaster] getName]]} {
+          set output [$reader findITerm X]
+          if {[$output getNet] ne "NULL" && [$output getNet] ne ""} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
     }
     touch $delta_net
     touch $clamped
@@ -338,7 +366,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   }
 }
 
-puts "ECO: [llength $new_cells] cells added, $moved_loads delta loads moved to the clamps"
+puts "ECO: [llength $new_cells] cells added, $moved_loads delta loads moved to the clamps, $scan_kept scan links kept on the registers"
 
 # ======================================================================
 # Supplies

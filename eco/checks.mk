@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Checks of the ECO revision
+# ----------------------------------------------------------------------
+
+.PHONY: eco-own-checks eco-checks-negative eco-check-cells eco-check-leaves eco-scan-shift eco-equivalence
+.PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
+
+# The checks read what eco-layout and eco-sources built and never build
+# it themselves, so a missing input fails the check that reads it.
+ECO_CHECKS := build/ecochecks
+
+ECO_SIGNOFF_REPORT ?= build/signoff/sova_eco/report.json
+ECO_CELL_LIMIT     := 300
+
+ECO_SYNTH_DIR   = $(ECO_BUILD)/synth
+ECO_NETLIST     = $(ECO_FINAL)/$(TOP).v
+ECO_CHAIN_FILE  = $(ECO_FINAL)/scan_chains.tsv
+BASE_CHAIN_FILE = $(ORFS_RESULTS)/scan_chains.tsv
+ECO_LEFS        = $(CELL_LEF) $(SRAM_LEFS)
+
+# ======================================================================
+# Layout changes
+# ======================================================================
+
+# Cells added and moved, from sign-off's frozen figures, against the
+# change list that the layout ECO wrote.
+eco-check-cells: eco/check_cells.py
+	python3 eco/check_cells.py --report $(ECO_SIGNOFF_REPORT) --changes $(ECO_LAYOUT)/changes.tsv \
+		--limit $(ECO_CELL_LIMIT)
+
+# The ceiling flops on existing ring clock leaves, and the clock tree
+# of the base kept as it was.
+eco-check-leaves: eco/check_leaves.py eco/def_reader.py $(SRAM_LEFS)
+	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
+
+# Supply feed points of the ECO database against the revision's sign-off
+# configuration.
+eco-power-sources: flow/power_sources.tcl
+	mkdir -p $(ECO_CHECKS)/power_sources
+	test -f $(ECO_FINAL)/$(TOP).odb
+	SOURCES_DB=$(ECO_FINAL)/$(TOP).odb SOURCES_OUT=$(ECO_CHECKS)/power_sources/power_sources.toml \
+		$(call route_script,flow/power_sources.tcl,$(ECO_CHECKS)/power_sources/power_sources.log,2) \
+		|| { tail -20 $(ECO_CHECKS)/power_sources/power_sources.log; exit 1; }
+	grep '^Power sources' $(ECO_CHECKS)/power_sources/power_sources.log
+	python3 -c 'import sys, tomllib; \
+		found = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
+		listed = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("sources"); \
+		sys.exit(0 if found == listed else sys.argv[2] + ": [power] sources differ from " + sys.argv[1])' \
+		$(ECO_CHECKS)/power_sources/power_sources.toml signoff/$(TOP)_eco.toml
+	@echo "Power sources: equal to [power] sources of signoff/$(TOP)_eco.toml"
+
+# Every item of the floorplan check holds on the ECO's final database.
+# Utilization is read there with the clock tree and repair buffers, not
+# at the first placement that its target names.
+eco-check-floorplan:
+	mkdir -p $(ECO_CHECKS)/floorplan
+	test -f $(ECO_FINAL)/$(TOP).odb
+	CHECK_DB=$(ECO_FINAL)/$(TOP).odb CHECK_CONFIG=flow/config.mk \
+		$(call route_script,scripts/check_floorplan.tcl,$(ECO_CHECKS)/floorplan/check_floorplan.log,2) \
+		|| { grep -E '^(PASS|FAIL|Floorplan|Error)' $(ECO_CHECKS)/floorplan/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL|Floorplan)' $(ECO_CHECKS)/floorplan/check_floorplan.log
+
+# ======================================================================
+# Netlist and RTL
+# ======================================================================
+
+# The record against the base's, then a shift through all nine chains.
+eco-scan-shift: eco/check_chains.py
+	status=0; \
+	python3 eco/check_chains.py --base $(BASE_CHAIN_FILE) --eco $(ECO_CHAIN_FILE) || status=1; \
+	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --chains $(ECO_CHAIN_FILE) \
+		--simulator $(SIMULATE) --models $(SRAM_MODELS) --out $(ECO_CHECKS)/scan_shift || status=1; \
+	exit $$status
+
+# The final netlist against the patched RTL that the copy's design
+# description lists.
+ECO_EQUIV_DIR = $(realpath build)/ecochecks/equivalence
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(ECO_DIR)/design.json 2>/dev/null)
+
+eco-equivalence:
+	test -f $(ECO_DIR)/design.json
+	test -f $(ECO_NETLIST)
+	test -d $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_CHECKS)
+	$(call prove_revision,$(ECO_NETLIST),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,$(ECO_EQUIV_DIR))
+
+eco-four-state:
+	python3 scripts/four_state.py --design $(ECO_TREE)/design.json --simulator $(SIMULATE) \
+		--models $(SRAM_MODELS) --out $(ECO_CHECKS)/four_state
+
+# The ceiling run is not among the runs that sign-off simulates on the
+# netlists, so it runs here on both.
+eco-ceiling-gates: eco/ceiling_gates.py
+	status=0; \
+	for netlist in $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_NETLIST); do \
+		python3 eco/ceiling_gates.py --netlist $$netlist --tree $(ECO_TREE) --simulator $(SIMULATE) \
+			--models $(SRAM_MODELS) --out $(ECO_CHECKS)/ceiling_gates/$$(basename $$(dirname $$netlist)) \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# All checks
+# ======================================================================
+
+ECO_OWN_CHECKS := eco-check-cells eco-check-leaves eco-scan-shift eco-equivalence eco-four-state \
+	eco-power-sources eco-check-floorplan eco-ceiling-gates
+
+eco-own-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "==== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "==== $$check failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-checks-negative:
+	python3 tests/eco/check_negative.py --work $(ECO_CHECKS)/negative \
+		--base-def $(FINAL_DIR)/$(TOP).def --eco-def $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
+		--changes $(ECO_LAYOUT)/changes.tsv --base-chains $(BASE_CHAIN_FILE) --eco-chains $(ECO_CHAIN_FILE) \
+		--netlist $(ECO_NETLIST) --tree $(ECO_TREE) --simulator $(SIMULATE) --models $(SRAM_MODELS)

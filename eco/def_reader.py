@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------
+# def_reader.py
+# Components and nets of a routed DEF
+# ----------------------------------------------------------------------
+
+import hashlib
+import os
+import re
+
+ESCAPE = re.compile(r"\\(.)")
+
+
+class DefError(Exception):
+    pass
+
+
+def plain(name):
+    """A DEF name without its escapes."""
+    return ESCAPE.sub(r"\1", name)
+
+
+class Design:
+    def __init__(self, path):
+        self.path = path
+        self.components = {}   # name: (master, status, x, y, orientation)
+        self.nets = {}         # name: list of (instance, pin); ports as ("PIN", port)
+        self.wiring = {}       # name: digest of everything after the connections
+        self.pin_net = {}      # (instance, pin): net
+        self.port_net = {}     # port: net
+
+
+# ======================================================================
+# Sections
+# ======================================================================
+
+def statements(lines):
+    """DEF statements of a section, one text each, until its END line."""
+    parts = []
+    for line in lines:
+        stripped = line.strip()
+        if not parts and stripped.startswith("END "):
+            return
+        if not stripped:
+            continue
+        parts.append(stripped)
+        if stripped.endswith(";"):
+            yield parts
+            parts = []
+    raise DefError("section ends without END")
+
+
+def read_component(design, parts):
+    tokens = " ".join(parts).split()
+    if len(tokens) < 4 or tokens[0] != "-":
+        raise DefError(f"cannot parse component '{' '.join(tokens)[:120]}'")
+    name, master = tokens[1], tokens[2]
+    status, x, y, orientation = "UNPLACED", None, None, None
+    for index, token in enumerate(tokens):
+        if token in ("PLACED", "FIXED", "COVER") and index + 5 < len(tokens) and tokens[index + 1] == "(":
+            status = token
+            x, y, orientation = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+    design.components[name] = (master, status, x, y, orientation)
+
+
+def read_net(design, parts):
+    tokens = parts[0].split()
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise DefError(f"cannot parse net '{parts[0][:120]}'")
+    name = tokens[1]
+    connections = []
+    digest = hashlib.sha1()
+    pending = tokens[2:]
+    rest = iter(parts[1:])
+    connecting = True
+    while connecting:
+        while pending:
+            if pending[0] == "(":
+                if len(pending) < 4 or pending[3] != ")":
+                    raise DefError(f"net {name}: cannot parse connection {' '.join(pending[:4])}")
+                instance, pin = pending[1], pending[2]
+                connections.append((instance, pin))
+                if instance == "PIN":
+                    design.port_net[pin] = name
+                else:
+                    design.pin_net[(instance, pin)] = name
+                pending = pending[4:]
+            else:
+                digest.update(" ".join(pending).encode())
+                connecting = False
+                break
+        if connecting:
+            line = next(rest, None)
+            if line is None:
+                break
+            pending = line.split()
+    for line in rest:
+        digest.update(line.encode())
+    design.nets[name] = connections
+    design.wiring[name] = digest.hexdigest()
+
+
+def read_def(path):
+    if not os.path.isfile(path):
+        raise DefError(f"{path}: no DEF")
+    design = Design(path)
+    seen = set()
+    with open(path) as stream:
+        for line in stream:
+            keyword = line.split(None, 1)[0] if line.strip() else ""
+            if keyword == "COMPONENTS":
+                for parts in statements(stream):
+                    read_component(design, parts)
+                seen.add(keyword)
+            elif keyword == "NETS":
+                for parts in statements(stream):
+                    read_net(design, parts)
+                seen.add(keyword)
+    for section in ("COMPONENTS", "NETS"):
+        if section not in seen:
+            raise DefError(f"{path}: no {section} section")
+    return design
+
+
+# ======================================================================
+# Library pins
+# ======================================================================
+
+def read_lef_pins(paths):
+    """Direction of every signal pin of every macro in the LEFs."""
+    masters = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise DefError(f"{path}: no LEF")
+        macro, pin, direction, use = None, None, None, None
+        for line in open(path):
+            tokens = line.split()
+            if not tokens:
+                continue
+            if tokens[0] == "MACRO" and len(tokens) > 1:
+                macro = tokens[1]
+                masters.setdefault(macro, {})
+            elif tokens[0] == "PIN" and macro and len(tokens) > 1:
+                pin, direction, use = tokens[1], None, "SIGNAL"
+            elif tokens[0] == "DIRECTION" and pin:
+                direction = tokens[1]
+            elif tokens[0] == "USE" and pin:
+                use = tokens[1]
+            elif tokens[0] == "END" and len(tokens) > 1:
+                if pin and tokens[1] == pin:
+                    if use not in ("POWER", "GROUND") and direction:
+                        masters[macro][pin] = direction
+                    pin = None
+                elif macro and tokens[1] == macro:
+                    macro = None
+    if not masters:
+        raise DefError("no macros in " + " ".join(paths))
+    return masters
