@@ -290,7 +290,7 @@ for {set state 0} {$state < $state_count} {incr state} {
           continue
         }
         set reader [$iterm getInst]
-        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$reader getMaster] getName]]} {
+        if {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$reader getMaster] getName]]} {
           set output [$reader findITerm X]
           if {[$output getNet] ne "NULL" && [$output getNet] ne ""} {
             lappend pending [$output getNet]
