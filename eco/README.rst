@@ -61,8 +61,9 @@ minimum before it reaches the rows. The four ceiling flops are set flops on
 
 The clamp lies in series with every path from the delta registers into the
 rows and into the exit value. The ceiling flops reach the same registers
-under the bound that the constraints set on every ring field (one core
-period).
+under the bound that the constraints set on every ring field, two core
+periods, because the host releases ``ring_hold`` only after the last shift
+edge and the release reaches the core through a two-flop synchronizer.
 
 4 Building the revision
 =======================
@@ -72,21 +73,26 @@ are kept as ``eco/clamp.patch``, which make applies with ``patch -p1`` to a
 copy of the last commit. The copy builds in its own build folder with the
 flow of the base. The make targets are listed below.
 
-===============  ==============================================================
-Target           Work
-===============  ==============================================================
-``eco-tree``     Copies the last commit to ``build/sova/eco/tree``, applies the
-                 patch and regenerates every case folder with the patched
-                 model. The copy is made again when the patch or the commit
-                 changes, and its build folder is kept.
-``eco-bench``    Runs the model's self-check, builds the testbench with the
-                 port recorder, runs the twelve listed runs and the ceiling
-                 run, and compares the port traces with the base's
-                 (``build/sova/eco/compare.txt``)
-``eco-trial``    Synthesizes and places the copy, synthesizes the changed
-                 modules alone, reports the delta paths of both placed
-                 layouts and writes ``build/sova/eco/trial/report.txt``
-===============  ==============================================================
+==================  ============================================================
+Target              Work
+==================  ============================================================
+``eco-tree``        Copies the last commit to ``build/sova/eco/tree``, applies
+                    the patch and regenerates every case folder with the
+                    patched model. The copy is made again when the patch or the
+                    commit changes, and its build folder is kept.
+``eco-bench``       Runs the model's self-check, builds the testbench with the
+                    port recorder, runs the twelve listed runs and the ceiling
+                    run, and compares the port traces with the base's
+                    (``build/sova/eco/compare.txt``)
+``eco-trial``       Synthesizes and places the copy, synthesizes the changed
+                    modules alone, reports the delta paths of both placed
+                    layouts and writes ``build/sova/eco/trial/report.txt``
+``eco-sources``     Synthesizes the copy and writes its design description for
+                    sign-off (``build/sova/eco/design.json``)
+``eco-layout``      Builds the revision on the base's final database (section
+                    7) and writes ``build/sova/eco/final``
+``eco-own-checks``  Runs the revision's own checks (section 7.4)
+==================  ============================================================
 
 The patch touches the files below.
 
@@ -245,3 +251,107 @@ are therefore also synthesized alone and without constraints. Alone, the
 reliability update grows by more than the clamp itself, because synthesis
 maps the 200 compares of the rows again once their delta comes through the
 clamp. The count of the ECO on the routed base is set by its own script.
+
+7 Layout ECO
+============
+
+7.1 Stage
+---------
+
+The revision is built by ``make eco-layout`` on a copy of the base's final
+database, after the base has been rebuilt to GDS from its own commit. The
+stage script (``eco/eco_layout.tcl``) finds every object by query and
+makes the changes below.
+
+#. Four set flops for ring bits 191 to 188, copies of chain[187]'s cell,
+   with load muxes copied from its own. They clock from chain[187]'s ring
+   clock leaf net, take its set, scan enable and shift enable nets, and
+   join the ring clock's scan chain just ahead of chain[187] (chain 8, 197
+   flops). ``ring_in`` moves to chain[191], and chain[187] loads chain[188].
+#. One clamp per state. The clamp of one state is synthesized alone from
+   the patch's expression (``eco/metric_clamp.sv``) with the ceiling
+   arriving late, for its shortest delay, and ``eco/clamp_cells.py`` turns
+   its netlist into a cell list. The stage builds it for each state at
+   double drive, and every reader of a delta register but its scan
+   successor moves to the clamped value. Scan data pins behind moved
+   repair buffers go back to the register's own output.
+#. Two buffers for each ceiling bit, one beside the flop for the long wire
+   and one at the middle of the clamps.
+#. Each new cell goes to the nearest run of sites that only fill covers,
+   beside the state's delta registers, or among its readers for a cell that
+   drives a clamped bit. The fill under it is removed, and no other cell
+   moves.
+#. The changed nets lose their wires and are routed again by incremental
+   global and detailed routing, with antenna repair, and fill goes back
+   into the gaps.
+
+A second stage (``eco/eco_repair.tcl``) times the result with the slow
+corner's extraction and repairs the new paths by sizing alone, with the
+clock tree left alone. The flow's final report and GDS merge then run on
+the result as a variant of the flow, and the revision's DEF, netlist, GDS
+and chain record are written to ``build/sova/eco/final``.
+
+7.2 Result
+----------
+
+The figures of the delivered revision are listed below. The cell counts
+come from sign-off's frozen check and the stage's change list
+(``build/sova/eco/layout/changes.tsv``), the paths from ``make
+worst-paths`` at ss in ``func`` on each revision's sign-off parasitics.
+
+================================================  ==========  ==========
+Figure                                            Base        Revision
+================================================  ==========  ==========
+Cells added                                                   200
+Cells moved, removed or resized                               0
+Fill cells removed under new cells, put back                  289, 226
+Nets rerouted (sign-off's count)                              291
+Worst slack, delta registers to rows              3.781 ns    2.243 ns
+Worst slack, ring fields into the core            20.002 ns   13.292 ns
+Worst setup slack, all paths                      0.552 ns    0.552 ns
+Worst hold slack, all paths (ff)                  0.138 ns    0.139 ns
+================================================  ==========  ==========
+
+The clamp costs 1.54 ns on the delta-to-row paths, which kept 3.78 ns in
+the base, so the reserve of section 6 held. The 200 cells are the four
+flops and their muxes, eight ceiling buffers and 8 x 23 clamp cells. The
+runs that led here, with what failed on the way, are recorded in
+``runs/eco_layout.rst``.
+
+7.3 Sign-off
+------------
+
+``signoff/sova_eco.toml`` includes the base's locked limits and judges the
+revision's own files: the patched copy's sources through
+``build/sova/eco/design.json``, the patched RTL's netlist as the netlist
+that the final one is compared with, and the revision's DEF and GDS. Its
+``[frozen]`` table starts from the base's final DEF and keeps clock tree,
+pins, pin order, outline, ports and placement; the four ceiling flops are
+the only exceptions, as new sinks of the ring clock tree.
+
+7.4 Own checks
+--------------
+
+``make eco-own-checks`` runs the revision's own checks, and ``make
+eco-checks-negative`` shows each failing on a bad input. They are listed
+below.
+
+=========================  ====================================================
+Target                     Check
+=========================  ====================================================
+``eco-check-cells``        Cells added plus moved at most 300, from sign-off's
+                           frozen figures, against the change list
+``eco-check-leaves``       The ceiling flops on existing ring clock leaves,
+                           with the base's clock cells and their nets unchanged
+``eco-scan-shift``         The chain record against the base's, and a scan
+                           shift through all nine chains of the final netlist
+``eco-equivalence``        The final netlist proved equal to the patched RTL
+``eco-four-state``         The four-state reset run on the patched RTL
+``eco-power-sources``      The supply feed points against the configuration
+``eco-check-floorplan``    The floorplan and scan targets on the final database
+``eco-ceiling-gates``      The ceiling run on the patched netlist and on the
+                           final netlist
+=========================  ====================================================
+
+``make signoff`` also runs the clock report and the worst paths of the
+revision (``eco-clock-report``, ``eco-worst-paths``).

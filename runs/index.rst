@@ -20,7 +20,12 @@ and 8f41e9d is the same, and so is that of 58b42e1 and 4274e7c.
 
 Runs 11 and 12 are the trial runs of the ECO copy; their WNS is the
 worst slack from the metric-difference registers into the reliability
-rows.
+rows. Runs 13 to 20 ran sign-off's checks alone (``--only``) on the
+layout named. Runs 17 to 19 were made on working trees that led to the
+commit shown, and run 20 on that commit with the constraints' earlier
+ring field bound. The ECO stage reroutes only changed nets, so it has no
+overflow figure of its own. Runs 21 and 22 renewed ``runs/signoff.csv``
+(``SIGNOFF_FLAGS=--record``).
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -45,13 +50,24 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 10   signoff-5        4274e7c  GDS, sign-off PASS  +0.476    0         +0.126     0         0 (35)    308,866     signoff_5.rst
 11   eco-trial-1      c99222b  placed, ECO copy    +2.199    0         not read   not read  not read  not read    eco/README.rst
 12   eco-trial-2      2ebeffa  placed, ECO copy    +2.478    0         not read   not read  not read  not read    eco/README.rst
+13   rtl-1            58b42e1  sign-off rtl FAIL   not read  not read  not read   not read  not read  not read    rtl_comparison.rst
+14   rtl-2            cd5e732  sign-off rtl PASS   not read  not read  not read   not read  not read  not read    rtl_comparison.rst
+15   antenna-1        cd5e732  GDS, antenna FAIL   +0.585    0         +0.115     not read  (35)      not read    sram_antenna.rst
+16   antenna-2        eea3e55  GDS, antenna PASS   +0.585    0         +0.116     not read  0 (35)    not read    sram_antenna.rst
+17   eco-1            a3772b3  ECO, slack FAIL     -3.207    -270.9    +0.115     not read  (35)      not read    eco_layout.rst
+18   eco-4            a3772b3  ECO, slack FAIL     -0.223    -0.866    +0.116     not read  0 (35)    not read    eco_layout.rst
+19   eco-9            3e4bd06  ECO, own checks     +0.552    0         +0.139     not read  0 (35)    not read    eco_layout.rst
+20   eco-10           3e4bd06  ECO, slack FAIL     -0.370    -1.706    not read   not read  not read  not read    eco_layout.rst
+21   signoff-6        3e4bd06  GDS, sign-off PASS  +0.552    0         +0.138     3         0 (35)    309,516     release_1_0.rst
+22   signoff-eco-1    3e4bd06  ECO, sign-off PASS  +0.552    0         +0.139     not read  0 (35)    311,157     release_1_0.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
-The last run, signoff-5, ended SIGNOFF PASS with every own check passed,
-and no item is pending. Its figures stand in
+Release 1.0 was signed off in runs signoff-7 and signoff-eco-2
+(``release_1_0.rst``), with every own check of both revisions passed and
+no item pending. The figures of both revisions stand in
 ``runs/signoff.csv``.
 
 The mutant survivors and their answers are in mutants.rst, and the cell

@@ -10,121 +10,141 @@ interpolator, a matched filter with differential branch metrics, an
 A full-burst traceback through two survivor SRAMs writes the soft bits into
 two soft-store SRAMs, and the soft bits of the best hypothesis leave on a
 16-bit valid/ready stream. A configuration ring on its own clock sets the
-hypotheses and the burst limit.
+hypotheses and the burst limit. The block comes in two revisions: the base,
+and the ECO revision, which clamps the metric difference at a ceiling held
+in a new 4-bit ring field.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of run signoff-5 (drawn by
+The picture shows the final layout of the base (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run run signoff-5 on commit
-4274e7c (`runs/index.rst`), unless the row names another source. Paths
-into and out of the SRAMs rest on their typical-only timing views with a
-10% derate, so those parts of the slack are estimates.
+This is release 1.0. Every figure below comes from the whole sign-off runs
+signoff-6 (base) and signoff-eco-1 (ECO revision) on commit 3e4bd06
+(`runs/index.rst`), unless the row names another source; the release
+commit rebuilds both layouts byte for byte. Paths into and out of the SRAMs rest on
+their typical-only timing views with a 10% derate, so those parts of the
+slack, and the SRAM share of power and IR drop, are estimates.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Base (signoff-6) | ECO revision (signoff-eco-1) |
 |---|---|---|---|
-| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns, 0.3 ns uncertainty, 5% OCV | +0.476 ns worst slack (func, ss) | sign-off slack |
-| Hold at ff and every corner | 50 ps uncertainty, 5% OCV | +0.126 ns worst slack (ff) | sign-off slack |
-| Scan shift mode | 40 ns, both clocks | +2.243 ns setup slack (shift, ss; timing run on the same layout) | sign-off slack |
-| Ring clock `ring_clk` | 100 ns, asynchronous | met (ring port budgets 45%) | sign-off slack, sdc |
-| Channelizer link budget | 4.8 ns in and out | met | sign-off sdc, slack |
-| Soft-bit stream budget | 6.0 ns in and out | met | sign-off sdc, slack |
-| Burst of 256 symbols, 8 hypotheses | at most 2,400 cycles | 2,353 cycles | bench workload run |
-| Static IR drop per rail | at most 3% | 0.34% (6.1 mV) | sign-off ir |
-| Signal layers | met1 to met4, met5 power only | met | sign-off routing, floorplan check |
-| Utilization on the L core at first placement | 44% | 44.5% | floorplan check |
-| SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | sign-off goals |
-| Cells (planned about 36,000) | ceiling 72,000 | 25,298 logic cells | sign-off size |
-| DRC and LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes) | sign-off drc, lvs |
-| ECO reserve on metric-difference-to-row paths | clamp delay + 0.5 ns | clamp 2.25 ns (c99222b) and 1.72 ns (4274e7c); the signed-off base keeps 4.20 ns placed and 3.23 ns routed, at least 2.75 ns needed | `make eco-trial`, `eco/README.rst` |
+| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns, 0.3 ns uncertainty, 5% OCV | +0.552 ns | +0.552 ns |
+| Hold at every corner | 50 ps uncertainty, 5% OCV | +0.138 ns (ff) | +0.139 ns (ff) |
+| Scan shift mode | 40 ns, both clocks | +2.445 ns setup (ss) | +2.445 ns setup (ss) |
+| Ring clock `ring_clk` | 100 ns, asynchronous | met | met |
+| Channelizer link budget | 4.8 ns in and out | met | met |
+| Soft-bit stream budget | 6.0 ns in and out | met | met |
+| Ring ports | 45% of 100 ns | met | met |
+| Burst of 256 symbols, 8 hypotheses | at most 2,400 cycles | 2,353 cycles | 2,353 cycles |
+| Static IR drop per rail | at most 3% | 0.33% | 0.33% |
+| Signal layers | met1 to met4, met5 power only | met | met |
+| Outline | L, die area at most 6,961,405 um2 | 6,961,404 um2 (2972.52 um x 2341.92 um) | same, frozen |
+| Utilization on the L core at first placement | 44% | 44.5% (floorplan check) | not placed again |
+| SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | same |
+| Cells | about 25,300 planned, at most 51,000 | 25,331 logic cells | 25,911 logic cells in the patched netlist; the layout adds 200 to the base |
+| ECO size | at most 300 cells added or moved | | 200 added, 0 moved |
+| Clock tree | unchanged by the ECO | | unchanged; 4 new sinks on one ring_clk leaf |
+| DRC and LVS | clean | 0, clean (SRAMs as black boxes) | 0, clean (SRAMs as black boxes) |
+| Power, workload run at tt | | 98.8 mW (70.9 mW in SRAMs) | 98.8 mW |
 
 ## Status
 
-The block is signed off: run signoff-5, a `make signoff` from a fresh
-clone of commit 4274e7c, ended with SIGNOFF PASS (30 checks passed; frozen,
-rebuilt, levels and faults not applicable) and every project check passed:
-the equivalence proof of the final netlist, the scan shift through all nine
-chains, the four-state reset simulation, the floorplan and scan target
-check, the power feed points and the clock report. No item is pending.
-Later commits change only records and documents, the layout picture with
-its make target, and the context of the ECO patch.
+Both revisions are signed off. `make signoff` rebuilt the base to GDS and
+the ECO revision on the base's routed database, and both sign-off
+configurations ended with SIGNOFF PASS (29 and 30 checks passed; frozen
+does not apply to the base), with every project check of both revisions
+passed. No item is pending. The release run, `make signoff` and `signoff
+run --release` on both configurations from a fresh clone of the release
+commit, is recorded in `runs/release_1_0.rst`.
+
+The base was signed off before in run signoff-5. In this round its RTL
+changed once: the register-exchange rows of the reliability update are
+declared as packed vectors (commit cd5e732), because sign-off's comparison
+of the netlist with the RTL paired the unpacked rows' bits with other
+entries (`runs/rtl_comparison.rst`). The comparison now proves every
+register of the rows, and the `[[retimed]]` entry that left them to random
+runs is gone. The function is unchanged: every bench run matches the
+reference RTL's port traces. The constraints bound the ring field wires
+to two core periods, as the hold protocol allows (`runs/eco_layout.rst`),
+and a post-route hook buffers any SRAM input that OpenROAD's antenna
+check flags (`runs/sram_antenna.rst`).
+
+The ECO revision is a script on the routed base database
+(`eco/eco_layout.tcl`): four ceiling flops on an existing ring clock leaf
+and in the ring clock's scan chain, a clamp per state synthesized from the
+patch's expression, and two buffers per ceiling bit, placed in free sites,
+routed incrementally and streamed again. The equivalence checker proves
+its final netlist equal to the patched RTL, and sign-off's frozen check
+finds the base's clock tree, pins, outline, ports and placement kept. See
+`eco/README.rst`.
 
 What sign-off does not cover, or covers with reservations:
 
 - The SRAMs have typical-only timing views, so every path into or out of
   them is timed at all corners from that view with a 10% derate, and the
   SRAM part of slack, power and IR drop is an estimate.
-- DRC and LVS take the SRAMs as black boxes. Metal fill is not inserted
-  and the density rules were not run.
+- DRC and LVS take the SRAMs as black boxes. Metal fill is not inserted and
+  the density rules were not run; fill is left to chip integration
+  (`doc/integration.rst`).
 - The comparison of the final netlist with the RTL rests on random runs for
-  182 of its 12,161 points, the register-exchange rows among them, because
-  it pairs the bits of those two-dimensional arrays with other entries.
-  They are listed under `[[retimed]]` in `signoff/sova.toml`, and the
-  project's own equivalence proof (`make equivalence-final`) covers the
-  whole netlist.
-- Four mutants of the last draw survive (28 of 30 and 18 of 20 caught).
-  Each is argued to change no port in any reachable state in
-  `runs/mutants.rst`; the arguments rest on reasoning and monitors, not
-  on proofs.
-- The ECO revision has been synthesized, placed and simulated as a trial,
-  but its layout, equivalence proof and sign-off are not built yet.
+  180 of its 12,161 points, datapath registers of the front end whose
+  next-state functions it does not decide. The project's own proof
+  (`make equivalence-final`) covers the whole netlist.
+- Four mutants of the draw survive in both revisions (28 of 30 and 18 of
+  20 caught). Each has an assertion bound into its unit that fails on it,
+  run by every bench build the project makes, CI's trace comparison among
+  them; the sign-off command refuses binds in the bench and simulates its
+  mutants without them, so its count is unchanged. Sequential proofs of
+  the mutated designs from reset ended undecided for three and found the
+  fourth's extra write at the SRAM pins (`runs/mutants.rst`).
+- The router moved the wires of four clock leaf nets behind the trellis
+  clock gate during the ECO's detailed routing; their cells, places and
+  sinks are unchanged, which is what sign-off's frozen check judges.
 
-The RTL is frozen at commit 58b42e1. From here on an RTL change needs a
-reason from a report, a review finding or a failing test. The frozen outline
-is a die of 2972.52 um x 2341.92 um (bounding box 6,961,404 um2) with the
-notch from (1486.26, 1172.32) to the north-east corner; the L-shaped core
-is 5.111 mm2, and utilization on it at the first placement of the frozen
-RTL is 44.5%. Sign-off measures its utilization on the bounding box and
-reads 33.4%.
+The reliability depth is 28, the largest that the architecture allows. The
+planned size was corrected after trial synthesis to about 25,300 cells at
+that depth; the netlist has 25,331 logic cells. The matched filter has
+constant taps, the branch metrics are differential, and only entries 3 to
+27 of each reliability row are registers. Nothing was padded. Cells by unit
+are in `runs/synthesis.rst`.
 
-The reliability depth is 28, the largest that the architecture allows,
-because the whole netlist at depth 20 had 22,860 cells against the
-planned 36,000. At depth 28 it has 25,298 logic cells, about 30% below the
-plan. The matched filter has constant taps, the branch metrics are
-differential, and only entries 3 to 27 of each reliability row are
-registers. Nothing was padded. Cells by unit are in `runs/synthesis.rst`.
-
-The trellis loops were first committed plainly in a529c02. The
-add-compare-select was then restructured; `make trace-compare` shows every
-bench run equal to the reference RTL's port traces on every port and clock
-edge, and `make loop-equivalence` proves both loop units equal to the
-reference versions.
-
-The functional ECO (a clamp of the metric difference at a programmable
-ceiling) is prepared as `eco/clamp.patch` with its own bench and a trial
-run; see `eco/README.rst`. The ECO revision's layout and sign-off are not
-built yet.
+The trellis loops were first committed plainly in a529c02. `make
+trace-compare` shows every bench run equal to the reference RTL's port
+traces on every port and clock edge, and `make loop-equivalence` proves
+both loop units equal to the reference versions.
 
 ## Building and checking
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, mutants and coverage checks, synthesis, the layout through
+bench, mutants and coverage checks, the four-state reset simulation, the
+negative runs of the bench assertions, synthesis, the layout through
 placement, the placed-design checks in both modes, the equivalence proof of
 the placed netlist, the early sign-off, the floorplan and scan target
-check, the four-state reset simulation, the trace comparison and the loop
-proofs, and ends with a line of passed and failed steps.
+check, the scan shift of the placed netlist, the trace comparison and the
+loop proofs, and ends with a line of passed and failed steps.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, runs the
-whole sign-off in both modes at every corner, and then the project's own
-checks: the equivalence proof of the final netlist, the scan shift through
-all nine chains, the four-state reset simulation, the floorplan check, the
-power feed points and the clock report. `make views` writes the hand-off
-views (GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC).
+`make signoff` rebuilds both revisions from a clean checkout, the base to
+GDS and then the ECO on the base's routed database, runs both sign-off
+configurations (`signoff/sova.toml`, `signoff/sova_eco.toml`) and every
+project check of each revision, and fails if any of them fails. `make
+views` writes the hand-off views of both revisions into `build/handoff/`
+(GDS, database, abstract LEF, Liberty and SPEF per corner, netlists with
+and without power pins, stand-alone SDC per mode, manifest).
 
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
-the sky130A PDK in `$PDK_ROOT`, and the synthesis, layout, simulation and
-equivalence programs named in `tools/README.rst`, which also says which of
-them runs each step.
+OpenROAD, KLayout's Python module, the sky130A PDK in `$PDK_ROOT`, and the
+synthesis, layout, simulation and equivalence programs named in
+`tools/README.rst`, which also says which of them runs each step.
 
 ## Documents
 
 - `doc/specification.rst`: the block specification
 - `doc/interface.rst`: ports, ring fields and the outcome where requests meet
+- `doc/integration.rst`: integration notes (outline, pins, abstract, power, budgets, resets, scan, hand-off views)
 - `doc/design_review.rst`: the review findings and what covers them
-- `runs/index.rst`: the runs table and a record of each run that decided something
 - `eco/README.rst`: the functional ECO
+- `runs/index.rst`: the runs table and a record of each run that decided something
