@@ -41,17 +41,20 @@ DR-4    A 290-bit ring write fits inside one burst,   Serious   Hold handshake w
 DR-5    The clamp costs 2.0 to 3.1 ns at the slow     Serious   Decisions and delta are registered      make eco-trial, which
         corner with derate, against a 1.5 ns                    between the loops. The trial run        measures the clamp and the
         reserve, and the loop cannot be rebuilt                 measured the clamp at 2.25 ns. The      base's slack, and sign-off's
-        within 300 cells.                                       base must keep 2.75 ns and has 4.445    slack check on the base
-                                                                ns placed.
+        within 300 cells.                                       base must keep 2.75 ns and has 4.445    slack check on the base; in
+                                                                ns placed. On the routed layouts the    the ECO revision, make
+                                                                clamp costs 1.54 ns of the base's       worst-paths on both layouts
+                                                                3.78 ns.
 DR-6    A soft bank flush with the west edge loses    Serious   No macro face abuts the core edge. At   make check-floorplan (macro
         clk0, csb0, web0 and addr0[9:3], and a ring             least 30 um stays free on every face.   clearance), and sign-off's
         bank flush with the east edge loses csb1 and                                                    routing check (0 violations)
         addr1.
-DR-7    The size check admits 1.5 x 72,000 = 108,000  Serious   None. Synthesis settings alone move     Sign-off's size check, which
-        cells, three times the planned 36,000.                  the count by half or more, so the       reads 25,298 cells, and the
-                                                                locked figure is a ceiling. The         count by unit of make synth
-                                                                depth L = 28 brings the block nearest
-                                                                the planned 36,000.
+DR-7    The size check admits 1.5 x 72,000 = 108,000  Serious   Synthesis settings alone move the       Sign-off's size check, which
+        cells, three times the planned 36,000.                  count by half or more. The depth L =    reads 25,331 cells against the
+                                                                28 brings the block nearest the first   ceiling of 51,000, and the
+                                                                estimate; the planned size was then     count by unit of make synth
+                                                                corrected to about 25,300 and the
+                                                                ceiling to 51,000, twice that.
 DR-8    A 188-bit frame in the 192-bit ring of the    Minor     The revision states ``RING_LENGTH`` =   make eco-bench, which compares
         ECO revision misplaces every field, and                 192, and its test patch lengthens       the revision with the base's
         read-back is four bits longer.                          every ring write.                       port traces on every port but

@@ -22,7 +22,10 @@ ring reset and on the two ``ring_clk`` edges after it. Commit 58b42e1
 changed the text of the reliability update, which moved the draw.
 
 On the frozen RTL (commit a50786c) the check catches 28 of 30 and 18 of
-20. The four survivors are listed below by the check's own numbers.
+20. The four survivors are listed below by the check's own numbers. The
+packed row declarations of commit cd5e732 moved no mutant, and the
+patched sources of the ECO revision draw the same four survivors (runs
+signoff-6 and signoff-eco-1).
 
 ======  =======  ==========================================================
 Mutant  Draw     Change

@@ -60,3 +60,15 @@ Total                    25,042      3,897       8
 
 The flat synthesis of the same commit has 25,309 cells; the difference is
 logic that flat synthesis shares across module boundaries.
+
+3 Planned size corrected
+========================
+
+After trial synthesis the planned size was corrected to about 25,300
+cells at depth 28, and the specification's cell ceiling is 51,000, twice
+that figure. The packed row declarations of commit cd5e732 leave the count
+by unit unchanged (25,042 cells, 3,897 registers), and the flat synthesis
+of release 1.0 has 25,342 cells, 25,331 without buffers and ties
+(sign-off's size check in run signoff-6). The patched copy of the ECO
+revision has 25,922 cells flat, 25,911 without buffers and ties (run
+signoff-eco-1).
