@@ -811,6 +811,12 @@ The routed figures were measured once on the routed base, with extracted
 parasitics and propagated clocks. The exit path keeps 1.93 ns with the clamp
 in the trial run, so the reserve holds there as well.
 
+In the delivered revisions the delta-to-row paths keep 3.781 ns in the
+base and 2.243 ns after the layout ECO, so the clamp costs 1.54 ns on the
+routed layout, with sign-off's extracted parasitics. The ECO adds 200
+cells: the four ceiling flops and their load muxes, two buffers for each
+ceiling bit and 23 clamp cells for each state.
+
 8.3 Verification of the revision
 --------------------------------
 
@@ -829,40 +835,35 @@ The throughput figure and its spans are given in section 4.3, the outline
 and the utilization on the L in section 7.1, and the clamp's delay in
 section 8.2. The other figures are listed below against their targets.
 
-The cell figures come from synthesis of the RTL at reliability depth 28
-(commit a99bc7c). The layout figures were measured by the first whole
-sign-off run that completed every check (run signoff-2, on commit 8f41e9d
-with the layout changes that its run record lists). Paths through the
-SRAMs rest on typical-only timing views, so their slack at the slow and
-fast corners is an estimate. The worst setup path lies in the branch metrics
-and touches no SRAM. Power and IR drop are estimates for the same reason,
+The figures are those of release 1.0, measured by the whole sign-off runs
+of both revisions (runs signoff-6 and signoff-eco-1, and again in the
+release runs signoff-7 and signoff-eco-2). Paths through the SRAMs rest on
+typical-only timing views, so their slack at the slow and fast corners is
+an estimate. The worst setup path lies in the derotator's multiplier and
+touches no SRAM. Power and IR drop are estimates for the same reason,
 because the SRAM power is only what their Liberty views state plus the
 5 mW that sign-off adds to each macro.
 
-==========================================  ======================  ======================
-Figure                                      Target or plan          Measured
-==========================================  ======================  ======================
-Standard cells, flat netlist                about 25,300 planned,   25,298 (buffers and
-                                            ceiling 51,000          ties aside)
-Registers                                                           3,897
-Cells and taps, final layout                0.40 mm2 planned        0.358 mm2
-Utilization on the core's bounding box      about 33%               33.3%
-Worst setup slack, ``func``, ss             0 ns or more            +0.385 ns
-``chan_first`` to ``chan_ready``, ss        0 ns or more            +0.839 ns
-Worst hold slack, ff                        0 ns or more            +0.129 ns
-Clock skew                                                          0.21 ns
-Static IR drop, worst rail                  3% or less              0.32% (estimate)
-Power, workload run, ``func``, tt                                   98.1 mW, of which
+==========================================  ======================  ======================  ======================
+Figure                                      Target or plan          Base                    ECO revision
+==========================================  ======================  ======================  ======================
+Standard cells, flat netlist                about 25,300 planned,   25,331 (buffers and     25,911 (patched
+                                            ceiling 51,000          ties aside)             netlist)
+Registers                                                           3,897                   3,901
+Standard cell area, final layout                                    0.310 mm2               0.311 mm2
+Utilization on the core's bounding box      about 33%               33.4%                   33.4%
+Worst setup slack, ``func``, ss             0 ns or more            +0.552 ns               +0.552 ns
+``chan_first`` to ``chan_ready``, ss        0 ns or more            +0.965 ns               +0.965 ns
+Worst hold slack, ff                        0 ns or more            +0.138 ns               +0.139 ns
+``clk`` spread at its sinks, ss                                     0.216 ns                0.216 ns
+Static IR drop, worst rail                  3% or less              0.33% (estimate)        0.33% (estimate)
+Power, workload run, ``func``, tt                                   98.8 mW, of which       98.8 mW
                                                                     70.9 mW in the SRAMs
                                                                     (estimate)
-DRC violations                              0                       0
-LVS                                         clean                   clean
-ECO cells added or moved                    300 or fewer            not measured yet
-Sign-off of the ECO revision                the same targets        not run yet
-==========================================  ======================  ======================
+DRC violations                              0                       0                       0
+LVS                                         clean                   clean                   clean
+ECO cells added or moved                    300 or fewer                                    200 added, 0 moved
+==========================================  ======================  ======================  ======================
 
 DRC and LVS treat the SRAMs as black boxes, and density was not checked. The
 power comes from activity without cell delays, so glitch power is left out.
-The run did not pass as a whole. Its comparison of registers with the RTL
-failed on the numbering of the register-exchange rows, which was changed
-afterwards (commit 58b42e1), so the block is not yet signed off.
