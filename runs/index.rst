@@ -25,7 +25,9 @@ layout named. Runs 17 to 19 were made on working trees that led to the
 commit shown, and run 20 on that commit with the constraints' earlier
 ring field bound. The ECO stage reroutes only changed nets, so it has no
 overflow figure of its own. Runs 21 and 22 renewed ``runs/signoff.csv``
-(``SIGNOFF_FLAGS=--record``).
+(``SIGNOFF_FLAGS=--record``). Runs 23 and 24 are ``make signoff`` and
+``signoff run --release`` of both configurations in a fresh clone of the
+release commit.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -60,6 +62,8 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 20   eco-10           3e4bd06  ECO, slack FAIL     -0.370    -1.706    not read   not read  not read  not read    eco_layout.rst
 21   signoff-6        3e4bd06  GDS, sign-off PASS  +0.552    0         +0.138     3         0 (35)    309,516     release_1_0.rst
 22   signoff-eco-1    3e4bd06  ECO, sign-off PASS  +0.552    0         +0.139     not read  0 (35)    311,157     release_1_0.rst
+23   signoff-7        d2fc233  release PASS        +0.552    0         +0.138     3         0 (35)    309,516     release_1_0.rst
+24   signoff-eco-2    d2fc233  release PASS        +0.552    0         +0.139     not read  0 (35)    311,157     release_1_0.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items

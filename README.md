@@ -16,20 +16,20 @@ in a new 4-bit ring field.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of the base (drawn by
+The picture shows the final layout of the base in release 1.0 (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer.
 
 ## Targets and results
 
-This is release 1.0. Every figure below comes from the whole sign-off runs
-signoff-6 (base) and signoff-eco-1 (ECO revision) on commit 3e4bd06
-(`runs/index.rst`), unless the row names another source; the release
-commit rebuilds both layouts byte for byte. Paths into and out of the SRAMs rest on
+This is release 1.0, commit d2fc233. Every figure below comes from the
+runs made on that commit in a fresh clone (`runs/release_1_0.rst`): run
+signoff-7 for the base and run signoff-eco-2 for the ECO revision, unless
+the row names another source. Paths into and out of the SRAMs rest on
 their typical-only timing views with a 10% derate, so those parts of the
 slack, and the SRAM share of power and IR drop, are estimates.
 
-| Target | Specification | Base (signoff-6) | ECO revision (signoff-eco-1) |
+| Target | Specification | Base (signoff-7) | ECO revision (signoff-eco-2) |
 |---|---|---|---|
 | Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns, 0.3 ns uncertainty, 5% OCV | +0.552 ns | +0.552 ns |
 | Hold at every corner | 50 ps uncertainty, 5% OCV | +0.138 ns (ff) | +0.139 ns (ff) |
@@ -52,13 +52,14 @@ slack, and the SRAM share of power and IR drop, are estimates.
 
 ## Status
 
-Both revisions are signed off. `make signoff` rebuilt the base to GDS and
-the ECO revision on the base's routed database, and both sign-off
-configurations ended with SIGNOFF PASS (29 and 30 checks passed; frozen
-does not apply to the base), with every project check of both revisions
-passed. No item is pending. The release run, `make signoff` and `signoff
-run --release` on both configurations from a fresh clone of the release
-commit, is recorded in `runs/release_1_0.rst`.
+Release 1.0 is commit d2fc233. In a fresh clone of it, `make signoff`
+rebuilt the base to GDS and the ECO revision on the base's routed
+database, and both sign-off configurations ended with SIGNOFF PASS
+(29 and 30 checks passed; the lock check had no locked copy beside the
+fresh clone and passed in runs signoff-6 and signoff-eco-1). Every
+project check of both revisions passed. `signoff run --release` then passed on both
+configurations. No item is pending. Later commits change only the run
+records and this file.
 
 The base was signed off before in run signoff-5. In this round its RTL
 changed once: the register-exchange rows of the reliability update are
