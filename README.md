@@ -58,8 +58,8 @@ database, and both sign-off configurations ended with SIGNOFF PASS
 (29 and 30 checks passed; the lock check had no locked copy beside the
 fresh clone and passed in runs signoff-6 and signoff-eco-1). Every
 project check of both revisions passed. `signoff run --release` then passed on both
-configurations. No item is pending. Later commits change only the run
-records and this file.
+configurations. No item is pending. Later commits change only documents,
+the run records and this file.
 
 The base was signed off before in run signoff-5. In this round its RTL
 changed once: the register-exchange rows of the reliability update are
