@@ -352,6 +352,7 @@ FORCE:
 include flow/handoff.mk
 include flow/reports.mk
 include tests/assertions/assertions.mk
+include tests/power/power.mk
 
 # ======================================================================
 # Functional ECO

@@ -1,0 +1,183 @@
+..
+   ----------------------------------------------------------------------
+   power_1_1.rst
+   Workload power of release 1.0 and the clock gates of 1.1
+   ----------------------------------------------------------------------
+
+==========================================
+Power recovery by clock gating (release 1.1)
+==========================================
+
+1 Release 1.0
+=============
+
+Release 1.0 draws 98.8 mW in the workload run at tt (sign-off run signoff-7,
+commit d2fc233). Sign-off adds 5 mW to each of the eight SRAMs for the IR
+analysis, so 40.0 mW of the total is assumed, and the block's own power is
+58.8 mW. The split below is made by ``scripts/power_split.py`` from that
+run's per-instance power (``power/instances.tsv``) and its final netlist.
+Flip-flops, SRAMs and clock gates carry their unit in their names. Other
+logic cells are charged to the unit of the first register, SRAM or output
+that they feed. The clock tree and the top-level repair and hold buffers
+are lines of their own. The SRAM figures are the typical-only views'
+estimates, and these views charge every clock edge at the same energy
+whatever the select does.
+
+The split by class is as follows.
+
+=============================  =========  =====
+Class                          Instances  mW
+=============================  =========  =====
+SRAM views                             8  30.92
+Clock tree and gates                 373   6.80
+Flip-flops                          3,897  11.72
+Repair and hold buffers             6,214   3.75
+Other logic                        20,542   5.62
+Fill, tap, decap and diodes       381,347   0.00
+Block total                                58.80
+Standard cells                             27.89
+Assumed SRAM power (8 x 5 mW)              40.00
+``power_mw``                               98.80
+=============================  =========  =====
+
+The split by unit is as follows. The clock tree, repair buffers and SRAM
+views are not shared out among the units that they serve.
+
+===================  =====  ==========  =====  ==============  =====
+Unit                 SRAM   Flip-flops  Logic  Clock, repair   Total
+===================  =====  ==========  =====  ==============  =====
+sample_ring          18.34        0.83   0.02            0.00  19.19
+clock tree            0.00        0.00   0.00            6.80   6.80
+survivor_store        6.36        0.32   0.03            0.00   6.71
+soft_store            6.22        0.09   0.00            0.00   6.31
+top-level repair      0.00        0.00   0.00            3.75   3.75
+cic_decimator         0.00        2.60   1.13            0.00   3.73
+reliability_update    0.00        2.44   0.70            0.00   3.15
+derotator             0.00        0.62   1.26            0.00   1.88
+branch_metric         0.00        0.56   0.89            0.00   1.46
+timing_interpolator   0.00        0.88   0.41            0.00   1.29
+matched_filter        0.00        0.72   0.40            0.00   1.12
+traceback             0.00        0.98   0.06            0.00   1.05
+acs_array             0.00        0.29   0.44            0.00   0.73
+nco                   0.00        0.48   0.19            0.00   0.67
+hypothesis_control    0.00        0.56   0.06            0.00   0.62
+soft_stream           0.00        0.22   0.00            0.00   0.22
+config_ring           0.00        0.09   0.00            0.00   0.09
+other                 0.00        0.02   0.02            0.00   0.04
+===================  =====  ==========  =====  ==============  =====
+
+Only the trellis registers (ACS, reliability rows and branch-metric
+outputs, 1,651 flip-flops) sit behind a gate in 1.0, and it is enabled on
+42.0% of the workload's cycles (sign-off's activity of its enable). Every
+other register and all sixteen SRAM port clocks see every edge.
+
+2 Load duty of the banks
+========================
+
+Each register bank of release 1.0 was found from the registers that share a
+load condition (Yosys ``opt_dff`` on the RTL), and its load duty was counted
+on the workload run by ``make bank-activity``, which binds
+``tests/power/bank_activity.sv`` into release 1.0's RTL. The run has 29,460
+cycles out of core reset. A bank with no load enable loads on every cycle,
+so its line gives the cycles in which the next stage takes its output
+instead: the front-end stages are counted on the ring's reading window
+delayed to the stage. An SRAM port line counts the cycles in which a gate
+enabled by the select and the select delayed by one cycle would be open.
+The flip-flop counts are those of the RTL bits.
+
+=======================================  ======  ========  ======
+Bank                                     Flops   Loads     Duty
+=======================================  ======  ========  ======
+ring bank 0 write port                        0      1572    5.3%
+ring bank 1 write port                        0      1572    5.3%
+ring bank 2 write port                        0      1560    5.3%
+ring bank 3 write port                        0      1560    5.3%
+ring bank 0 read port and read data          32     12438   42.2%
+ring bank 1 read port and read data          32     12438   42.2%
+ring bank 2 read port and read data          32     12438   42.2%
+ring bank 3 read port and read data          32     12414   42.1%
+survivor bank 0 write port                    0      6168   20.9%
+survivor bank 1 write port                    0      6168   20.9%
+survivor bank 0 read port and read data      32      6168   20.9%
+survivor bank 1 read port and read data      32      6168   20.9%
+soft bank 0 write port                        0      6425   21.8%
+soft bank 1 write port                        0      5911   20.1%
+soft bank 0 read port and read data           9      1285    4.4%
+soft bank 1 read port and read data           9       257    0.9%
+nco phase accumulator                        32     12432   42.2%
+nco lookup pipeline                          64     12444   42.2%
+interpolator                                200     12438   42.2%
+derotator                                   176     12438   42.2%
+matched filter                              180     12438   42.2%
+branch metric front registers                96     12444   42.2%
+cic integrators                             224     25056   85.1%
+cic first comb pair                         168      3138   10.7%
+cic second comb pair and output             144      3138   10.7%
+cic input register                           32     29460  100.0%
+read sequencer                               20     12438   42.2%
+hypothesis parameters                        29        48    0.2%
+survivor write registers                     24     12288   41.7%
+traceback tail                              150        48    0.2%
+traceback decision hold                      16      6144   20.9%
+traceback walk                               13     12336   41.9%
+traceback row                                13     12288   41.7%
+traceback soft write registers               18     29460  100.0%
+score                                        17        48    0.2%
+best scores                                  40        48    0.2%
+normalization count                           7     12288   41.7%
+burst sample count                           13     25056   85.1%
+soft stream read step                         9      1542    5.2%
+soft stream output word                      16       774    2.6%
+soft stream staging                           8       768    2.6%
+=======================================  ======  ========  ======
+
+3 Gates chosen
+==============
+
+Every SRAM port gets a gate in its wrapper, whatever its duty, because the
+views charge every edge. A register bank gets a gate of its own where it has
+at least 16 flip-flops and idles on at least half of the workload's cycles.
+The gates are listed below with the enable that each one takes.
+
+==================================  ======  ==========================================
+Gate                                Flops   Enable
+==================================  ======  ==========================================
+16 SRAM ports, one each             192     Port select, or select one cycle earlier
+NCO phase accumulator               32      Ring reading
+NCO lookup pipeline                 64      Reading window, delayed 1 to 3 cycles
+Interpolator                        200     Reading window, delayed 2 and 3 cycles
+Derotator                           176     Reading window, delayed 4 and 5 cycles
+Matched filter                      180     Reading window, delayed 6 and 7 cycles
+Branch-metric front registers       96      Reading window, delayed 8 and 9 cycles
+CIC first comb pair                 168     Integrated sample valid, or clear
+CIC second comb pair and output     144     Partial sample valid, or clear
+Read sequencer                      20      Hypothesis start, or reading
+Hypothesis parameters               29      Hypothesis start
+Survivor write registers            24      Decision valid
+Traceback tail                      150     Tail capture
+Traceback decision hold             16      Decision arrival
+Score                               17      Last decision of a hypothesis
+Best score of each slot (two)       2 x 20  Score of that slot is better, or first
+Soft stream output word             16      Stream start, or beat sent
+==================================  ======  ==========================================
+
+The delays of the front-end windows above are those of release 1.0's
+pipeline (read at cycle n, ring data at n + 2, interpolated samples and
+oscillator outputs at n + 4, derotated samples at n + 6, filtered symbols at
+n + 8) and are fixed in the RTL against its stages.
+
+The following banks stay on the free clock:
+
+- The CIC integrators (224 flip-flops) load on 85.1% of the cycles, and the
+  input register and the burst sample count follow the link on every
+  accepted sample.
+- The traceback's soft write registers load on every cycle and have no load
+  enable. The other traceback banks, the normalization count, the soft
+  stream's read step and staging registers have fewer than 16 flip-flops.
+- The configuration ring (188 flip-flops) is on ``ring_clk`` and not on the
+  workload's core cycles. It loads only while ``ring_en`` is high, 5.3% of
+  the ring clock's cycles, and draws 0.09 mW in all, so a gate would save
+  less than its own cell's power is worth against the risk to the ECO,
+  whose ceiling flops join its clock leaf and its load multiplexers.
+- The trellis gate stays as it is, with the ACS, reliability and
+  branch-metric output registers behind one gate.
