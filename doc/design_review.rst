@@ -99,3 +99,96 @@ R2-5    Stale held flag. The host drops the hold for  Serious   The host waits f
         that clears the hold synchronizer opens the             reset.
         same gap.
 ======  ============================================  ========  ======================================  ==============================
+
+Review of the clock gating plan
+===============================
+
+The clock gating of release 1.1 changes the clocking plan, so the plan was
+reviewed again before the RTL changed. Findings P-1 to P-5 come from the
+review of the architecture's plan. Two reviewers who had no part in the
+gate list then got only the requirements, the architecture, the Block
+Specification of release 1.0 and the gate list with its measured load
+duty, and worked cases through them. Their findings are G-1 to G-8. Each
+finding is listed below with its failing case, severity, fix and cover.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+P-1     A gate that closes right after the            Serious   Each port's gate is enabled by the      Assertion
+        traceback's last read of survivor row 14                select and by the select one cycle      ``deselected_edge_follows``
+        leaves that row open, and hypothesis h+2                later, so every access ends with a      bound to every port of every
+        writes row 14 through the other port about              deselected edge at the macro.           wrapper in every bench build
+        44 cycles later. The macro model acts only                                                      of the project, seen to fail
+        on edges, so the bench cannot see it.                                                           on a gate enabled by the
+                                                                                                        select alone (make
+                                                                                                        assertions-negative). make
+                                                                                                        port-proofs, and sign-off's
+                                                                                                        gate-level runs of every
+                                                                                                        bench run
+P-2     The workload holds six bursts, and the        Serious   The integrators stay on the free        The power record's tables of
+        hypotheses read on 42% of its cycles. The               clock, each bank's duty was measured    bank duty and power by unit
+        listed banks remove at most about 36% of                on the workload (make bank-activity),   and class before and after,
+        the flop clock edges, short of a 22.3 mW                and the standard-cell target is 25.0    and sign-off's goals on
+        standard-cell target.                                   mW.                                     ``power_mw`` and standard-
+                                                                                                        cell power
+P-3     A gate on the hypothesis tags would keep      Serious   The front-end gates take the ring's     make window-proofs, the trace
+        hypothesis h's partial sums through the                 reading window delayed to each stage,   comparison of every bench run,
+        fill reads of h+1. The derotator,                       and the units are proved equal on       and bench runs hypotheses and
+        interpolator, matched filter and most NCO               what reaches the trellis.               long_short
+        registers have no load enable.
+P-4     The clamp cells go among the trellis clock    Minor     The ECO stage holds every base clock    make eco-check-clock-wires,
+        leaves, and in 1.0 the router moved the                 net's wiring through its route, and a   seen to fail on a layout
+        wires of four of those leaf nets.                       check compares every clock net's        with one moved clock wire
+                                                                wires with the base.                    (make eco-checks-negative)
+P-5     The plan's power split left 6 mW unaccounted  Minor     The split was taken from the release    The power record, section 1
+        for.                                                    run's per-instance power, with the
+                                                                clock tree and the repair buffers as
+                                                                lines of their own.
+G-1     A core reset asserted in the cycle after a    Serious   The select delays have no reset, and    Assertions
+        read clears the select and its delay at                 the core reset opens every port gate,   ``deselected_edge_follows``
+        once, the gate stops, and the row stays                 so a port takes deselected edges        and ``reset_edge_passes`` in
+        open while the next burst writes it. Scan               through every reset. A row left open    the reset runs (ring_reset,
+        shift can end with a selected port in the               at power-up or by scan shift is closed  core_reset, both_resets,
+        same way.                                               by the reset that follows.              reset_sweep), each seen to
+                                                                                                        fail on its fault. make
+                                                                                                        port-proofs, with the reset
+                                                                                                        free to fall at any time
+G-2     After an idle gap the matched filter's        Minor     The proof compares the outputs that     make window-proofs
+        partial sums hold the last burst's pairs,               reach the trellis, from the first
+        so its outputs for the fill reads differ                symbol of each hypothesis.
+        from 1.0, and the branch-metric front
+        registers take them.
+G-3     The traceback's soft write registers (17      Minor     They are gated on the steps that are    make gate-equivalence (the
+        flip-flops) are taken by the soft banks on              written.                                traceback against 1.0 with
+        42% of the cycles, so the rule asks for a                                                       that load condition) and make
+        gate.                                                                                           soft-write-proof
+G-4     The enable of the branch-metric front         Minor     The window delays were taken from the   make window-proofs and make
+        registers did not match the count of its                RTL's stages, and the bank count uses   bank-activity
+        bank, so a load at the end of a burst could             the same window.
+        fall outside the gate.
+G-5     The 25.0 mW standard-cell goal was not        Minor     None before the layout. It is measured  Sign-off's goal on standard-
+        derived, and with the trunk and the gates'              on the workload run of the routed       cell power, and the power
+        own power the saving may fall short.                    layout, and the power record gives      record's table before and
+                                                                the split.                              after
+G-6     The configuration ring idles on 95% of its    Minor     It stays on the free ring clock. The    The power record, section 3
+        ring clock cycles, and a gate would cost                ECO's ceiling flops join its clock
+        well under its saving.                                  leaf with the ring's load
+                                                                multiplexers, as in the frozen ECO.
+G-7     The bank table covered about 3,750 of the     Minor     The table lists every bank of 16        The power record, section 2
+        3,897 registers, so the rule was not shown              flip-flops or more found by the
+        to hold for the rest.                                   grouping of the RTL's registers by
+                                                                load condition, and states the count
+                                                                of the smaller groups.
+G-8     The new select-delay and window registers     Minor     The chain lengths are taken from the    make scan-shift on the final
+        change the chain lengths of 463 and 193.                layout and stated in the Block          netlist
+                                                                Specification.
+======  ============================================  ========  ======================================  ==============================
+
+The reviewers also named points that an RTL engineer could build wrongly.
+They were settled in the RTL and are proved by the targets above: the soft
+banks' read-data register keeps its load condition behind its port gate,
+a comb pair's clear loads zero into its delays and leaves its partial sum
+and output word as they were, and each best-score gate opens only on a
+score strobe of its slot. The clock-gating checks are judged in ``func``.
+In ``shift`` the test enable holds every gate open, so an enable has no
+effect there.
