@@ -128,3 +128,65 @@ define prove_unit
 		|| { tail -20 $(UNIT_EQUIV_DIR)/$(1)/equiv.log; exit 1; }
 	grep -m1 'Verdict' $(UNIT_EQUIV_DIR)/$(1)/equiv.log
 endef
+
+# ======================================================================
+# Equivalence of a gated unit
+# ======================================================================
+
+# $(call prove_gated_unit,MODULE,COMMIT,SOURCE,WRAPPERS,OUTPUTS,FOLDER,OUTCOME,EDIT):
+# the unit in SOURCE, after synthesis, against the unit's RTL at COMMIT,
+# register by register, with every clock gate taken as the load enable of
+# its flip-flops. OUTCOME is equal, or unequal for a negative run, and any
+# other verdict fails. The reference gets the scan enable port and the
+# wrapper pins that the gated unit has. WRAPPERS are black boxes in both,
+# so their pins are compared and their outputs are shared. OUTPUTS are
+# ports that the unit has gained since COMMIT, and they are taken off the
+# netlist. EDIT is a sed script that gives a register of the reference
+# the load condition of its gate, where release 1.0 loaded it on every
+# edge and a proof of its own shows that the change is unseen. The
+# checker runs in the real folder, because it refuses paths through links.
+define prove_gated_unit
+	rm -rf $(6) && mkdir -p $(6)/inputs $(6)/boxes
+	git show $(2):rtl/sova_pkg.sv > $(6)/reference_pkg.sv
+	git show $(2):rtl/$(1).sv \
+		| sed -e 's/^\( *\)input\( *\)logic\( *\)rst_n,$$/&\n\1input\2logic\3scan_en,/' \
+		      -e 's/^\( *\)\.clk\( *\)(clk),$$/&\n\1.rst_n   (rst_n),\n\1.scan_en (scan_en),/' \
+		      $(if $(8),-e '$(8)') \
+		> $(6)/reference_unit.sv
+	for wrapper in $(4); do sed 's/^module /(* blackbox *) module /' rtl/$$wrapper.sv > $(6)/boxes/$$wrapper.sv; done
+	$(SYNTHESIS_TOOL) ref --top $(1) --lib $(SLOW_LIB) -o $(6)/inputs/reference.v \
+		$(6)/reference_pkg.sv $(foreach wrapper,$(4),$(6)/boxes/$(wrapper).sv) $(6)/reference_unit.sv \
+		> $(6)/reference.log 2>&1 || { tail -20 $(6)/reference.log; exit 1; }
+	$(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(6)/synth \
+		libs "$(SLOW_LIB)" tech_lef $(TECH_LEF) lefs "$(CELL_LEF)" \
+		files "rtl/sova_pkg.sv rtl/clock_gate.sv $(foreach wrapper,$(4),$(6)/boxes/$(wrapper).sv) $(3)" \
+		> $(6)/synth.log 2>&1 || { tail -20 $(6)/synth.log; exit 1; }
+	cp $(6)/synth/$(1).v $(6)/inputs/netlist.v
+	for port in $(5); do \
+		python3 scripts/drop_port.py $(6)/inputs/netlist.v $$port > $(6)/netlist.v && mv $(6)/netlist.v $(6)/inputs/netlist.v || exit 1; \
+	done
+	cp -r $(6)/synth/stages $(6)/inputs/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: ['$(realpath $(SLOW_LIB))']" \
+		"mode: strict" \
+		"registers: paired" \
+		"clock_gates: as_enables" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk]" \
+		"constants: {scan_en: 0}" \
+		"hints: ['inputs/stages']" \
+		"threads: 2" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		> $(6)/job.yaml
+	cd $$(realpath $(6)) && start=$$(date +%s); \
+		$(EQUIVALENCE_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		echo "$(1): $$(grep -m1 -o 'Verdict: .*' equiv.log || echo 'no verdict') ($$(( $$(date +%s) - start )) s)"; \
+		test $$status -eq $(if $(filter unequal,$(7)),1,0)
+endef
