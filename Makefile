@@ -118,7 +118,7 @@ $(eval $(call restart,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart,3_2_place_iop,flow/outline.tcl flow/pins.tcl))
 $(eval $(call restart,3_3_place_gp,flow/scan_stitch.tcl))
 $(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl))
-$(eval $(call restart,4_1_cts,flow/post_cts.tcl $(FUNC_SDC)))
+$(eval $(call restart,4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))
 $(eval $(call restart,5_1_grt,flow/post_global_route.tcl))
 $(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/sram_antenna_check.tcl))
 
@@ -353,6 +353,8 @@ include flow/handoff.mk
 include flow/reports.mk
 include tests/assertions/assertions.mk
 include tests/power/power.mk
+include tests/gating/enables.mk
+include tests/gating/ports.mk
 
 # ======================================================================
 # Functional ECO

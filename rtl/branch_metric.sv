@@ -10,6 +10,7 @@ module branch_metric
   input  logic                                clk,
   input  logic                                trellis_clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [2*FILTER_BITS-1:0]            filtered,
   input  logic                                filtered_step,
   input  logic                                filtered_first,

@@ -8,6 +8,7 @@ module cic_decimator
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     write_start,
   input  logic                     write_sample,
   input  logic [SAMPLE_BITS-1:0]   chan_i,
@@ -114,24 +115,47 @@ module cic_decimator
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
+  // A clear opens the gate of its pair but must leave the partial sum and
+  // the output word as they are, so these two load only when the pair
+  // does not clear.
+  logic first_comb_clk;
+  logic second_comb_clk;
 
-      // first comb pair
+  // first comb pair
+  clock_gate u_first_comb_gate (
+    .clk         (clk),
+    .enable      (integrated_valid | integrated_clear),
+    .test_enable (scan_en),
+    .gated_clk   (first_comb_clk)
+  );
+
+  always_ff @(posedge first_comb_clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       if (integrated_clear) begin
         comb_delay[channel][0] <= '0;
         comb_delay[channel][1] <= '0;
-      end else if (integrated_valid) begin
+      end else begin
         comb_delay[channel][0] <= integrator[channel][ORDER-1];
         comb_delay[channel][1] <= integrator[channel][ORDER-1] - comb_delay[channel][0];
         comb_partial[channel]  <= integrator[channel][ORDER-1] - comb_delay[channel][0] - comb_delay[channel][1];
       end
+    end
+  end
 
-      // second comb pair
+  // second comb pair
+  clock_gate u_second_comb_gate (
+    .clk         (clk),
+    .enable      (partial_valid | partial_clear),
+    .test_enable (scan_en),
+    .gated_clk   (second_comb_clk)
+  );
+
+  always_ff @(posedge second_comb_clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       if (partial_clear) begin
         comb_delay[channel][2] <= '0;
         comb_delay[channel][3] <= '0;
-      end else if (partial_valid) begin
+      end else begin
         comb_delay[channel][2] <= comb_partial[channel];
         comb_delay[channel][3] <= comb_partial[channel] - comb_delay[channel][2];
         decimated_sample[channel*SAMPLE_BITS +: SAMPLE_BITS] <= comb_output[channel][CIC_BITS-1 -: SAMPLE_BITS];

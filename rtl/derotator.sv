@@ -8,6 +8,7 @@ module derotator
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [2*SAMPLE_BITS-1:0] interpolated_even,
   input  logic [2*SAMPLE_BITS-1:0] interpolated_odd,
   input  logic                     interpolated_step,

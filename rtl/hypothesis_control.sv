@@ -8,6 +8,7 @@ module hypothesis_control
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
 
   // channelizer link
   input  logic                                     chan_valid,
@@ -307,9 +308,19 @@ module hypothesis_control
     if (step_valid) begin
       norm_count <= step_first ? '0 : norm_count + NORM_BITS'(normalize);
     end
-    if (decision_valid & decision_last) begin
-      score <= SCORE_BITS'(best_metric) + {norm_count, 9'd0};
-    end
+  end
+
+  logic score_clk;
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (decision_valid & decision_last),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
+    score <= SCORE_BITS'(best_metric) + {norm_count, 9'd0};
   end
 
   // Hypothesis 0 is always the best so far; later ones must be strictly lower.
@@ -331,10 +342,24 @@ module hypothesis_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (score_valid & ((forward_hypothesis == 3'd0) | (score < best_score[forward_slot]))) begin
-      best_score[forward_slot]      <= score;
-      best_hypothesis[forward_slot] <= forward_hypothesis;
+  // best of each slot
+  logic best_better;
+
+  assign best_better = (forward_hypothesis == 3'd0) | (score < best_score[forward_slot]);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_best
+    logic best_clk;
+
+    clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (score_valid & best_better & (forward_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      best_score[slot]      <= score;
+      best_hypothesis[slot] <= forward_hypothesis;
     end
   end
 

@@ -9,6 +9,7 @@ module matched_filter
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [2*SAMPLE_BITS-1:0] derotated_even,
   input  logic [2*SAMPLE_BITS-1:0] derotated_odd,
   input  logic                     derotated_step,

@@ -9,6 +9,7 @@ module nco
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    nco_enable,
   input  logic                    nco_start,
   input  logic [DOPPLER_BITS-1:0] nco_doppler,

@@ -8,6 +8,7 @@ module sample_ring
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // burst writing
   input  logic                         write_start,
@@ -86,18 +87,40 @@ module sample_ring
     end
   end
 
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (hyp_start | reading),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
   // Each read cycle c fetches samples 2c+mi to 2c+mi+2 of the burst.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (hyp_start) begin
-      read_count  <= '0;
-      read_limit  <= hyp_symbols + SYMBOL_COUNT_BITS'(FILL_READS - 1);
-      read_base   <= {hyp_slot, 8'd0, hyp_timing[5:4]};
-      fraction    <= hyp_timing[3:0];
-      nco_doppler <= hyp_doppler;
-    end else if (reading) begin
-      read_count  <= read_count + SYMBOL_COUNT_BITS'(1);
-      read_base   <= read_base + ADDRESS_BITS'(2);
+      read_count <= '0;
+      read_base  <= {hyp_slot, 8'd0, hyp_timing[5:4]};
+    end else begin
+      read_count <= read_count + SYMBOL_COUNT_BITS'(1);
+      read_base  <= read_base + ADDRESS_BITS'(2);
     end
+  end
+
+  // hypothesis parameters
+  logic parameter_clk;
+
+  clock_gate u_parameter_gate (
+    .clk         (clk),
+    .enable      (hyp_start),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    read_limit  <= hyp_symbols + SYMBOL_COUNT_BITS'(FILL_READS - 1);
+    fraction    <= hyp_timing[3:0];
+    nco_doppler <= hyp_doppler;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,6 +162,8 @@ module sample_ring
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     sram_512x32 u_bank (
       .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
       .wr_en   (decimated_valid & (write_bank == 2'(bank))),
       .wr_addr (sample_address[ADDRESS_BITS-1:2]),
       .wr_mask (4'hf),

@@ -8,6 +8,7 @@ module soft_store
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // traceback writes go to the current bank of their slot
   input  logic                         write_enable,
@@ -55,6 +56,8 @@ module soft_store
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_1024x8 u_bank (
       .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
       .wr_en   (write_enable & (write_bank == 1'(bank))),
       .wr_addr ({write_slot, write_step}),
       .wr_data (write_data),

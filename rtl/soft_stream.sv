@@ -8,6 +8,7 @@ module soft_stream
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // burst to send
   input  logic                         stream_start,
@@ -126,12 +127,17 @@ module soft_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stream_start) begin
-      soft_data <= stream_header;
-    end else if (beat_ready & output_free) begin
-      soft_data <= {high_byte, low_hold};
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stream_start | (beat_ready & output_free)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    soft_data <= stream_start ? stream_header : {high_byte, low_hold};
   end
 
   assign stream_done = soft_valid & soft_ready & soft_last;

@@ -134,6 +134,7 @@ module sova
   hypothesis_control u_hypothesis_control (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .chan_valid      (chan_valid),
     .chan_first      (chan_first),
     .chan_ready      (chan_ready),
@@ -198,6 +199,7 @@ module sova
   cic_decimator u_cic_decimator (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .write_start      (write_start),
     .write_sample     (write_sample),
     .chan_i           (chan_i),
@@ -211,6 +213,7 @@ module sova
   sample_ring u_sample_ring (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .write_start      (write_start),
     .write_sample     (write_sample),
     .write_slot       (write_slot),
@@ -260,6 +263,7 @@ module sova
   nco u_nco (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .nco_enable  (nco_enable),
     .nco_start   (nco_start),
     .nco_doppler (nco_doppler),
@@ -272,6 +276,7 @@ module sova
   timing_interpolator u_timing_interpolator (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .ring_data          (ring_data),
     .ring_select        (ring_select),
     .ring_fraction      (ring_fraction),
@@ -288,6 +293,7 @@ module sova
   derotator u_derotator (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .interpolated_even  (interpolated_even),
     .interpolated_odd   (interpolated_odd),
     .interpolated_step  (interpolated_step),
@@ -307,6 +313,7 @@ module sova
   matched_filter u_matched_filter (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .derotated_even  (derotated_even),
     .derotated_odd   (derotated_odd),
     .derotated_step  (derotated_step),
@@ -342,6 +349,7 @@ module sova
     .clk              (clk),
     .trellis_clk      (trellis_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .filtered         (filtered),
     .filtered_step    (filtered_step),
     .filtered_first   (filtered_first),
@@ -398,6 +406,7 @@ module sova
   survivor_store u_survivor_store (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .decision_valid   (decision_valid),
     .decision_first   (decision_first),
     .decision_last    (decision_last),
@@ -412,6 +421,7 @@ module sova
   traceback u_traceback (
     .clk                  (clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .decision_valid       (decision_valid),
     .decision_last        (decision_last),
     .best_state           (best_state),
@@ -448,6 +458,7 @@ module sova
   soft_store u_soft_store (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .write_enable (soft_write_enable),
     .write_slot   (soft_write_slot),
     .write_step   (soft_write_step),
@@ -463,6 +474,7 @@ module sova
   soft_stream u_soft_stream (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .stream_start   (stream_start),
     .stream_slot    (stream_slot),
     .stream_symbols (stream_symbols),

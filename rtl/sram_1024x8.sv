@@ -5,6 +5,8 @@
 
 module sram_1024x8 (
   input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       wr_en,
   input  logic [9:0] wr_addr,
   input  logic [7:0] wr_data,
@@ -15,22 +17,59 @@ module sram_1024x8 (
 
   logic       write_select_n;
   logic       read_select_n;
+  logic       write_select_delay;
   logic       read_pending;
+  logic       write_clk;
+  logic       read_clk;
   logic [7:0] macro_data;
 
   assign write_select_n = ~wr_en;
   assign read_select_n  = ~rd_en;
 
+  // ==================================================================
+  // Port clock gates
+  // ==================================================================
+
+  // The macro keeps the selected row and the write driver on while its
+  // clock is low, so each gate also passes the edge after an access to
+  // close it. The select delays have no reset, because a core reset that
+  // cleared them just after an access would stop the gate with the row
+  // open. The core reset opens both gates instead, which also closes a
+  // row that power-up or scan shift left selected. The read select delay
+  // also marks the edge that captures a read.
+  always_ff @(posedge clk) begin
+    write_select_delay <= wr_en;
+    read_pending       <= rd_en;
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en | write_select_delay | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en | read_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // ==================================================================
+  // Macro
+  // ==================================================================
+
   // Port 0 only writes, so web0 shares the chip select.
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (write_select_n),
     .web0   (write_select_n),
     .wmask0 (1'b1),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (read_select_n),
     .addr1  (rd_addr),
     .dout1  (macro_data)
@@ -38,9 +77,10 @@ module sram_1024x8 (
 
   // The macro drives dout1 after the falling edge of a read, so the data is
   // taken on the next rising edge and then held until the next read, which
-  // lets the stream keep a finished beat here while the sink stalls.
-  always_ff @(posedge clk) begin
-    read_pending <= rd_en;
+  // lets the stream keep a finished beat here while the sink stalls. The
+  // read port's clock also passes the edge of the access itself, so the
+  // load condition stays.
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       rd_data <= macro_data;
     end

@@ -8,6 +8,7 @@ module survivor_store
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // one word per trellis step
   input  logic                        decision_valid,
@@ -48,12 +49,19 @@ module survivor_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      write_step <= decision_first ? 9'd0 : write_step + 9'd1;
-      write_last <= decision_last;
-      write_word <= {2'b00, exit_reliability, decision};
-    end
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (decision_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_step <= decision_first ? 9'd0 : write_step + 9'd1;
+    write_last <= decision_last;
+    write_word <= {2'b00, exit_reliability, decision};
   end
 
   // ==================================================================
@@ -69,6 +77,8 @@ module survivor_store
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x32 u_bank (
       .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
       .wr_en   (write_enable & (write_bank == 1'(bank))),
       .wr_addr (write_step[8:1]),
       .wr_mask (write_mask),

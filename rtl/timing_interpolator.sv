@@ -8,6 +8,7 @@ module timing_interpolator
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [3:0][2*SAMPLE_BITS-1:0] ring_data,
   input  logic [1:0]                    ring_select,
   input  logic [3:0]                    ring_fraction,

@@ -11,6 +11,7 @@ module traceback
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
 
   // tail of the finished forward pass
   input  logic                                                   decision_valid,
@@ -75,10 +76,20 @@ module traceback
     if (decision_valid & decision_last) begin
       tail_state <= best_state;
     end
-    if (capture) begin
-      for (int entry = STATE_BITS; entry < RELIABILITY_DEPTH; entry++) begin
-        tail[entry-STATE_BITS] <= tail_reliability[(entry-STATE_BITS)*RELIABILITY_BITS +: RELIABILITY_BITS];
-      end
+  end
+
+  logic tail_clk;
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    for (int entry = STATE_BITS; entry < RELIABILITY_DEPTH; entry++) begin
+      tail[entry-STATE_BITS] <= tail_reliability[(entry-STATE_BITS)*RELIABILITY_BITS +: RELIABILITY_BITS];
     end
   end
 
@@ -172,10 +183,20 @@ module traceback
 
   assign walk_decision = walk_step[0] ? decision_hold[15:8] : decision_hold[7:0];
 
+  logic decision_clk;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_arrival[1]),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision_hold <= {survivor_read_data[23:16], survivor_read_data[7:0]};
+  end
+
   always_ff @(posedge clk) begin
-    if (decision_arrival[1]) begin
-      decision_hold <= {survivor_read_data[23:16], survivor_read_data[7:0]};
-    end
     if (trace_start) begin
       walk_step    <= {start_row, 1'b1};
       walk_phantom <= trace_symbols[0];
@@ -274,7 +295,18 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The soft bank takes these only when soft_write_enable follows, so
+  // they load only on the steps that are written.
+  logic soft_write_clk;
+
+  clock_gate u_soft_write_gate (
+    .clk         (clk),
+    .enable      (soft_real),
+    .test_enable (scan_en),
+    .gated_clk   (soft_write_clk)
+  );
+
+  always_ff @(posedge soft_write_clk) begin
     soft_write_step <= soft_step;
     soft_write_data <= soft_bit ? SOFT_BITS'(magnitude) : -SOFT_BITS'(magnitude);
   end

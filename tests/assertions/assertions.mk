@@ -8,7 +8,7 @@
 # The assertions are bound into units of the RTL. The sign-off command's
 # design check refuses a bind among the bench's own files, so they join
 # every build of the bench that the project makes itself instead.
-ASSERTION_FILES := tb/sova_assertions.sv
+ASSERTION_FILES := tb/sova_assertions.sv tests/assertions/sram_port_assertions.sv
 BENCH_FILES     += $(ASSERTION_FILES)
 
 ASSERTIONS_DIR := build/asserts

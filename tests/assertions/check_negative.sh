@@ -18,6 +18,9 @@ cases=(
   "pending_two_stuck        survivor_rule_three_untraced +test=long_short"
   "symbols_odd_every_cycle  symbols_odd_held             +test=stalls +seed=1;+test=hypotheses +seed=3"
   "write_enable_never_reset survivor_write_off_in_reset  +test=ring_reset"
+  "port_gate_select_only    deselected_edge_follows      +test=workload"
+  "port_gate_shut_in_reset  reset_edge_passes            +test=workload"
+  "port_gate_always_open    idle_edge_blocked            +test=workload"
 )
 
 rm -rf "$work"
@@ -63,10 +66,13 @@ failed=0
 
 # Every listed run must pass without a mutant, so that a failure below
 # comes from the mutant alone.
+declare -A done_runs=()
 if build unchanged ""; then
   for entry in "${cases[@]}"; do
     IFS=';' read -r -a runs <<< "$(runs_of "$entry")"
     for plusargs in "${runs[@]}"; do
+      [ -n "${done_runs[$plusargs]:-}" ] && continue
+      done_runs[$plusargs]=1
       if run unchanged "$plusargs" && grep -q '^BENCH PASS' "$log" && ! grep -q 'Assertion failed' "$log"; then
         echo "PASS  unchanged $plusargs: BENCH PASS"
       else
@@ -76,6 +82,22 @@ if build unchanged ""; then
     done
   done
 else
+  failed=$((failed + 1))
+fi
+
+# ======================================================================
+# SRAM port checks reached
+# ======================================================================
+
+# The workload must take every one of the sixteen macro ports through the
+# check, and every access but a last one must have been judged.
+sram_ports=16
+log="$work/unchanged/test=workload.log"
+reached=$(awk '/^SRAM PORT / && $5 > 0 && $7 >= $5 - 1 { count++ } END { print count + 0 }' "$log" 2>/dev/null)
+if [ "${reached:-0}" -eq "$sram_ports" ]; then
+  echo "PASS  unchanged +test=workload: $reached SRAM ports checked"
+else
+  echo "FAIL  unchanged +test=workload: ${reached:-0} of $sram_ports SRAM ports checked (see $log)"
   failed=$((failed + 1))
 fi
 
