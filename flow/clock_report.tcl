@@ -359,6 +359,45 @@ foreach clock [all_clocks] {
 }
 
 # ======================================================================
+# Clock gate enables
+# ======================================================================
+
+# Each gate's enable is timed against the clock at its gate by the cell's
+# own setup and hold checks. In shift the test enable holds every gate
+# open, so the enables are judged in functional mode only. A negative run
+# can ask for a margin above zero.
+set gate_margin 0.0
+if {[info exists ::env(REPORT_GATE_MARGIN)] && $::env(REPORT_GATE_MARGIN) ne "" && $::env(REPORT_GATE_MARGIN) > 0} {
+  set gate_margin $::env(REPORT_GATE_MARGIN)
+}
+
+if {$plan} {
+  puts "Clock gate enables (setup and hold slack in ns)"
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm GATE]
+    if {[$inst findITerm GCLK] eq "NULL" || $enable eq "NULL"} {
+      continue
+    }
+    incr gate_count
+    set pin [sta_pin $enable]
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+      fail "[$inst getName]: enable not timed (setup $setup, hold $hold)"
+      continue
+    }
+    puts [format "  %-44s %8.3f %8.3f" [$inst getName] $setup $hold]
+    if {$setup < $gate_margin || $hold < $gate_margin} {
+      fail [format "%s: enable misses, setup %.3f ns, hold %.3f ns" [$inst getName] $setup $hold]
+    }
+  }
+  if {$gate_count == 0} {
+    fail "no clock gate found"
+  }
+}
+
+# ======================================================================
 # Spare room on ring_clk leaves
 # ======================================================================
 

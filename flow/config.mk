@@ -84,7 +84,7 @@ export CAP_MARGIN  = 20
 # Port budgets follow the built tree, so timing repair waits for the hook
 # that reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT)/flow/tie_padding.tcl
+export PRE_CTS_TCL            = $(PROJECT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 

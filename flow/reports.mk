@@ -51,11 +51,13 @@ REPORT_SPEFS    = $(foreach corner,$(REPORT_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corne
 
 # Tighter limits for a negative run: clock tree slew, the offset between
 # gated and free branches, the offset of SRAM clock pins and the slew on
-# ring leaves with spare flops, all in ns.
+# ring leaves with spare flops, and the least slack of a clock gate's
+# enable, all in ns.
 CLOCK_SLEW_LIMIT ?=
 BRANCH_BOUND     ?=
 SRAM_BOUND       ?=
 RING_SLEW_LIMIT  ?=
+GATE_MARGIN      ?=
 
 clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SDC) flow/clock_report.tcl
 	mkdir -p $(REPORT_DIR)
@@ -71,6 +73,7 @@ clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SD
 			REPORT_RING_SPARE=$(revision_spares.$(REPORT_REVISION)) REPORT_RING_SLEW=$$ring_slew \
 			REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 			REPORT_BRANCH_BOUND=$(BRANCH_BOUND) REPORT_SRAM_BOUND=$(SRAM_BOUND) REPORT_RING_LIMIT=$(RING_SLEW_LIMIT) \
+			REPORT_GATE_MARGIN=$(GATE_MARGIN) \
 				$(call route_script,flow/clock_report.tcl,$$log,4) || status=1; \
 			echo "== $$corner $$mode"; \
 			grep -q '^Clocks' $$log && sed -n '/^Clocks/,$$p' $$log || tail -5 $$log; \

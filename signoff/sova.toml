@@ -87,6 +87,22 @@ from   = ["u_config_ring.chain"]
 reason = "the core reads the ring fields only while they hold still, because the host shifts the chain only while the core reports held and a ring reset also resets the core"
 
 # ----------------------------------------------------------------------
+# Power goals
+# ----------------------------------------------------------------------
+
+# workload power at tt, the 5 mW assumed for each SRAM included
+[[goal]]
+figure = "power_mw"
+max    = 75.0
+
+# standard cells alone: the workload power less the SRAM views' own and
+# assumed power
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 25.0
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

@@ -28,11 +28,13 @@ done
 # ======================================================================
 
 # Limits that the routed trees exceed, in ns: clock tree slew, gated to
-# free branch offset, SRAM clock offset and ring leaf slew with spares.
+# free branch offset, SRAM clock offset, ring leaf slew with spares and
+# the margin on clock gate enables.
 tight_slew=0.050
 tight_branch=0.001
 tight_sram=0.001
 tight_ring=0.010
+tight_gate=100.0
 
 # Parasitics at the slow corner without the first net that has a load.
 mkdir -p "$work/parasitics"
@@ -106,11 +108,13 @@ expect_line() {
 }
 
 run_failing clock_limits clock-report "$@" REPORT_CORNERS=tt_025C_1v80 REPORT_DIR=$work/clock_limits \
-  CLOCK_SLEW_LIMIT=$tight_slew BRANCH_BOUND=$tight_branch SRAM_BOUND=$tight_sram RING_SLEW_LIMIT=$tight_ring
+  CLOCK_SLEW_LIMIT=$tight_slew BRANCH_BOUND=$tight_branch SRAM_BOUND=$tight_sram RING_SLEW_LIMIT=$tight_ring \
+  GATE_MARGIN=$tight_gate
 expect_line clock_slew "^FAIL: .* slew [0-9.]+ ns at .*, over $tight_slew"
 expect_line branch_offset "^FAIL: gated and free branches of clk differ"
 expect_line sram_offset "^FAIL: .*/clk[01] is [-+][0-9.]+ ns off its read-data registers"
 expect_line ring_spare "^FAIL: ring_clk leaves with [0-9]+ more sinks"
+expect_line gate_enable "^FAIL: .*: enable misses, setup [-0-9.]+ ns"
 
 run_failing clock_parasitics clock-report "$@" REPORT_CORNERS=ss_100C_1v60 SIGNOFF_SPEF_DIR=$work/parasitics \
   REPORT_DIR=$work/clock_parasitics
