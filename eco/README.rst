@@ -282,8 +282,41 @@ makes the changes below.
    drives a clamped bit. The fill under it is removed, and no other cell
    moves.
 #. The changed nets lose their wires and are routed again by incremental
-   global and detailed routing, with antenna repair, and fill goes back
-   into the gaps.
+   global and detailed routing, with antenna repair, while every other
+   clock net is held. Fill then goes back into the gaps.
+
+The router moves routed wires to make way for new ones. In release 1.0 it
+moved the wires of four clock leaf nets behind the trellis clock gate,
+although their cells and sinks stayed. The stage therefore holds every
+clock net that it does not touch, which is every clock net but the ring
+clock leaf of chain[187]. The held nets are made special for the detailed
+routing and the antenna repair, so that the router takes their wires as
+fixed metal, and are made regular nets again afterwards. The stage stops
+with an error if any held net's wires changed.
+
+Two measures keep the held route legal. A new cell keeps one site width
+(0.46 um) from every held wire and via on li1 and met1, because a pin under
+a held wire has no access and the router stops on it. A special net also
+loses its non-default rule in the router, so new wires would keep only the
+layer's spacing from the clock trunks, and the sizing stage's router would
+later rewrite the trunk beside them as taper. Each held wire that carries
+the rule therefore gets blockages along both sides during the route, which
+reach from the layer's spacing out to the rule's spacing less the layer's,
+and stop short of the net's own metal. The blockages for the tree's rule
+(``CTS_NDR_0``) are listed below.
+
+=====  =============  ============  ===============================
+Layer  Layer spacing  Rule spacing  Blockage, distance from the wire
+=====  =============  ============  ===============================
+li1    0.17 um        0.58 um       0.17 to 0.41 um
+met1   0.14 um        0.40 um       0.14 to 0.26 um
+met2   0.14 um        0.64 um       0.14 to 0.50 um
+met3   0.30 um        0.705 um      0.30 to 0.405 um
+met4   0.30 um        1.24 um       0.30 to 0.94 um
+=====  =============  ============  ===============================
+
+A new wire must keep the layer's spacing from a blockage, so it stays at
+least the rule's spacing from the trunk.
 
 A second stage (``eco/eco_repair.tcl``) times the result with the slow
 corner's extraction and repairs the new paths by sizing alone, with the
@@ -343,6 +376,10 @@ Target                     Check
                            frozen figures, against the change list
 ``eco-check-leaves``       The ceiling flops on existing ring clock leaves,
                            with the base's clock cells and their nets unchanged
+``eco-check-clock-wires``  The wire segments, vias, widths and rules of every
+                           clock net equal to the base's, but the ring clock
+                           leaf that takes the ceiling flops, which must reach
+                           each of them
 ``eco-scan-shift``         The chain record against the base's, and a scan
                            shift through all nine chains of the final netlist
 ``eco-equivalence``        The final netlist proved equal to the patched RTL
@@ -352,6 +389,24 @@ Target                     Check
 ``eco-ceiling-gates``      The ceiling run on the patched netlist and on the
                            final netlist
 =========================  ====================================================
+
+``eco-check-clock-wires`` compares the final DEFs of both revisions and
+finds the clock nets in the design. They are the nets marked as clock, and
+the nets traced from ``clk`` and ``ring_clk`` through buffers, inverters
+and clock gates down to the clock pins of flip-flops, latches and SRAMs. The
+check fails unless both sets agree in each revision, and also on a clock net
+that appears or disappears and on a DEF that it cannot read. Wires are
+compared as sets of segments and vias, each with its layer, taper rule and
+mask, together with the net's non-default rule and the definitions of its
+rule and vias. On the release 1.0 base the check compares 375 clock nets,
+with 11,624 wire segments and 11,619 vias in the base.
+
+For this check, ``make eco-checks-negative`` moves one clock wire segment
+by a site, draws a rule wire as taper, takes a net's rule away, removes a
+clock net, adds one behind a new buffer, gives the ring leaf its base
+wiring back, cuts the DEF short and names a missing DEF. Each must fail.
+A copy in which every clock net but the ring leaf carries the base's
+wiring must pass.
 
 ``make signoff`` also runs the clock report and the worst paths of the
 revision (``eco-clock-report``, ``eco-worst-paths``).

@@ -3,7 +3,8 @@
 # Checks of the ECO revision
 # ----------------------------------------------------------------------
 
-.PHONY: eco-own-checks eco-checks-negative eco-check-cells eco-check-leaves eco-scan-shift eco-equivalence
+.PHONY: eco-own-checks eco-checks-negative eco-check-cells eco-check-leaves eco-check-clock-wires
+.PHONY: eco-scan-shift eco-equivalence
 .PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
 
 # The checks read what eco-layout and eco-sources built and never build
@@ -33,6 +34,11 @@ eco-check-cells: eco/check_cells.py
 # of the base kept as it was.
 eco-check-leaves: eco/check_leaves.py eco/def_reader.py $(SRAM_LEFS)
 	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
+
+# Every clock net wired as in the base, but the ring clock leaf that takes
+# the ceiling flops.
+eco-check-clock-wires: eco/check_clock_wires.py $(SRAM_LEFS)
+	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
 
 # Supply feed points of the ECO database against the revision's sign-off
 # configuration.
@@ -105,8 +111,8 @@ eco-ceiling-gates: eco/ceiling_gates.py
 # All checks
 # ======================================================================
 
-ECO_OWN_CHECKS := eco-check-cells eco-check-leaves eco-scan-shift eco-equivalence eco-four-state \
-	eco-power-sources eco-check-floorplan eco-ceiling-gates
+ECO_OWN_CHECKS := eco-check-cells eco-check-leaves eco-check-clock-wires eco-scan-shift eco-equivalence \
+	eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
 
 eco-own-checks:
 	@passed=0; failed=0; \

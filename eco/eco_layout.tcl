@@ -385,6 +385,76 @@ foreach item $new_cells {
 }
 
 # ======================================================================
+# Clock wiring lock
+# ======================================================================
+
+# Every clock net that the ECO does not touch keeps the base's wires. The
+# router moves routed wires to make way for new ones, so these nets are
+# made special for the route, and their wires then count as fixed metal.
+set held_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+    lappend held_clocks $net
+  }
+}
+
+# Shapes of a routed net as {layer x0 y0 x1 y1 half_width rule_spacing}:
+# wires by their centre lines, vias by their boxes on each metal.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set rule NULL
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set rule NULL
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      set layer [$decoder getLayer]
+      if {$previous ne ""} {
+        if {$rule ne "NULL"} {
+          set half [expr {[$rule getWidth] / 2}]
+          set spacing [$rule getSpacing]
+        } else {
+          set half [expr {[$layer getWidth] / 2}]
+          set spacing 0
+        }
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        lappend shapes [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+          [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $half $spacing]
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] 0 0]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+set held_wiring [dict create]
+foreach net $held_clocks {
+  dict set held_wiring [$net getName] [wire_shapes $net]
+}
+puts "ECO: [llength $held_clocks] clock nets keep their wires"
+
+# ======================================================================
 # Placement in free sites
 # ======================================================================
 
@@ -446,6 +516,30 @@ foreach inst [$block getInsts] {
       if {$is_fill} {
         dict lappend fills $y [list $x0 $x1 $inst]
       } else {
+        dict lappend taken $y [list $x0 $x1]
+      }
+    }
+  }
+}
+
+# Held clock wires on li1 and met1 would leave the pins of a new cell
+# under them without access, so sites within a site width of such a
+# shape are taken as well.
+foreach net $held_clocks {
+  foreach shape [dict get $held_wiring [$net getName]] {
+    lassign $shape layer x0 y0 x1 y1 half
+    if {[$layer getName] ni {li1 met1}} {
+      continue
+    }
+    set x0 [expr {$x0 - $half - $site_width}]
+    set y0 [expr {$y0 - $half - $site_width}]
+    set x1 [expr {$x1 + $half + $site_width}]
+    set y1 [expr {$y1 + $half + $site_width}]
+    if {![in_window $x0 $y0 $x1 $y1]} {
+      continue
+    }
+    foreach y [dict keys $row_of_y] {
+      if {$y < $y1 && $y + $row_height > $y0} {
         dict lappend taken $y [list $x0 $x1]
       }
     }
@@ -574,6 +668,82 @@ foreach {name net} $touched_nets {
 puts "ECO: [dict size $touched_nets] nets to route"
 
 global_route -end_incremental
+
+# A special net loses its non-default spacing in the router. Each wire
+# that carries the rule gets blockages along both sides for the route,
+# from the layer's own spacing out to the rule's spacing less the layer's,
+# so that no new wire comes nearer than the rule allows. The blockages
+# keep clear of the net's own metal, which they would short.
+proc subtract {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+  if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$cut_x0 > $x0} {
+    lappend pieces [list $x0 $y0 $cut_x0 $y1]
+  }
+  if {$cut_x1 < $x1} {
+    lappend pieces [list $cut_x1 $y0 $x1 $y1]
+  }
+  set middle_x0 [expr {max($x0, $cut_x0)}]
+  set middle_x1 [expr {min($x1, $cut_x1)}]
+  if {$cut_y0 > $y0} {
+    lappend pieces [list $middle_x0 $y0 $middle_x1 $cut_y0]
+  }
+  if {$cut_y1 < $y1} {
+    lappend pieces [list $middle_x0 $cut_y1 $middle_x1 $y1]
+  }
+  return $pieces
+}
+
+set blockages {}
+foreach net $held_clocks {
+  $net setSpecial
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set shapes [dict get $held_wiring [$net getName]]
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1 half spacing
+    set gap [$layer getSpacing]
+    set reach [expr {$spacing - $gap}]
+    if {$reach <= $gap || ($x0 == $x1 && $y0 == $y1)} {
+      continue
+    }
+    set near [expr {$half + $gap}]
+    set far  [expr {$half + $reach}]
+    if {$y0 == $y1} {
+      set strips [list [list $x0 [expr {$y0 + $near}] $x1 [expr {$y0 + $far}]] \
+                       [list $x0 [expr {$y0 - $far}] $x1 [expr {$y0 - $near}]]]
+    } else {
+      set strips [list [list [expr {$x0 + $near}] $y0 [expr {$x0 + $far}] $y1] \
+                       [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1]]
+    }
+    foreach other $shapes {
+      lassign $other other_layer other_x0 other_y0 other_x1 other_y1 other_half
+      if {$other_layer ne $layer} {
+        continue
+      }
+      set cut [list [expr {$other_x0 - $other_half - $gap}] [expr {$other_y0 - $other_half - $gap}] \
+                    [expr {$other_x1 + $other_half + $gap}] [expr {$other_y1 + $other_half + $gap}]]
+      set pieces {}
+      foreach strip $strips {
+        lappend pieces {*}[subtract $strip $cut]
+      }
+      set strips $pieces
+    }
+    foreach strip $strips {
+      lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+      if {$strip_x1 > $strip_x0 && $strip_y1 > $strip_y0} {
+        lappend blockages [odb::dbObstruction_create $block $layer $strip_x0 $strip_y0 $strip_x1 $strip_y1]
+      }
+    }
+  }
+}
+puts "ECO: [llength $blockages] blockages keep the spacing of held clock wires with a non-default rule"
+
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(ECO_DRC_REPORT)
 
@@ -585,6 +755,22 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
     -output_drc $::env(ECO_DRC_REPORT)
   incr antenna_rounds
 }
+
+# held clock nets back to regular nets
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+set moved_clocks {}
+foreach net $held_clocks {
+  $net clearSpecial
+  if {[wire_shapes $net] ne [dict get $held_wiring [$net getName]]} {
+    lappend moved_clocks [$net getName]
+  }
+}
+if {[llength $moved_clocks] > 0} {
+  fail "the route moved wires of [llength $moved_clocks] held clock nets: [lrange $moved_clocks 0 4]"
+}
+puts "ECO: [llength $held_clocks] clock nets routed as in the base"
 
 # Fill goes back into what the new cells left of the removed fill.
 proc fill_count {} {

@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "eco"))
 
+from check_clock_wires import read_def as read_clock_def
 from def_reader import read_def
 
 CEILING_FLOP = re.compile(r"^u_config_ring\.chain\\\[(\d+)\\\]\$")
@@ -201,6 +202,157 @@ def leaf_cases(options, runner):
 
 
 # ======================================================================
+# Clock wiring
+# ======================================================================
+
+def net_statements(path, names):
+    """Lines of the named net statements of a DEF."""
+    found = {}
+    current = None
+    section = False
+    with open(path) as reader:
+        for line in reader:
+            if line.startswith("NETS"):
+                section = True
+            elif line.startswith("END NETS"):
+                break
+            elif section:
+                if current is None and line.strip().startswith("- "):
+                    name = line.split()[1]
+                    current = name if name in names else ""
+                    if current:
+                        found[current] = []
+                if current:
+                    found[current].append(line)
+                if current is not None and line.rstrip().endswith(";"):
+                    current = None
+    return found
+
+
+def replace_nets(source, target, replacements, cut_at=None):
+    """Copy of a DEF with net statements replaced, or left out where the
+    replacement is empty; cut_at ends the copy after that many nets."""
+    current = None
+    section = False
+    count = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("NETS"):
+                section = True
+            elif line.startswith("END NETS"):
+                section = False
+            elif section and current is None and line.strip().startswith("- "):
+                count += 1
+                if cut_at is not None and count > cut_at:
+                    return
+                name = line.split()[1]
+                current = name if name in replacements else None
+                if current is not None:
+                    writer.writelines(replacements[current])
+            if current is None:
+                writer.write(line)
+            elif line.rstrip().endswith(";"):
+                current = None
+
+
+def clock_wire_cases(options, runner):
+    work = runner.work / "clock_wires"
+    work.mkdir(parents=True, exist_ok=True)
+
+    def check(eco_def):
+        return ["python3", "eco/check_clock_wires.py", "--base", options.base_def, "--eco", str(eco_def),
+                "--lef", *options.lef]
+
+    # clock nets of both layouts and the leaf that takes the new flops
+    base = read_clock_def(options.base_def)
+    eco = read_clock_def(options.eco_def)
+    clocks = sorted(name for name, net in eco.nets.items() if net.properties.get("USE") == "CLOCK")
+    leaves = [name for name in clocks if name in base.nets and any(
+        instance not in base.components for instance, _ in set(eco.nets[name].connections)
+        - set(base.nets[name].connections))]
+    held = [name for name in clocks if name not in leaves and name in base.nets]
+    if len(leaves) != 1 or not held:
+        runner.broken("clock_wires", f"{len(leaves)} clock nets take new sinks, {len(held)} others")
+        return
+    leaf = leaves[0]
+    base_lines = net_statements(options.base_def, set(held) | {leaf})
+    eco_lines = net_statements(options.eco_def, set(held) | {leaf})
+
+    # every clock net but the leaf wired as in the base, whatever the stage did
+    eco_def = work / "leaf_only.def"
+    replace_nets(options.eco_def, eco_def, {name: base_lines[name] for name in held})
+    runner.run("clock_wires_leaf_only", check(eco_def), expect_pass=True)
+
+    # one segment of a held clock net behind a cell moved by a site
+    segment = re.compile(r"^(\s*NEW met\d+ \( )(\d+)( \d+ \) \( \* \d+ \))\s*$")
+    victim = next((name for name in held if all(instance != "PIN" for instance, _ in eco.nets[name].connections)
+                   and any(segment.match(line) for line in eco_lines[name])), None)
+    if victim is None:
+        runner.broken("clock_wires_moved_segment", "no vertical segment on any held clock net")
+        return
+    lines = list(eco_lines[victim])
+    index = next(index for index, line in enumerate(lines) if segment.match(line))
+    match = segment.match(lines[index])
+    lines[index] = f"{match[1]}{int(match[2]) + 460}{match[3]}\n"
+    eco_def = work / "moved_segment.def"
+    replace_nets(options.eco_def, eco_def, {victim: lines})
+    runner.run("clock_wires_moved_segment", check(eco_def), failing={"clock_wiring"})
+
+    # a wire of a rule net drawn at the layer's default width
+    ruled = next((name for name in held if "NONDEFAULTRULE" in eco_lines[name][0]
+                  and any(line.lstrip().startswith("NEW met") and "TAPER" not in line
+                          for line in eco_lines[name])), None)
+    if ruled is None:
+        runner.broken("clock_wires_taper", "no held clock net with a non-default rule")
+        return
+    lines = list(eco_lines[ruled])
+    index = next(index for index, line in enumerate(lines)
+                 if line.lstrip().startswith("NEW met") and "TAPER" not in line)
+    lines[index] = re.sub(r"NEW (met\d+) ", r"NEW \1 TAPER ", lines[index], count=1)
+    eco_def = work / "taper.def"
+    replace_nets(options.eco_def, eco_def, {ruled: lines})
+    runner.run("clock_wires_taper", check(eco_def), failing={"clock_wiring"})
+
+    # the same net without its rule
+    lines = [re.sub(r" \+ NONDEFAULTRULE \S+", "", eco_lines[ruled][0])] + eco_lines[ruled][1:]
+    eco_def = work / "no_rule.def"
+    replace_nets(options.eco_def, eco_def, {ruled: lines})
+    runner.run("clock_wires_no_rule", check(eco_def), failing={"clock_wiring"})
+
+    # the leaf with its base wiring, which leaves the new flops unwired
+    eco_def = work / "leaf_unwired.def"
+    wiring = ("+ ROUTED", "NEW")
+    header = [line for line in eco_lines[leaf] if not line.lstrip().startswith(wiring)]
+    routing = [line for line in base_lines[leaf] if line.lstrip().startswith(wiring)]
+    replace_nets(options.eco_def, eco_def, {leaf: header + routing})
+    runner.run("clock_wires_leaf_unwired", check(eco_def), failing={"ring_leaf"})
+
+    # a held clock net left out, and one added behind a new buffer
+    eco_def = work / "lost_net.def"
+    replace_nets(options.eco_def, eco_def, {victim: []})
+    runner.run("clock_wires_lost_net", check(eco_def), failing={"clock_nets"})
+
+    flop = next(instance for instance, pin in eco.nets[leaf].connections if instance not in base.components)
+    _, x, y, _ = eco.components[flop]
+    pin = f"( {flop} CLK )"
+    eco_def = work / "new_net.def"
+    rewrite(options.eco_def, eco_def,
+            edit_net=lambda line: line.replace(pin, "( clkbuf_negative A )"),
+            add_components=[f"    - clkbuf_negative sky130_fd_sc_hd__clkbuf_4 + PLACED ( {x} {y} ) N ;\n"],
+            add_nets=[f"    - clknet_negative ( clkbuf_negative X ) {pin} + USE CLOCK ;\n"])
+    runner.run("clock_wires_new_net", check(eco_def), failing={"clock_nets"})
+
+    # a DEF cut off in its nets, and no DEF at all
+    eco_def = work / "cut.def"
+    replace_nets(options.eco_def, eco_def, {}, cut_at=len(eco.nets) // 2)
+    runner.run("clock_wires_cut_def", check(eco_def), failing={"read"})
+    runner.run("clock_wires_no_def", check(work / "absent.def"), failing={"read"})
+
+    for copy in work.glob("*.def"):
+        copy.unlink()
+
+
+# ======================================================================
 # Chain record, scan shift and the ceiling run
 # ======================================================================
 
@@ -289,7 +441,7 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     runner = Runner(work)
-    for cases in (cell_cases, leaf_cases, chain_cases, ceiling_cases):
+    for cases in (cell_cases, leaf_cases, clock_wire_cases, chain_cases, ceiling_cases):
         try:
             cases(options, runner)
         except (OSError, ValueError, IndexError) as error:
