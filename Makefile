@@ -291,7 +291,8 @@ four-state-negative:
 # the base's routed database. The sign-off command and the project's own
 # checks all run, so that every verdict is seen, and any failure fails the
 # target. A run that renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
-SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths
+SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths \
+                      gate-equivalence soft-write-proof port-proofs
 ECO_SIGNOFF_CHECKS := eco-own-checks eco-clock-report eco-worst-paths
 
 SIGNOFF_FLAGS ?=

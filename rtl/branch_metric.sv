@@ -15,6 +15,7 @@ module branch_metric
   input  logic                                filtered_step,
   input  logic                                filtered_first,
   input  logic                                filtered_last,
+  input  logic                                window,
   output logic                                step_valid_early,
   output logic                                step_valid,
   output logic                                step_first,
@@ -26,6 +27,21 @@ module branch_metric
   localparam int SHIFTED_BITS  = PRODUCT_BITS - DIFF_SHIFT;
   localparam int COMBINED_BITS = DIFFERENCE_BITS + 1;
   localparam int DISTANCE_BITS = DIFFERENCE_BITS + 2;
+
+  // ==================================================================
+  // Front clock gate
+  // ==================================================================
+
+  // The front registers load from seven to eight cycles after each read.
+  // The output registers stay on the trellis gate.
+  logic front_clk;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (window),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
 
   // ==================================================================
   // Differential products
@@ -46,7 +62,7 @@ module branch_metric
   logic signed [PRODUCT_BITS-1:0] differential_real;
   logic signed [PRODUCT_BITS-1:0] differential_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     previous_real     <= current_real;
     previous_imag     <= current_imag;
     differential_real <= PRODUCT_BITS'(current_real) * reference_real
@@ -83,7 +99,7 @@ module branch_metric
   assign detected_real = limit(differential_real);
   assign detected_imag = limit(differential_imag);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     detected_sum        <= COMBINED_BITS'(detected_real) + COMBINED_BITS'(detected_imag);
     detected_difference <= COMBINED_BITS'(detected_real) - COMBINED_BITS'(detected_imag);
   end

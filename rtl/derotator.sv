@@ -14,6 +14,7 @@ module derotator
   input  logic                     interpolated_step,
   input  logic                     interpolated_first,
   input  logic                     interpolated_last,
+  input  logic                     window,
   input  logic signed [11:0]       sine_even,
   input  logic signed [11:0]       cosine_even,
   input  logic signed [11:0]       sine_odd,
@@ -27,6 +28,20 @@ module derotator
 
   localparam int PRODUCT_BITS = SAMPLE_BITS + 12;
   localparam int ROTATE_SHIFT = 11;
+
+  // ==================================================================
+  // Clock gate
+  // ==================================================================
+
+  // Both stages load from four to five cycles after each read.
+  logic derotator_clk;
+
+  clock_gate u_derotator_gate (
+    .clk         (clk),
+    .enable      (window),
+    .test_enable (scan_en),
+    .gated_clk   (derotator_clk)
+  );
 
   // ==================================================================
   // Products
@@ -53,7 +68,7 @@ module derotator
     return {real_part, imag_part};
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     {real_even, imag_even} <= rotate(interpolated_even, sine_even, cosine_even);
     {real_odd, imag_odd}   <= rotate(interpolated_odd, sine_odd, cosine_odd);
   end
@@ -74,7 +89,7 @@ module derotator
     return shifted[SAMPLE_BITS-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     derotated_even <= {scale(real_even), scale(imag_even)};
     derotated_odd  <= {scale(real_odd), scale(imag_odd)};
   end

@@ -15,6 +15,7 @@ module matched_filter
   input  logic                     derotated_step,
   input  logic                     derotated_first,
   input  logic                     derotated_last,
+  input  logic                     window,
   output logic [2*FILTER_BITS-1:0] filtered,
   output logic                     filtered_step,
   output logic                     filtered_first,
@@ -42,8 +43,21 @@ module matched_filter
     end
   end
 
+  // The filter loads only in the sixth cycle after each read. After an
+  // idle gap the sums still hold the last hypothesis, so the outputs of the
+  // three fill reads differ from those of a free-running filter. They carry
+  // no step, and the first symbol starts afresh from its first pair.
+  logic filter_clk;
+
+  clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (window),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
   // partial sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       partial[channel][0] <= SUM_BITS'(even[channel]) * MF_TAP[0]
                            + SUM_BITS'(odd[channel]) * MF_TAP[1]
@@ -69,7 +83,7 @@ module matched_filter
     return shifted[FILTER_BITS-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       filtered[channel*FILTER_BITS +: FILTER_BITS] <= scale(complete[channel]);
     end

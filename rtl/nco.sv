@@ -12,6 +12,7 @@ module nco
   input  logic                    scan_en,
   input  logic                    nco_enable,
   input  logic                    nco_start,
+  input  logic                    lookup_window,
   input  logic [DOPPLER_BITS-1:0] nco_doppler,
   output logic signed [11:0]      sine_even,
   output logic signed [11:0]      cosine_even,
@@ -33,13 +34,32 @@ module nco
   // cycles after their read cycle.
   logic [7:0] index_even [INDEX_DELAY];
   logic [7:0] index_odd  [INDEX_DELAY];
+  logic       accumulator_clk;
+  logic       lookup_clk;
 
-  always_ff @(posedge clk) begin
-    if (nco_enable) begin
-      next_phase    <= phase_even + {nco_doppler[DOPPLER_BITS-2:0], 1'b0};
-      index_even[0] <= phase_even[DOPPLER_BITS-1 -: 8];
-      index_odd[0]  <= phase_odd[DOPPLER_BITS-1 -: 8];
-    end
+  // accumulator, loaded in read cycles
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (nco_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    next_phase    <= phase_even + {nco_doppler[DOPPLER_BITS-2:0], 1'b0};
+    index_even[0] <= phase_even[DOPPLER_BITS-1 -: 8];
+    index_odd[0]  <= phase_odd[DOPPLER_BITS-1 -: 8];
+  end
+
+  // index delay and lookup, one to three cycles after a read
+  clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_window),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     for (int stage = 1; stage < INDEX_DELAY; stage++) begin
       index_even[stage] <= index_even[stage-1];
       index_odd[stage]  <= index_odd[stage-1];
@@ -69,7 +89,7 @@ module nco
     return {sine, cosine};
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     {sine_even, cosine_even} <= rotation(index_even[INDEX_DELAY-1]);
     {sine_odd, cosine_odd}   <= rotation(index_odd[INDEX_DELAY-1]);
   end

@@ -37,7 +37,10 @@ module sample_ring
   output logic [3:0]                   ring_fraction,
   output logic                         ring_step,
   output logic                         ring_first,
-  output logic                         ring_last
+  output logic                         ring_last,
+
+  // front-end gate windows
+  output logic [8:1]                   reading_delay
 );
 
   localparam int BANKS        = 4;
@@ -208,6 +211,21 @@ module sample_ring
   assign ring_last     = last_delay[1];
   assign ring_select   = select_delay[1];
   assign ring_fraction = fraction_delay[1];
+
+  // ==================================================================
+  // Reading window
+  // ==================================================================
+
+  // Bit k is reading delayed by k cycles. The front-end clock gates take
+  // their enables from it, so it is cleared by the core reset and closes
+  // them at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading_delay <= '0;
+    end else begin
+      reading_delay <= {reading_delay[7:1], reading};
+    end
+  end
 
   // control must wait for hyp_start_ready
   start_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hyp_start || hyp_start_ready);

@@ -195,6 +195,7 @@ module sova
   logic                          ring_step;
   logic                          ring_first;
   logic                          ring_last;
+  logic [8:1]                    reading_delay;
 
   cic_decimator u_cic_decimator (
     .clk              (clk),
@@ -234,12 +235,16 @@ module sova
     .ring_fraction    (ring_fraction),
     .ring_step        (ring_step),
     .ring_first       (ring_first),
-    .ring_last        (ring_last)
+    .ring_last        (ring_last),
+    .reading_delay    (reading_delay)
   );
 
   // ======================================================================
   // Front end
   // ======================================================================
+
+  // Each stage is gated open in the cycles, counted from a ring read, in
+  // which its registers take data of that read. Fill reads are included.
 
   logic signed [11:0]       sine_even;
   logic signed [11:0]       cosine_even;
@@ -261,16 +266,17 @@ module sova
   logic                     filtered_last;
 
   nco u_nco (
-    .clk         (clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .nco_enable  (nco_enable),
-    .nco_start   (nco_start),
-    .nco_doppler (nco_doppler),
-    .sine_even   (sine_even),
-    .cosine_even (cosine_even),
-    .sine_odd    (sine_odd),
-    .cosine_odd  (cosine_odd)
+    .clk           (clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .nco_enable    (nco_enable),
+    .nco_start     (nco_start),
+    .lookup_window (|reading_delay[3:1]),
+    .nco_doppler   (nco_doppler),
+    .sine_even     (sine_even),
+    .cosine_even   (cosine_even),
+    .sine_odd      (sine_odd),
+    .cosine_odd    (cosine_odd)
   );
 
   timing_interpolator u_timing_interpolator (
@@ -283,6 +289,7 @@ module sova
     .ring_step          (ring_step),
     .ring_first         (ring_first),
     .ring_last          (ring_last),
+    .window             (|reading_delay[3:2]),
     .interpolated_even  (interpolated_even),
     .interpolated_odd   (interpolated_odd),
     .interpolated_step  (interpolated_step),
@@ -299,6 +306,7 @@ module sova
     .interpolated_step  (interpolated_step),
     .interpolated_first (interpolated_first),
     .interpolated_last  (interpolated_last),
+    .window             (|reading_delay[5:4]),
     .sine_even          (sine_even),
     .cosine_even        (cosine_even),
     .sine_odd           (sine_odd),
@@ -319,6 +327,7 @@ module sova
     .derotated_step  (derotated_step),
     .derotated_first (derotated_first),
     .derotated_last  (derotated_last),
+    .window          (reading_delay[6]),
     .filtered        (filtered),
     .filtered_step   (filtered_step),
     .filtered_first  (filtered_first),
@@ -354,6 +363,7 @@ module sova
     .filtered_step    (filtered_step),
     .filtered_first   (filtered_first),
     .filtered_last    (filtered_last),
+    .window           (|reading_delay[8:7]),
     .step_valid_early (step_valid_early),
     .step_valid       (step_valid),
     .step_first       (step_first),

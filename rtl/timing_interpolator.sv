@@ -15,6 +15,7 @@ module timing_interpolator
   input  logic                          ring_step,
   input  logic                          ring_first,
   input  logic                          ring_last,
+  input  logic                          window,
   output logic [2*SAMPLE_BITS-1:0]      interpolated_even,
   output logic [2*SAMPLE_BITS-1:0]      interpolated_odd,
   output logic                          interpolated_step,
@@ -25,6 +26,20 @@ module timing_interpolator
   localparam int CHANNELS   = 2;
   localparam int SLOPE_BITS = SAMPLE_BITS + 1;
   localparam int SUM_BITS   = SAMPLE_BITS + 4;
+
+  // ==================================================================
+  // Clock gate
+  // ==================================================================
+
+  // Both stages load from two to three cycles after each read.
+  logic interpolator_clk;
+
+  clock_gate u_interpolator_gate (
+    .clk         (clk),
+    .enable      (window),
+    .test_enable (scan_en),
+    .gated_clk   (interpolator_clk)
+  );
 
   // ==================================================================
   // Sample select and slopes
@@ -44,7 +59,7 @@ module timing_interpolator
   logic signed [SLOPE_BITS-1:0]  slope_odd  [CHANNELS];
   logic [3:0]                    fraction;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interpolator_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       base_even[channel]  <= sample[0][channel*SAMPLE_BITS +: SAMPLE_BITS];
       base_odd[channel]   <= sample[1][channel*SAMPLE_BITS +: SAMPLE_BITS];
@@ -73,7 +88,7 @@ module timing_interpolator
     return sum[SUM_BITS-1:4];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interpolator_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       interpolated_even[channel*SAMPLE_BITS +: SAMPLE_BITS] <= interpolate(base_even[channel], slope_even[channel], fraction);
       interpolated_odd[channel*SAMPLE_BITS +: SAMPLE_BITS]  <= interpolate(base_odd[channel], slope_odd[channel], fraction);

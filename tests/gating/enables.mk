@@ -14,6 +14,7 @@ GATED_UNITS    := cic_decimator survivor_store traceback hypothesis_control soft
 # are listed as NEW_OUTPUTS_unit and are left out of its proof.
 WRAPPERS_survivor_store := sram_256x32
 WRAPPERS_sample_ring    := sram_512x32
+NEW_OUTPUTS_sample_ring := reading_delay
 
 # The traceback's soft write registers loaded on every edge in release 1.0
 # and load only on the steps that are written now. The reference takes that
