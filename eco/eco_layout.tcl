@@ -137,10 +137,28 @@ if {$mux_master ne "sky130_fd_sc_hd__o22a_1"} {
 # enable, and the other the serial input with the shift enable, which
 # drives every bit of the ring and so has the most readers.
 set pair_of {A1 A2 A2 A1 B1 B2 B2 B1}
+# Timing repair may have put a buffer between the register and its mux.
+# The new flops feed their own muxes directly.
+proc reads_through_buffer {net source} {
+  set driver [driver_of $net]
+  set cell [[[$driver getInst] getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} $cell]} {
+    return 0
+  }
+  return [expr {[pin_net [$driver getInst] A] eq $source}]
+}
+
 set register_pin ""
 foreach pin {A1 A2 B1 B2} {
   if {[pin_net $head_mux $pin] eq $head_q} {
     set register_pin $pin
+  }
+}
+if {$register_pin eq ""} {
+  foreach pin {A1 A2 B1 B2} {
+    if {[reads_through_buffer [pin_net $head_mux $pin] $head_q]} {
+      set register_pin $pin
+    }
   }
 }
 if {$register_pin eq ""} {
