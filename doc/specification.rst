@@ -482,10 +482,25 @@ same holds for every N from 32 to 504.
 Every SRAM is a kit macro behind a wrapper. Port 0 writes and port 1 reads.
 The macros give read data after the falling edge, so each wrapper registers
 it next to the bank on the following rising edge. Read data is therefore
-valid two cycles after the address is presented. The ring and survivor
-wrappers take the macro output at every edge. The soft-bank wrapper takes
-it only on the edge after a read and holds it until the next read, so that
-the stream can keep a finished beat there while the sink stalls. A read of
+valid two cycles after the address is presented, and its consumers take it
+only in that cycle. The soft-bank wrapper holds it until the next read, so
+that the stream can keep a finished beat there while the sink stalls.
+
+Each port is clocked through a gate of its own in the wrapper
+(``u_write_gate`` on ``clk0``, ``u_read_gate`` on ``clk1``). A gate is
+enabled by the port's select in the cycle of an access and by that select
+registered on the free clock in the cycle after it, so every access is
+followed by exactly one deselected edge at the macro. The macro latches its
+select on the rising edge and keeps the word line, and on port 0 the write
+driver, on while its clock is low. A port stopped straight after an access
+would hold its row open for the other port to write. The select delays have
+no reset, because a core reset that cleared them just after an access would
+stop the gate with the row open. The core reset opens both gates of every
+wrapper instead, so that every port takes deselected edges through a reset,
+which also closes a row that power-up or scan shift left selected. The ring
+and survivor read-data registers are clocked by the read gate, and the
+soft-bank read-data register by the read gate with its load condition. The
+gate that drives ``clk0`` alone stands beside that pin. A read of
 the row that port 0 writes in the same cycle is not defined, and the
 scheduling rules never make one. The kit has typical Liberty models only for
 these macros, so their timing at the slow and fast corners is an estimate.
@@ -644,13 +659,58 @@ Every flip-flop is a scan flop. Eight chains run on ``clk`` (``scan_in[7:0]``)
 and one on ``ring_clk`` (``scan_in[8]``), and no chain crosses a clock. The
 layout flow replaces the flops after the floorplan and stitches the chains
 by location after the first global placement, which gives eight chains of
-463 flops on ``clk`` and one of 193 on ``ring_clk``. Clock gates are
-``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with
-the test enable tied to ``scan_en``. The ACS, reliability and
-branch-metric output registers share one gate, so the loops see no skew
+the ``clk`` flops and one of 193 on ``ring_clk``. The chain lengths of each
+layout are in its chain record (``scan_chains.tsv``).
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
+``clock_gate`` wrapper, with the test enable tied to ``scan_en``, so
+``shift`` opens every gate and the chains shift as without them. There is
+one level of gating: every gate takes the free ``clk``. The ACS, reliability
+and branch-metric output registers share one gate, so the loops see no skew
 between gated and free clocks. It is enabled from the cycle before a step
 reaches the branch-metric output registers until the last decision of a
 hypothesis has been registered.
+
+For power, every SRAM port (section 5) and every bank of 16 or more
+flip-flops that idles on at least half of the workload's cycles has a gate
+of its own. Their duty is given in section 9. A bank that had a load enable
+loads in exactly the cycles of release 1.0, with the gate as its enable and
+no hold multiplexer. The front-end stages have no load enable, and their
+gates take the ring's reading window (``reading_delay``, the reading flag
+delayed by k cycles) in the cycles in which their registers take data of a
+read, fill reads included. The gates are listed below.
+
+==========================  =======================================  =========================================
+Gate                        Registers                                Enable
+==========================  =======================================  =========================================
+``u_trellis_gate``          ACS, reliability rows, branch metrics    Trellis steps (release 1.0)
+Port gates, 16              SRAM ports, ring and survivor read data  Select, select delayed, or core reset
+``u_accumulator_gate``      NCO phase and first index                Reading
+``u_lookup_gate``           NCO index delay and lookup               ``reading_delay`` 1 to 3
+``u_interpolator_gate``     Interpolator                             ``reading_delay`` 2 and 3
+``u_derotator_gate``        Derotator                                ``reading_delay`` 4 and 5
+``u_filter_gate``           Matched filter                           ``reading_delay`` 6
+``u_front_gate``            Branch-metric front registers            ``reading_delay`` 7 and 8
+``u_first_comb_gate``       CIC first comb pair                      Integrated sample valid or clear
+``u_second_comb_gate``      CIC second comb pair and output          Partial sample valid or clear
+``u_sequencer_gate``        Ring read count and address              Hypothesis start or reading
+``u_parameter_gate``        Read limit, fraction, Doppler word       Hypothesis start
+``u_write_gate``            Survivor write registers                 Decision valid
+``u_tail_gate``             Traceback tail                           Tail capture
+``u_decision_gate``         Traceback decision hold                  Decision arrival
+``u_soft_write_gate``       Traceback soft write registers           Soft bit written
+``u_score_gate``            Score                                    Last decision of a hypothesis
+``u_best_gate``, 2          Best score and hypothesis of a slot      Score strobe of that slot, if better
+``u_output_gate``           Soft stream output word                  Stream start or beat sent
+==========================  =======================================  =========================================
+
+The CIC integrators load on 85% of the workload's cycles and stay on the
+free clock. So do the CIC input register and the smaller banks. The
+configuration ring stays on the free ``ring_clk``, because the ECO's
+ceiling flops join its clock leaf with its load multiplexers. A comb pair's
+clear loads zero into its delays and leaves its partial sum and output
+word as they were. Each gate's enable is timed by the gate's own setup and
+hold checks at every corner in ``func``.
 
 =========================
 7 Floorplan and power

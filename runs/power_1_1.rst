@@ -81,9 +81,15 @@ on the workload run by ``make bank-activity``, which binds
 cycles out of core reset. A bank with no load enable loads on every cycle,
 so its line gives the cycles in which the next stage takes its output
 instead: the front-end stages are counted on the ring's reading window
-delayed to the stage. An SRAM port line counts the cycles in which a gate
+delayed to the stage, and the traceback's soft write registers on the
+steps that are written. An SRAM port line counts the cycles in which a gate
 enabled by the select and the select delayed by one cycle would be open.
-The flip-flop counts are those of the RTL bits.
+The flip-flop counts are those of the RTL bits. Grouped by load condition
+(Yosys ``opt_dff`` on the RTL), every other register of release 1.0 belongs
+to the trellis, to the configuration ring or to a group of fewer than 16
+flip-flops, such as the tags and handshakes, the burst sample count (13),
+the slot lengths (2 x 9), the ring write address (11) and the stream's low
+byte (8).
 
 =======================================  ======  ========  ======
 Bank                                     Flops   Loads     Duty
@@ -108,8 +114,8 @@ nco phase accumulator                        32     12432   42.2%
 nco lookup pipeline                          64     12444   42.2%
 interpolator                                200     12438   42.2%
 derotator                                   176     12438   42.2%
-matched filter                              180     12438   42.2%
-branch metric front registers                96     12444   42.2%
+matched filter                              180     12432   42.2%
+branch metric front registers                96     12438   42.2%
 cic integrators                             224     25056   85.1%
 cic first comb pair                         168      3138   10.7%
 cic second comb pair and output             144      3138   10.7%
@@ -121,7 +127,7 @@ traceback tail                              150        48    0.2%
 traceback decision hold                      16      6144   20.9%
 traceback walk                               13     12336   41.9%
 traceback row                                13     12288   41.7%
-traceback soft write registers               18     29460  100.0%
+traceback soft write registers               17     12288   41.7%
 score                                        17        48    0.2%
 best scores                                  40        48    0.2%
 normalization count                           7     12288   41.7%
@@ -147,8 +153,8 @@ NCO phase accumulator               32      Ring reading
 NCO lookup pipeline                 64      Reading window, delayed 1 to 3 cycles
 Interpolator                        200     Reading window, delayed 2 and 3 cycles
 Derotator                           176     Reading window, delayed 4 and 5 cycles
-Matched filter                      180     Reading window, delayed 6 and 7 cycles
-Branch-metric front registers       96      Reading window, delayed 8 and 9 cycles
+Matched filter                      180     Reading window, delayed 6 cycles
+Branch-metric front registers       96      Reading window, delayed 7 and 8 cycles
 CIC first comb pair                 168     Integrated sample valid, or clear
 CIC second comb pair and output     144     Partial sample valid, or clear
 Read sequencer                      20      Hypothesis start, or reading
@@ -156,28 +162,30 @@ Hypothesis parameters               29      Hypothesis start
 Survivor write registers            24      Decision valid
 Traceback tail                      150     Tail capture
 Traceback decision hold             16      Decision arrival
+Traceback soft write registers      17      Soft bit written
 Score                               17      Last decision of a hypothesis
 Best score of each slot (two)       2 x 20  Score of that slot is better, or first
 Soft stream output word             16      Stream start, or beat sent
 ==================================  ======  ==========================================
 
-The delays of the front-end windows above are those of release 1.0's
-pipeline (read at cycle n, ring data at n + 2, interpolated samples and
-oscillator outputs at n + 4, derotated samples at n + 6, filtered symbols at
-n + 8) and are fixed in the RTL against its stages.
+The delays of the front-end windows are those of release 1.0's pipeline,
+taken from the RTL's stages (read at cycle n, ring data at n + 2,
+interpolated samples and oscillator outputs at n + 4, derotated samples at
+n + 6, filtered symbols at n + 8). The gate list first given to the review
+had the matched filter at 6 and 7 and the branch-metric front at 8 and 9,
+and left the soft write registers out (findings G-3 and G-4).
 
 The following banks stay on the free clock:
 
 - The CIC integrators (224 flip-flops) load on 85.1% of the cycles, and the
   input register and the burst sample count follow the link on every
   accepted sample.
-- The traceback's soft write registers load on every cycle and have no load
-  enable. The other traceback banks, the normalization count, the soft
-  stream's read step and staging registers have fewer than 16 flip-flops.
+- The other traceback banks, the normalization count, the soft stream's
+  read step and staging registers have fewer than 16 flip-flops.
 - The configuration ring (188 flip-flops) is on ``ring_clk`` and not on the
   workload's core cycles. It loads only while ``ring_en`` is high, 5.3% of
-  the ring clock's cycles, and draws 0.09 mW in all, so a gate would save
-  less than its own cell's power is worth against the risk to the ECO,
-  whose ceiling flops join its clock leaf and its load multiplexers.
+  the ring clock's cycles, and draws 0.09 mW in all. It stays on its free
+  clock because the ECO's ceiling flops join its clock leaf with its load
+  multiplexers, as the frozen ECO was planned (finding G-6).
 - The trellis gate stays as it is, with the ACS, reliability and
   branch-metric output registers behind one gate.

@@ -67,13 +67,14 @@ module bank_activity (
   logic [BANKS-1:0] load;
 
   always_comb begin
-    // front end, by pipeline stage after the ring read
+    // front end, by pipeline stage after the ring read; read_window[k]
+    // is the reading flag delayed by k + 1 cycles
     load[0]  = u_sample_ring.reading;
     load[1]  = read_window[0] | read_window[1] | read_window[2];
     load[2]  = read_window[1] | read_window[2];
     load[3]  = read_window[3] | read_window[4];
-    load[4]  = read_window[5] | read_window[6];
-    load[5]  = read_window[7] | read_window[8] | read_window[9];
+    load[4]  = read_window[5];
+    load[5]  = read_window[6] | read_window[7];
     // decimator
     load[6]  = u_cic_decimator.input_sample;
     load[7]  = u_cic_decimator.integrated_valid | u_cic_decimator.integrated_clear;
@@ -88,7 +89,7 @@ module bank_activity (
     load[14] = u_traceback.decision_arrival[1];
     load[15] = u_traceback.trace_start | u_traceback.walking;
     load[16] = u_traceback.trace_start | u_traceback.reading;
-    load[17] = 1'b1;
+    load[17] = u_traceback.soft_real;
     // scores and burst bookkeeping
     load[18] = u_acs_array.decision_valid & u_acs_array.decision_last;
     load[19] = u_hypothesis_control.score_valid;
@@ -108,7 +109,7 @@ module bank_activity (
     "traceback tail", "traceback decision hold", "traceback walk", "traceback row",
     "traceback soft write registers", "score", "best scores", "normalization count", "burst sample count",
     "soft stream read step", "soft stream output word", "soft stream staging"};
-  int bank_flops [25] = '{32, 64, 200, 176, 180, 96, 224, 168, 144, 32, 20, 29, 24, 150, 16, 13, 13, 18,
+  int bank_flops [25] = '{32, 64, 200, 176, 180, 96, 224, 168, 144, 32, 20, 29, 24, 150, 16, 13, 13, 17,
                           17, 40, 7, 13, 9, 16, 8};
 
   longint port_count [16];

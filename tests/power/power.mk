@@ -9,7 +9,9 @@
 POWER_DIR       := $(BUILD)/power
 POWER_REFERENCE := d2fc233
 
+# The port assertions bind to the wrappers of release 1.1 and stay out.
 bank-activity: RTL_FILES := $(patsubst rtl/%,$(POWER_DIR)/reference/rtl/%,$(RTL_FILES))
+bank-activity: BENCH_FILES := $(filter-out tests/assertions/sram_port_assertions.sv,$(BENCH_FILES))
 bank-activity:
 	rm -rf $(POWER_DIR)/reference $(POWER_DIR)/program && mkdir -p $(POWER_DIR)/reference
 	git archive $(POWER_REFERENCE) rtl | tar -x -C $(POWER_DIR)/reference
