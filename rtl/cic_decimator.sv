@@ -105,7 +105,9 @@ module cic_decimator
   // The clear of each comb pair follows the start sample down the pipe,
   // so that a sample of the previous burst still in flight is finished
   // with the old delays.
-  logic [CIC_BITS-1:0] comb_delay   [CHANNELS][ORDER];
+  // The comb delays are packed, because the two pairs have different
+  // clocks.
+  logic [CHANNELS-1:0][ORDER-1:0][CIC_BITS-1:0] comb_delay;
   logic [CIC_BITS-1:0] comb_partial [CHANNELS];
   logic [CIC_BITS-1:0] comb_output  [CHANNELS];
 

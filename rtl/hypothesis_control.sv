@@ -347,20 +347,19 @@ module hypothesis_control
 
   assign best_better = (forward_hypothesis == 3'd0) | (score < best_score[forward_slot]);
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_best
-    logic best_clk;
+  // Both slots share one gate, so that each array has one write clock.
+  logic best_clk;
 
-    clock_gate u_best_gate (
-      .clk         (clk),
-      .enable      (score_valid & best_better & (forward_slot == 1'(slot))),
-      .test_enable (scan_en),
-      .gated_clk   (best_clk)
-    );
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (score_valid & best_better),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
 
-    always_ff @(posedge best_clk) begin
-      best_score[slot]      <= score;
-      best_hypothesis[slot] <= forward_hypothesis;
-    end
+  always_ff @(posedge best_clk) begin
+    best_score[forward_slot]      <= score;
+    best_hypothesis[forward_slot] <= forward_hypothesis;
   end
 
   // ==================================================================

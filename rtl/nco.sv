@@ -32,8 +32,9 @@ module nco
 
   // The lookup waits for the interpolated samples, which arrive four
   // cycles after their read cycle.
-  logic [7:0] index_even [INDEX_DELAY];
-  logic [7:0] index_odd  [INDEX_DELAY];
+  // Packed, because the first index and the rest have different clocks.
+  logic [INDEX_DELAY-1:0][7:0] index_even;
+  logic [INDEX_DELAY-1:0][7:0] index_odd;
   logic       accumulator_clk;
   logic       lookup_clk;
 

@@ -83,8 +83,13 @@ module timing_interpolator
     input logic signed [SLOPE_BITS-1:0]  slope,
     input logic [3:0]                    weight
   );
+    logic signed [4:0]   scale;
     logic [SUM_BITS-1:0] sum;
-    sum = SUM_BITS'({base, 4'd0}) + SUM_BITS'(slope * signed'({1'b0, weight})) + SUM_BITS'(8);
+    // The weight is widened in a variable of its own, because Verilator
+    // 5.046 dropped the zero bit of the concatenation inside the product
+    // here and took weights of 8 and more as negative.
+    scale = signed'({1'b0, weight});
+    sum   = SUM_BITS'({base, 4'd0}) + SUM_BITS'(slope * scale) + SUM_BITS'(8);
     return sum[SUM_BITS-1:4];
   endfunction
 

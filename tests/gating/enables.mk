@@ -40,7 +40,7 @@ gate-proof-%:
 CHANGED_cic_decimator      := s/(integrated_valid | integrated_clear)/(integrated_valid)/
 CHANGED_survivor_store     := s/\.enable      (decision_valid)/.enable      (decision_valid \& ~decision_first)/
 CHANGED_traceback          := s/\.enable      (capture)/.enable      (decision_valid \& decision_last)/
-CHANGED_hypothesis_control := s/(score_valid \& best_better \&/(score_valid \& (score < best_score[forward_slot]) \&/
+CHANGED_hypothesis_control := s/(score_valid \& best_better)/(score_valid \& (score < best_score[forward_slot]))/
 CHANGED_soft_stream        := s/(stream_start | (beat_ready \& output_free))/(beat_ready \& output_free)/
 CHANGED_sample_ring        := s/(hyp_start | reading)/(reading)/
 
