@@ -292,7 +292,7 @@ four-state-negative:
 # checks all run, so that every verdict is seen, and any failure fails the
 # target. A run that renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
 SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths \
-                      gate-equivalence soft-write-proof port-proofs
+                      gate-equivalence soft-write-proof port-proofs window-proofs
 ECO_SIGNOFF_CHECKS := eco-own-checks eco-clock-report eco-worst-paths
 
 SIGNOFF_FLAGS ?=
@@ -324,7 +324,9 @@ signoff: gds eco-layout eco-sources
 
 # Steps after placement take the placed database as it stands, so that a
 # failed placement is not run again by each of them.
-CI_STEPS  := bench four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence
+CI_STEPS  := bench four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence \
+             gate-equivalence gate-equivalence-negative soft-write-proof soft-write-proof-negative port-proofs port-proofs-negative \
+             window-proofs window-proofs-negative
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
@@ -356,6 +358,7 @@ include tests/assertions/assertions.mk
 include tests/power/power.mk
 include tests/gating/enables.mk
 include tests/gating/ports.mk
+include tests/gating/windows.mk
 
 # ======================================================================
 # Functional ECO

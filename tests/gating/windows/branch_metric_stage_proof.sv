@@ -1,0 +1,122 @@
+// ----------------------------------------------------------------------
+// branch_metric_stage_proof.sv
+// Branch-metric previous symbol against release 1.0
+// ----------------------------------------------------------------------
+
+module branch_metric_stage_proof
+  import sova_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     start_request,
+  input  logic                     stop_request,
+  input  logic                     trellis_enable,
+  input  logic [2*FILTER_BITS-1:0] filtered
+);
+
+  logic        reset_seen;
+  logic        reading;
+  logic        nco_start;
+  logic [10:1] reading_delay;
+  logic [8:1]  step_delay;
+  logic [8:1]  first_delay;
+  logic [8:1]  last_delay;
+
+  window_source u_source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start_request (start_request),
+    .stop_request  (stop_request),
+    .reset_seen    (reset_seen),
+    .reading       (reading),
+    .nco_start     (nco_start),
+    .reading_delay (reading_delay),
+    .step_delay    (step_delay),
+    .first_delay   (first_delay),
+    .last_delay    (last_delay)
+  );
+
+  // ==================================================================
+  // Window and trellis gate
+  // ==================================================================
+
+  logic window;
+
+  // The previous symbol is loaded by any window near the read, so the bad
+  // one comes two cycles early and misses the last symbol.
+`ifdef WRONG_WINDOW
+  assign window = reading_delay[5];
+`else
+  assign window = |reading_delay[8:7];
+`endif
+
+  // The trellis enable is left free, so the output registers may load in
+  // any cycle.
+  logic trellis_clk;
+
+  clock_gate u_trellis_gate (
+    .clk         (clk),
+    .enable      (trellis_enable),
+    .test_enable (1'b0),
+    .gated_clk   (trellis_clk)
+  );
+
+  // ==================================================================
+  // Units
+  // ==================================================================
+
+  logic                                gated_valid_early;
+  logic                                gated_valid;
+  logic                                gated_first;
+  logic                                gated_last;
+  logic [BRANCH_COUNT*BRANCH_BITS-1:0] gated_metrics;
+  logic                                reference_valid_early;
+  logic                                reference_valid;
+  logic                                reference_first;
+  logic                                reference_last;
+  logic [BRANCH_COUNT*BRANCH_BITS-1:0] reference_metrics;
+
+  branch_metric u_gated (
+    .clk              (clk),
+    .trellis_clk      (trellis_clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .filtered         (filtered),
+    .filtered_step    (step_delay[7]),
+    .filtered_first   (first_delay[7]),
+    .filtered_last    (last_delay[7]),
+    .window           (window),
+    .step_valid_early (gated_valid_early),
+    .step_valid       (gated_valid),
+    .step_first       (gated_first),
+    .step_last        (gated_last),
+    .step_metrics     (gated_metrics)
+  );
+
+  branch_metric_reference u_reference (
+    .clk              (clk),
+    .trellis_clk      (trellis_clk),
+    .rst_n            (rst_n),
+    .filtered         (filtered),
+    .filtered_step    (step_delay[7]),
+    .filtered_first   (first_delay[7]),
+    .filtered_last    (last_delay[7]),
+    .step_valid_early (reference_valid_early),
+    .step_valid       (reference_valid),
+    .step_first       (reference_first),
+    .step_last        (reference_last),
+    .step_metrics     (reference_metrics)
+  );
+
+  // ==================================================================
+  // Previous symbol, taken by every step but the first
+  // ==================================================================
+
+  always_comb begin
+    if (reset_seen && !clk && step_delay[7] && !first_delay[7]) begin
+      assert (u_gated.previous_real == u_reference.previous_real);
+      assert (u_gated.previous_imag == u_reference.previous_imag);
+    end
+  end
+
+endmodule
