@@ -339,6 +339,13 @@ The first cycles after each release behave as follows:
   within the recovery time of the first. A host that follows section 5.3
   waits for held = 1 in any case.
 
+While the core reset is asserted, every SRAM port is clocked on every
+``clk`` edge with its select off, so no access is left open through a
+reset. Outside a reset an SRAM port takes an edge only in the cycle of an
+access and in the cycle after it, and the registers behind the other clock
+gates load only in their own cycles (Block Specification, section 6.4). None
+of this is seen at the ports.
+
 A sink that holds part of a burst without its ``soft_last`` when a core
 reset occurs must discard that part. In ``test_mode`` the synchronizers are bypassed and the resets follow the pins.
 
@@ -350,4 +357,7 @@ In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1, both clocks run at 25 MHz, and the scan chains shift from ``scan_in``
 to ``scan_out``. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``.
 ``scan_out`` is tied to 0 in the RTL and is driven once the chains are
-stitched.
+stitched. In ``shift`` mode ``scan_en`` holds every clock gate open, so the
+chains shift through gated registers as through free ones. A shift can
+leave an SRAM port selected, and the core reset that must follow a scan
+test closes it.
