@@ -895,31 +895,32 @@ The throughput figure and its spans are given in section 4.3, the outline
 and the utilization on the L in section 7.1, and the clamp's delay in
 section 8.2. The other figures are listed below against their targets.
 
-The figures are those of release 1.0, measured by the whole sign-off runs
-of both revisions (runs signoff-6 and signoff-eco-1, and again in the
-release runs signoff-7 and signoff-eco-2). Paths through the SRAMs rest on
+The figures are those of release 1.1, measured by the whole sign-off runs
+of both revisions (runs signoff-8 and signoff-eco-3, and again in the
+release runs signoff-9 and signoff-eco-4), with release 1.0's beside them
+where the clock gating moved them. Paths through the SRAMs rest on
 typical-only timing views, so their slack at the slow and fast corners is
-an estimate. The worst setup path lies in the derotator's multiplier and
-touches no SRAM. Power and IR drop are estimates for the same reason,
-because the SRAM power is only what their Liberty views state plus the
-5 mW that sign-off adds to each macro.
+an estimate. Power and IR drop are estimates for the same reason, because
+the SRAM power is only what their Liberty views state plus the 5 mW that
+sign-off adds to each macro, and those views charge every clock edge
+whatever the select does.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      Target or plan          Base                    ECO revision
 ==========================================  ======================  ======================  ======================
-Standard cells, flat netlist                about 25,300 planned,   25,331 (buffers and     25,911 (patched
+Standard cells, flat netlist                about 25,300 planned,   25,494 (buffers and     26,185 (patched
                                             ceiling 51,000          ties aside)             netlist)
-Registers                                                           3,897                   3,901
-Standard cell area, final layout                                    0.310 mm2               0.311 mm2
-Utilization on the core's bounding box      about 33%               33.4%                   33.4%
-Worst setup slack, ``func``, ss             0 ns or more            +0.552 ns               +0.552 ns
-``chan_first`` to ``chan_ready``, ss        0 ns or more            +0.965 ns               +0.965 ns
-Worst hold slack, ff                        0 ns or more            +0.138 ns               +0.139 ns
-``clk`` spread at its sinks, ss                                     0.216 ns                0.216 ns
-Static IR drop, worst rail                  3% or less              0.33% (estimate)        0.33% (estimate)
-Power, workload run, ``func``, tt                                   98.8 mW, of which       98.8 mW
-                                                                    70.9 mW in the SRAMs
-                                                                    (estimate)
+Registers                                                           3,919                   3,923
+Standard cell area, final layout                                    0.307 mm2               0.309 mm2
+Worst setup slack, ``func``, ss             0 ns or more            +0.331 ns               +0.313 ns
+Worst hold slack, ff                        0 ns or more            +0.128 ns               +0.128 ns
+Worst setup slack, ``shift``, ss            0 ns or more            +2.237 ns               +2.237 ns
+``clk`` mean latency at its sinks, ss                               2.995 ns                2.996 ns
+Gated less free latency of ``clk``, ss      0.05 ns or less         +0.075 ns (open)        +0.075 ns (open)
+Static IR drop, worst rail                  3% or less              0.24% (estimate)        0.24% (estimate)
+Power, workload run, ``func``, tt           75 mW or less           68.8 mW (1.0: 98.8)     68.8 mW (1.0: 98.8)
+SRAM views in it (estimate)                                         6.6 mW (1.0: 30.9)      6.6 mW (1.0: 30.9)
+Standard cells in it                        25.0 mW or less         22.2 mW (1.0: 27.9)     22.3 mW (1.0: 27.9)
 DRC violations                              0                       0                       0
 LVS                                         clean                   clean                   clean
 ECO cells added or moved                    300 or fewer                                    200 added, 0 moved

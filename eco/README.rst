@@ -327,29 +327,33 @@ and chain record are written to ``build/sova/eco/final``.
 7.2 Result
 ----------
 
-The figures of the delivered revision are listed below. The cell counts
-come from sign-off's frozen check and the stage's change list
-(``build/sova/eco/layout/changes.tsv``), the paths from ``make
-worst-paths`` at ss in ``func`` on each revision's sign-off parasitics.
+The figures of the delivered revision, on the base of release 1.1, are
+listed below. The cell counts come from sign-off's frozen check and the
+stage's change list (``build/sova/eco/layout/changes.tsv``), the paths
+from ``make worst-paths`` at ss in ``func`` on each revision's sign-off
+parasitics (runs signoff-8 and signoff-eco-3). Release 1.0's figures are
+given beside them.
 
-================================================  ==========  ==========
-Figure                                            Base        Revision
-================================================  ==========  ==========
-Cells added                                                   200
-Cells moved, removed or resized                               0
-Fill cells removed under new cells, put back                  289, 226
-Nets rerouted (sign-off's count)                              291
-Worst slack, delta registers to rows              3.781 ns    2.243 ns
-Worst slack, ring fields into the core            20.002 ns   13.292 ns
-Worst setup slack, all paths                      0.552 ns    0.552 ns
-Worst hold slack, all paths (ff)                  0.138 ns    0.139 ns
-================================================  ==========  ==========
+================================================  ==========  ==========  ==========
+Figure                                            Base        Revision    1.0
+================================================  ==========  ==========  ==========
+Cells added                                                   200         200
+Cells moved, removed or resized                               0           0
+Fill cells removed under new cells, put back                  273, 193    289, 226
+Clock nets held as routed in the base                         622 of 623  none held
+Nets rerouted (sign-off's count)                              272         291
+Worst slack, delta registers to rows              3.207 ns    1.851 ns    2.243 ns
+Worst slack, ring fields into the core            20.311 ns   12.567 ns   13.292 ns
+Worst setup slack, all paths                      0.331 ns    0.313 ns    0.552 ns
+Worst hold slack, all paths (ff)                  0.128 ns    0.128 ns    0.139 ns
+================================================  ==========  ==========  ==========
 
-The clamp costs 1.54 ns on the delta-to-row paths, which kept 3.78 ns in
-the base, so the reserve of section 6 held. The 200 cells are the four
-flops and their muxes, eight ceiling buffers and 8 x 23 clamp cells. The
-runs that led here, with what failed on the way, are recorded in
-``runs/eco_layout.rst``.
+The clamp costs 1.36 ns on the delta-to-row paths, which kept 3.21 ns in
+the base. The 200 cells are the four flops and their muxes, eight ceiling
+buffers and 8 x 23 clamp cells. On the 1.1 base a repair buffer stands
+between ``chain[187]`` and its load multiplexer, which the stage follows.
+The runs that led here, with what failed on the way, are recorded in
+``runs/eco_layout.rst`` and ``runs/power_1_1.rst``.
 
 7.3 Sign-off
 ------------
@@ -398,8 +402,9 @@ check fails unless both sets agree in each revision, and also on a clock net
 that appears or disappears and on a DEF that it cannot read. Wires are
 compared as sets of segments and vias, each with its layer, taper rule and
 mask, together with the net's non-default rule and the definitions of its
-rule and vias. On the release 1.0 base the check compares 375 clock nets,
-with 11,624 wire segments and 11,619 vias in the base.
+rule and vias. On the base of release 1.1 it compares 623 clock nets, and
+622 of them keep all 11,935 wire segments and 12,313 vias of the base
+(run signoff-eco-3).
 
 For this check, ``make eco-checks-negative`` moves one clock wire segment
 by a site, draws a rule wire as taper, takes a net's rule away, removes a

@@ -29,6 +29,18 @@ overflow figure of its own. Runs 21 and 22 renewed ``runs/signoff.csv``
 ``signoff run --release`` of both configurations in a fresh clone of the
 release commit.
 
+Runs 25 to 32 belong to release 1.1, the clock gating for power. Runs 25
+to 27 are layouts of the gated RTL judged by sign-off's slack and clock
+checks and the project's clock report, on working trees that led to the
+commit shown: the tree as built, the SRAM clock gates upsized, and those
+gates moved up the tree. Run 28, the first whole run, failed the bench
+and mutant checks (``power_1_1.rst``, section 5). Runs 29 and 30 failed
+only the record of figures, which ``runs/signoff.csv`` then took from
+them. Runs 31 and 32 tried to level the gated and free clock branches,
+with a skew limit on the tree and with a buffer on each free leaf; the
+second also delayed the ring clock's leaves by mistake and broke the
+clock slew limit in shift mode.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -64,6 +76,14 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 22   signoff-eco-1    3e4bd06  ECO, sign-off PASS  +0.552    0         +0.139     not read  0 (35)    311,157     release_1_0.rst
 23   signoff-7        d2fc233  release PASS        +0.552    0         +0.138     3         0 (35)    309,516     release_1_0.rst
 24   signoff-eco-2    d2fc233  release PASS        +0.552    0         +0.139     not read  0 (35)    311,157     release_1_0.rst
+25   gates-1          cdf5c4d  GDS, clock report   +0.395    0         +0.130     not read  not read  not read    power_1_1.rst
+26   gates-2          cdf5c4d  GDS, clock report   +0.417    0         +0.132     not read  not read  not read    power_1_1.rst
+27   gates-3          93c3b54  GDS, clock report   +0.881    0         +0.126     not read  not read  not read    power_1_1.rst
+28   signoff-gates-1  f52efc4  GDS, sign-off FAIL  not read  not read  not read   not read  not read  not read    power_1_1.rst
+29   signoff-8        9c5845c  GDS, sign-off FAIL  +0.331    0         +0.128     not read  0 (35)    307,178     power_1_1.rst
+30   signoff-eco-3    9c5845c  ECO, sign-off FAIL  +0.313    0         +0.128     not read  0 (35)    308,820     power_1_1.rst
+31   skew-limit       9c5845c  GDS, clock report   +0.533    0         +0.104     not read  not read  not read    power_1_1.rst
+32   free-delay       9c5845c  GDS, clocks FAIL    +0.876    0         +0.129     not read  not read  not read    power_1_1.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items

@@ -217,3 +217,35 @@ bars with them. Each is now caught by the project's own bench runs, in
 the trace comparison and the negative runs, but not by the sign-off
 command's bench or mutant check. The negative runs are not a step of
 ``make ci``.
+
+5 Release 1.1
+=============
+
+The clock gating of release 1.1 moved the draw, because the gated units'
+text changed. The first sign-off run of the gated RTL caught 25 of 30:
+the mutant proofs could not map three arrays that two gates wrote, so no
+survivor was tried. With one write clock for each array (commit 9c5845c)
+the check catches 26 of 30 and 18 of 20 in both revisions (runs signoff-8
+and signoff-eco-3). It set aside, without proof, five mutants that change only a
+macro's idle pins or scan mode (11 and 18 of the draw over all modules, 91,
+105 and 107 of the control draw) and drew others in their place. The survivors are listed below.
+
+======  =======  ====================================================  ==================================
+Mutant  Draw     Change                                                Answer
+======  =======  ====================================================  ==================================
+10      all      ``soft_stream.sv`` line 68, as mutant 9 of 1.0        ``stream_busy_while_offered``
+27      all      ``soft_stream.sv`` line 85, as mutant 28 of 1.0       ``symbols_odd_held``
+97      control  ``hypothesis_control.sv`` line 218, as 96 of 1.0      ``survivor_rule_three_untraced``
+102     control  ``survivor_store.sv`` line 40, as 100 of 1.0          ``survivor_write_off_in_reset``
+19      all      The survivor bank 0 read gate's enable stuck at 1     ``idle_edge_blocked`` (SRAM port
+                                                                       assertions), seen to fail on the
+                                                                       same change
+31      all      ``reliability_update.sv`` line 58: bit 0 of           None yet
+                 ``hard[LOWER]`` stuck at 1 for state 4, entry 4
+======  =======  ====================================================  ==================================
+
+Mutant 19 changes only power: the read port of survivor bank 0 takes an
+edge every cycle. Mutant 31 lies in the reliability update, which release
+1.1 did not change, and is new to the draw because the draw was moved. It
+has no test of its own yet and is listed as a miss of the project's
+tests; the sign-off bars are met with it.

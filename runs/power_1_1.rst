@@ -189,3 +189,155 @@ The following banks stay on the free clock:
   multiplexers, as the frozen ECO was planned (finding G-6).
 - The trellis gate stays as it is, with the ACS, reliability and
   branch-metric output registers behind one gate.
+
+4 Results
+=========
+
+The figures below come from runs signoff-8 (base) and signoff-eco-3 (ECO
+revision), ``make signoff`` on commit 9c5845c, whose RTL and flow the
+release keeps. Every sign-off check passed in both but the record of
+figures, which ``runs/signoff.csv`` then took from these runs; the
+release's own runs are in ``release_1_1.rst``. Sign-off's power goals hold
+in both revisions. The split by class, before and after, is given below.
+
+=============================  ===========  ===========  ===========  ===========
+Class (mW)                     Base 1.0     Base 1.1     ECO 1.0      ECO 1.1
+=============================  ===========  ===========  ===========  ===========
+SRAM views (estimate)          30.92        6.58         30.92        6.57
+Clock tree and gates           6.80         5.27         6.80         5.27
+Flip-flops                     11.72        7.79         11.71        7.79
+Repair and hold buffers        3.75         3.58         3.75         3.57
+Other logic                    5.62         5.61         5.65         5.63
+Standard cells                 27.89        22.24        27.91        22.26
+``power_mw`` (40 mW assumed)   98.80        68.82        98.83        68.84
+Goal                                        at most 75                at most 75
+Standard-cell goal                          at most 25.0              at most 25.0
+=============================  ===========  ===========  ===========  ===========
+
+The split of the base by unit after the change is as follows (compare
+section 1). The SRAM views fall by 79%, because each port now sees an edge
+only in the cycle of an access and the cycle after it. The standard cells
+fall by 5.65 mW (20%): 3.93 mW in the flip-flops, 1.53 mW in the clock
+tree, which drives the gated branches only through their gates, and
+little in the logic, whose inputs mostly held still in 1.0's idle cycles
+too.
+
+===================  =====  ==========  =====  ==============  =====
+Unit                 SRAM   Flip-flops  Logic  Clock, repair   Total
+===================  =====  ==========  =====  ==============  =====
+clock tree            0.00        0.00   0.00            5.27   5.27
+sample_ring           4.47        0.49   0.02            0.00   4.98
+top-level repair      0.00        0.00   0.00            3.58   3.58
+reliability_update    0.00        2.45   0.73            0.00   3.18
+cic_decimator         0.00        1.63   1.09            0.00   2.72
+derotator             0.00        0.35   1.23            0.00   1.58
+survivor_store        1.36        0.13   0.03            0.00   1.52
+branch_metric         0.00        0.43   0.88            0.00   1.30
+timing_interpolator   0.00        0.50   0.41            0.00   0.91
+matched_filter        0.00        0.39   0.41            0.00   0.81
+soft_store            0.76        0.03   0.00            0.00   0.79
+acs_array             0.00        0.29   0.45            0.00   0.74
+nco                   0.00        0.24   0.19            0.00   0.43
+hypothesis_control    0.00        0.33   0.07            0.00   0.40
+traceback             0.00        0.27   0.07            0.00   0.34
+soft_stream           0.00        0.16   0.00            0.00   0.16
+config_ring           0.00        0.09   0.00            0.00   0.09
+other                 0.00        0.02   0.02            0.00   0.04
+===================  =====  ==========  =====  ==============  =====
+
+The gates' duty was read from sign-off's activity of each gate's enable
+in the base's workload run (``scripts/power_split.py --activity``). It
+agrees with the bank duty of section 2 within 0.2 points.
+
+==============================================  =======
+Gate                                            Enabled
+==============================================  =======
+u_trellis_gate (release 1.0)                    42.0%
+u_sample_ring ... u_read_gate, four             42.2 to 42.3%
+u_sample_ring ... u_write_gate, four            5.4%
+u_survivor_store ... u_read_gate, two           21.0%
+u_survivor_store ... u_write_gate, two          21.0%
+u_soft_store.g_bank[0] u_read_gate              4.5%
+u_soft_store.g_bank[1] u_read_gate              1.0%
+u_soft_store.g_bank[0] u_write_gate             21.9%
+u_soft_store.g_bank[1] u_write_gate             20.2%
+u_nco.u_accumulator_gate                        42.1%
+u_nco.u_lookup_gate                             42.2%
+u_timing_interpolator.u_interpolator_gate       42.2%
+u_derotator.u_derotator_gate                    42.2%
+u_matched_filter.u_filter_gate                  42.1%
+u_branch_metric.u_front_gate                    42.2%
+u_cic_decimator.u_first_comb_gate               10.6%
+u_cic_decimator.u_second_comb_gate              10.6%
+u_sample_ring.u_sequencer_gate                  42.2%
+u_sample_ring.u_parameter_gate                  0.2%
+u_survivor_store.u_write_gate                   41.7%
+u_traceback.u_tail_gate                         0.2%
+u_traceback.u_decision_gate                     20.8%
+u_traceback.u_soft_write_gate                   41.7%
+u_hypothesis_control.u_score_gate               0.2%
+u_hypothesis_control.u_best_gate                0.1%
+u_soft_stream.u_output_gate                     2.6%
+==============================================  =======
+
+5 Attempts and faults found
+===========================
+
+The first layouts of the gated RTL put ``clk0`` of ring bank 0 0.25 ns
+after its read-data registers at the slow corner, against the clock plan's
+bound of 2% of the period (0.242 ns). The tree had sized the gates that
+drive an SRAM clock pin alone to the smallest size and hung them from leaf
+buffers. Upsizing alone moved the pin by 2 ps. After the tree, such a gate
+now takes the strongest size, and its clock input moves one buffer up
+while that brings the pin nearer to the registers. The largest offset then
+fell to +0.200 ns.
+
+Sign-off's bench runs of the first full run failed on every run with soft
+bits that differ from the model, while every run of the project's own
+simulator matched the port traces. The sign-off simulator (Verilator
+5.046) dropped the zero bit of ``{1'b0, weight}`` inside the
+interpolation's product, so that weights of 8 and more were taken as
+negative. A ten-line bench shows the same in that simulator alone. The
+weight is now widened in a variable of its own. In the same run, the
+mutant proofs could not map three arrays that two gates wrote, and the
+mutant bar was missed (25 of 30); with one write clock for each array
+they pass (``mutants.rst``).
+
+The clock plan also bounds the mean latency of the gated registers against
+the free ones at 0.05 ns. The release's layout reads +0.075 ns at the
+slow corner (+0.056 ns at tt, +0.041 ns at ff), although the tree's own
+estimate had them level (-0.004 ns at ss). Three attempts did not close it:
+
+========================================  ===========================  =========
+Attempt                                   Gated less free at ss        Outcome
+========================================  ===========================  =========
+Tree as built (released)                  +0.075 ns                    over
+Tree with a skew limit of 0.1 ns          +0.064 ns, latency +0.7 ns   over
+One clkbuf_4 on every free leaf of clk    -0.186 ns                    over
+========================================  ===========================  =========
+
+The gated branches lie mostly in the crowded trellis region, where the
+routed clock wires come out longer than the tree's estimate, and the
+smallest buffer adds 0.25 ns at the slow corner. The item stays open in
+``signoff/pending``. Sign-off's clock, setup and hold checks pass at every
+corner in both modes, with hold at +0.128 ns, and every path between gated
+and free registers is among them.
+
+6 Not covered
+=============
+
+- The SRAM figures rest on typical-only views, which charge every clock
+  edge whatever the select does. The saving in the SRAMs is that model's
+  estimate.
+- The assertions on the SRAM port edges are bound in the project's own
+  bench builds. Sign-off's bench and gate-level runs do not take binds,
+  so on the netlists the gates are covered by the trace comparison of
+  sign-off's runs, not by these assertions.
+- The window proofs share the inputs of both units, so they do not show
+  that an output taken in a window ignores inputs outside the window of
+  the stage before; the trace comparison covers that on the bench runs.
+  For the interpolator and the branch metrics, the proofs show the
+  multipliers' operands equal, and that equal operands give equal
+  products is argued, not proved (``tests/gating/windows/README.rst``).
+- The clock-gating checks are judged in ``func`` only. In ``shift`` the
+  test enable holds every gate open.

@@ -72,3 +72,37 @@ of release 1.0 has 25,342 cells, 25,331 without buffers and ties
 (sign-off's size check in run signoff-6). The patched copy of the ECO
 revision has 25,922 cells flat, 25,911 without buffers and ties (run
 signoff-eco-1).
+
+4 Release 1.1
+=============
+
+The clock gating of release 1.1 adds 22 registers (the SRAM ports' select
+delays and the reading window) and 40 gates, and takes the hold
+multiplexers of the gated banks away. The synthesis that keeps every
+module gives 25,145 cells and 3,919 registers (commit 9c5845c), against
+25,042 and 3,897 in release 1.0. The flat netlist has 25,505 cells, 25,494
+without buffers and ties (run signoff-8), and the patched copy of the ECO
+revision 26,196 and 26,185 (run signoff-eco-3). The count by unit is
+below.
+
+=======================  ======  =========  ======
+Unit                      Cells  Registers   SRAMs
+=======================  ======  =========  ======
+reliability_update        7,192      1,400       0
+derotator                 3,673        138       0
+cic_decimator             3,048        582       0
+branch_metric             2,857        193       0
+acs_array                 2,013        139       0
+timing_interpolator       1,365        206       0
+matched_filter            1,309        179       0
+nco                         814        112       0
+hypothesis_control          763        143       0
+config_ring                 584        191       0
+traceback                   580        236       0
+sample_ring                 467        225       4
+survivor_store              165         89       2
+soft_stream                 164         56       0
+soft_store                   64         24       2
+glue and synchronizers       87          6       0
+Total                    25,145      3,919       8
+=======================  ======  =========  ======
