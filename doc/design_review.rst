@@ -180,8 +180,8 @@ G-7     The bank table covered about 3,750 of the     Minor     The table lists 
                                                                 load condition, and states the count
                                                                 of the smaller groups.
 G-8     The new select-delay and window registers     Minor     The chain lengths are taken from the    make scan-shift on the final
-        change the chain lengths of 463 and 193.                layout and stated in the Block          netlist
-                                                                Specification.
+        change the chain lengths of 463 and 193.                layout's chain record and stated in     netlist
+                                                                the integration notes.
 ======  ============================================  ========  ======================================  ==============================
 
 The reviewers also named points that an RTL engineer could build wrongly.

@@ -216,16 +216,17 @@ follows.
 ==========  ==================  ===============  ============================
 Revision    Power (workload)    Block's drop     Chip, supply to feed points
 ==========  ==================  ===============  ============================
-Base        98.8 mW             0.33% (5.9 mV)   2.67% (48.1 mV)
-ECO         98.8 mW             0.33% (5.9 mV)   2.67% (48.1 mV)
+Base        68.8 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
+ECO         68.8 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
 ==========  ==================  ===============  ============================
 
-The figures come from the whole sign-off runs on the current layouts of
-both revisions, which differ by less than 0.1 mW and 0.01 mV. In both the
-larger drop is on VPWR, and VGND reads 0.32% (5.8 mV), both at the first
-survivor bank. The figures are estimates, because each SRAM counts with its
+The figures come from the whole sign-off runs on the layouts of release
+1.1 (runs signoff-8 and signoff-eco-3), which differ by less than 0.1 mW
+and 0.01 mV. In both the larger drop is on VPWR, and VGND reads 0.24%
+(4.3 mV), both at the first survivor bank. Release 1.0 drew 98.8 mW with a
+drop of 0.33% (5.9 mV), before its clocks were gated. The figures are estimates, because each SRAM counts with its
 Liberty power plus the added 5 mW, and glitch power is left out. The
-block draws about 55 mA from each rail at that power. No drop was computed
+block draws about 38 mA from each rail at that power. No drop was computed
 with fewer feed points than those listed.
 
 ============================
@@ -260,8 +261,9 @@ means that the data is stable at the pin 4.8 ns after the clock edge reaches
 the block's registers, and a minimum of 0 that it does not change before
 that edge. A channelizer register clocked at the same mean arrival sees the
 budgets as written. Sign-off bounds how far registers on port paths may be
-clocked from the mean, and on the current layouts of both revisions it
-measured a port skew of 0.065 ns on ``clk`` at the slow corner.
+clocked from the mean, and on the layouts of release 1.1 it measured a
+port skew of 0.108 ns (base) and 0.110 ns (ECO revision) on ``clk`` at the
+slow corner.
 
 On the built tree the constraints state this reference as the clock pin of
 the one register whose arrival lies nearest the mean at every corner. The
@@ -273,27 +275,27 @@ both modes time the same clock tree.
 ============  =========  ========  ========  ========  ========  ========  ========
 Clock         Mode       Base ss   Base tt   Base ff   ECO ss    ECO tt    ECO ff
 ============  =========  ========  ========  ========  ========  ========  ========
-``clk``       func       2.3816    1.3186    0.8897    2.3823    1.3189    0.8899
-``clk``       shift      2.3816    1.3186    0.8897    2.3823    1.3189    0.8899
-``ring_clk``  func       0.8616    0.4942    0.3448    0.8640    0.4956    0.3457
-``ring_clk``  shift      0.8616    0.4942    0.3448    0.8640    0.4956    0.3457
+``clk``       func       2.9125    1.5992    1.0753    2.9142    1.6000    1.0758
+``clk``       shift      2.9125    1.5992    1.0753    2.9142    1.6000    1.0758
+``ring_clk``  func       1.0553    0.5959    0.4093    1.0599    0.5987    0.4112
+``ring_clk``  shift      1.0553    0.5959    0.4093    1.0599    0.5987    0.4112
 ============  =========  ========  ========  ========  ========  ========  ========
 
-All arrivals are in ns, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The
-reference pins are listed below. Each lies within 6.1 ps of its clock's mean
-at every corner.
+All arrivals are in ns, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, on
+the layouts of release 1.1 (``make views`` in the release run). The
+reference pins are listed below.
 
 ============  =================================================  =================================================
 Clock         Base                                               ECO
 ============  =================================================  =================================================
-``clk``       ``u_branch_metric.step_metrics[74]$_DFF_P_/CLK``   ``u_acs_array.delta[47]$_DFF_P_/CLK``
-``ring_clk``  ``u_config_ring.chain[121]$_DFFE_PP0P_/CLK``       ``u_config_ring.chain[133]$_DFFE_PP0P_/CLK``
+``clk``       ``u_nco.sine_even[4]$_DFF_P_/CLK``                 ``u_nco.sine_even[0]$_DFF_P_/CLK``
+``ring_clk``  ``u_config_ring.chain[55]$_DFFE_PP0P_/CLK``        ``u_config_ring.chain[12]$_DFFE_PP0P_/CLK``
 ============  =================================================  =================================================
 
 ``make views`` reads each hand-off SDC into a fresh session of the open
 timer with the hand-off netlist and the parasitics of each corner, and
 compares the slack of every port with that of the original constraints on the
-same layout. The two agreed within 7 ps at every corner, in both modes and
+same layout. The two agreed within 5.5 ps at every corner, in both modes and
 both revisions.
 
 6.3 Port budgets
@@ -406,12 +408,13 @@ previous image and reads every field back four bits late.
 Every flip-flop is a scan flop, and the chains are stitched by placement with
 one clock each, so no chain needs a lockup latch. They are listed below.
 
-==========  =====================================  ============  ======  ========
+==========  =====================================  ============  ======  ======
 Chains      Ports                                  Clock         Base    ECO
-==========  =====================================  ============  ======  ========
-0 to 7      ``scan_in[k]`` to ``scan_out[k]``      ``clk``       463     463
+==========  =====================================  ============  ======  ======
+0 to 7      ``scan_in[k]`` to ``scan_out[k]``      ``clk``       465 or  465 or
+                                                                 466     466
 8           ``scan_in[8]`` to ``scan_out[8]``      ``ring_clk``  193     197
-==========  =====================================  ============  ======  ========
+==========  =====================================  ============  ======  ======
 
 A shift takes ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz.
 The clock gates' test enable is tied to ``scan_en``, so every gated register
@@ -429,11 +432,11 @@ towards the scan output.
 ================  ===============  ==============
 Flop              Base position    ECO position
 ================  ===============  ==============
-``chain[191]``    none             65
-``chain[190]``    none             66
-``chain[189]``    none             67
-``chain[188]``    none             68
-``chain[187]``    65               69
+``chain[191]``    none             118
+``chain[190]``    none             119
+``chain[189]``    none             120
+``chain[188]``    none             121
+``chain[187]``    118              122
 ================  ===============  ==============
 
 ``make scan-shift`` shifts patterns through all nine chains of the base's

@@ -39,7 +39,9 @@ only the record of figures, which ``runs/signoff.csv`` then took from
 them. Runs 31 and 32 tried to level the gated and free clock branches,
 with a skew limit on the tree and with a buffer on each free leaf; the
 second also delayed the ring clock's leaves by mistake and broke the
-clock slew limit in shift mode.
+clock slew limit in shift mode. Runs 33 and 34 are ``make signoff`` and
+``signoff run --release`` of both configurations in a fresh clone of
+release 1.1's commit.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -84,15 +86,21 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 30   signoff-eco-3    9c5845c  ECO, sign-off FAIL  +0.313    0         +0.128     not read  0 (35)    308,820     power_1_1.rst
 31   skew-limit       9c5845c  GDS, clock report   +0.533    0         +0.104     not read  not read  not read    power_1_1.rst
 32   free-delay       9c5845c  GDS, clocks FAIL    +0.876    0         +0.129     not read  not read  not read    power_1_1.rst
+33   signoff-9        5fe03b9  release PASS        +0.331    0         +0.128     not read  0 (35)    307,178     release_1_1.rst
+34   signoff-eco-4    5fe03b9  release PASS        +0.313    0         +0.128     not read  0 (35)    308,820     release_1_1.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
-Release 1.0 was signed off in runs signoff-7 and signoff-eco-2
-(``release_1_0.rst``), with every own check of both revisions passed and
-no item pending. The figures of both revisions stand in
-``runs/signoff.csv``.
+Release 1.1 was signed off in runs signoff-9 and signoff-eco-4
+(``release_1_1.rst``). One project check fails in both revisions: the
+clock plan's bound on the gated registers' mean latency against the free
+ones (+0.075 ns at ss against 0.05 ns), which stands in
+``signoff/pending`` after three attempts (``power_1_1.rst``). Every other
+own check passed. The figures of both revisions stand in
+``runs/signoff.csv``. Release 1.0 was signed off in runs signoff-7 and
+signoff-eco-2 (``release_1_0.rst``).
 
 The mutant survivors and their answers are in mutants.rst, and the cell
 counts by unit with the choice of reliability depth in synthesis.rst.

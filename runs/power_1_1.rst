@@ -4,9 +4,9 @@
    Workload power of release 1.0 and the clock gates of 1.1
    ----------------------------------------------------------------------
 
-==========================================
+============================================
 Power recovery by clock gating (release 1.1)
-==========================================
+============================================
 
 1 Release 1.0
 =============
@@ -25,20 +25,20 @@ whatever the select does.
 
 The split by class is as follows.
 
-=============================  =========  =====
-Class                          Instances  mW
-=============================  =========  =====
-SRAM views                             8  30.92
-Clock tree and gates                 373   6.80
-Flip-flops                          3,897  11.72
-Repair and hold buffers             6,214   3.75
-Other logic                        20,542   5.62
-Fill, tap, decap and diodes       381,347   0.00
-Block total                                58.80
-Standard cells                             27.89
-Assumed SRAM power (8 x 5 mW)              40.00
-``power_mw``                               98.80
-=============================  =========  =====
+===============================  =========  ======
+Class                            Instances  mW    
+===============================  =========  ======
+SRAM views                               8   30.92
+Clock tree and gates                   373    6.80
+Flip-flops                           3,897   11.72
+Repair and hold buffers              6,214    3.75
+Other logic                         20,542    5.62
+Fill, tap, decap and diodes        381,347    0.00
+Block total                                  58.80
+Standard cells                               27.89
+Assumed SRAM power (8 x 5 mW)                40.00
+``power_mw``                                 98.80
+===============================  =========  ======
 
 The split by unit is as follows. The clock tree, repair buffers and SRAM
 views are not shared out among the units that they serve.
@@ -200,19 +200,19 @@ figures, which ``runs/signoff.csv`` then took from these runs; the
 release's own runs are in ``release_1_1.rst``. Sign-off's power goals hold
 in both revisions. The split by class, before and after, is given below.
 
-=============================  ===========  ===========  ===========  ===========
-Class (mW)                     Base 1.0     Base 1.1     ECO 1.0      ECO 1.1
-=============================  ===========  ===========  ===========  ===========
-SRAM views (estimate)          30.92        6.58         30.92        6.57
-Clock tree and gates           6.80         5.27         6.80         5.27
-Flip-flops                     11.72        7.79         11.71        7.79
-Repair and hold buffers        3.75         3.58         3.75         3.57
-Other logic                    5.62         5.61         5.65         5.63
-Standard cells                 27.89        22.24        27.91        22.26
-``power_mw`` (40 mW assumed)   98.80        68.82        98.83        68.84
-Goal                                        at most 75                at most 75
-Standard-cell goal                          at most 25.0              at most 25.0
-=============================  ===========  ===========  ===========  ===========
+=============================  ============  ============  ============  ============
+Class (mW)                     Base 1.0      Base 1.1      ECO 1.0       ECO 1.1
+=============================  ============  ============  ============  ============
+SRAM views (estimate)          30.92         6.58          30.92         6.57
+Clock tree and gates           6.80          5.27          6.80          5.27
+Flip-flops                     11.72         7.79          11.71         7.79
+Repair and hold buffers        3.75          3.58          3.75          3.57
+Other logic                    5.62          5.61          5.65          5.63
+Standard cells                 27.89         22.24         27.91         22.26
+``power_mw`` (40 mW assumed)   98.80         68.82         98.83         68.84
+Goal                                         at most 75                  at most 75
+Standard-cell goal                           at most 25.0                at most 25.0
+=============================  ============  ============  ============  ============
 
 The split of the base by unit after the change is as follows (compare
 section 1). The SRAM views fall by 79%, because each port now sees an edge

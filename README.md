@@ -16,106 +16,121 @@ in a new 4-bit ring field.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of the base in release 1.0 (drawn by
+The picture shows the final layout of the base in release 1.1 (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer.
 
 ## Targets and results
 
-This is release 1.0, commit d2fc233. Every figure below comes from the
-runs made on that commit in a fresh clone (`runs/release_1_0.rst`): run
-signoff-7 for the base and run signoff-eco-2 for the ECO revision, unless
-the row names another source. Paths into and out of the SRAMs rest on
-their typical-only timing views with a 10% derate, so those parts of the
-slack, and the SRAM share of power and IR drop, are estimates.
+This is release 1.1, commit 5fe03b9: release 1.0 with clock gating for
+power. Every figure below comes from the runs made on that commit in a
+fresh clone (`runs/release_1_1.rst`): run signoff-9 for the base and run
+signoff-eco-4 for the ECO revision, unless the row names another source.
+Paths into and out of the SRAMs rest on their typical-only timing views
+with a 10% derate, so those parts of the slack, and the SRAM share of
+power and IR drop, are estimates.
 
-| Target | Specification | Base (signoff-7) | ECO revision (signoff-eco-2) |
+| Target | Specification | Base (signoff-9) | ECO revision (signoff-eco-4) |
 |---|---|---|---|
-| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns, 0.3 ns uncertainty, 5% OCV | +0.552 ns | +0.552 ns |
-| Hold at every corner | 50 ps uncertainty, 5% OCV | +0.138 ns (ff) | +0.139 ns (ff) |
-| Scan shift mode | 40 ns, both clocks | +2.445 ns setup (ss) | +2.445 ns setup (ss) |
+| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns, 0.3 ns uncertainty, 5% OCV | +0.331 ns | +0.313 ns |
+| Hold at every corner | 50 ps uncertainty, 5% OCV | +0.128 ns (ff) | +0.128 ns (ff) |
+| Clock gate enables, every corner in `func` | met | met | met |
+| Scan shift mode | 40 ns, both clocks | +2.237 ns setup (ss) | +2.237 ns setup (ss) |
 | Ring clock `ring_clk` | 100 ns, asynchronous | met | met |
 | Channelizer link budget | 4.8 ns in and out | met | met |
 | Soft-bit stream budget | 6.0 ns in and out | met | met |
 | Ring ports | 45% of 100 ns | met | met |
 | Burst of 256 symbols, 8 hypotheses | at most 2,400 cycles | 2,353 cycles | 2,353 cycles |
-| Static IR drop per rail | at most 3% | 0.33% | 0.33% |
+| Workload power at tt (`power_mw`, 40 mW assumed for the SRAMs) | at most 75 mW | 68.8 mW | 68.8 mW |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 25.0 mW | 22.2 mW | 22.3 mW |
+| Static IR drop per rail | at most 3% | 0.24% | 0.24% |
 | Signal layers | met1 to met4, met5 power only | met | met |
 | Outline | L, die area at most 6,961,405 um2 | 6,961,404 um2 (2972.52 um x 2341.92 um) | same, frozen |
-| Utilization on the L core at first placement | 44% | 44.5% (floorplan check) | not placed again |
+| Utilization on the L core at first placement | 44% | 44.56% (floorplan check) | not placed again |
 | SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | same |
-| Cells | about 25,300 planned, at most 51,000 | 25,331 logic cells | 25,911 logic cells in the patched netlist; the layout adds 200 to the base |
+| Cells | about 25,300 planned, at most 51,000 | 25,494 logic cells | 26,185 logic cells in the patched netlist; the layout adds 200 to the base |
 | ECO size | at most 300 cells added or moved | | 200 added, 0 moved |
-| Clock tree | unchanged by the ECO | | unchanged; 4 new sinks on one ring_clk leaf |
+| Clock tree and its wiring | unchanged by the ECO | | unchanged but the ring clock leaf that takes the 4 new flops |
 | DRC and LVS | clean | 0, clean (SRAMs as black boxes) | 0, clean (SRAMs as black boxes) |
-| Power, workload run at tt | | 98.8 mW (70.9 mW in SRAMs) | 98.8 mW |
+
+Release 1.0 is commit d2fc233 and stays buildable from it. It drew 98.8 mW
+in the workload run in both revisions (70.9 mW of it in the SRAMs, of which
+40 mW assumed), with 27.9 mW in the standard cells.
 
 ## Status
 
-Release 1.0 is commit d2fc233. In a fresh clone of it, `make signoff`
+Release 1.1 is commit 5fe03b9. In a fresh clone of it, `make signoff`
 rebuilt the base to GDS and the ECO revision on the base's routed
-database, and both sign-off configurations ended with SIGNOFF PASS
-(29 and 30 checks passed; the lock check had no locked copy beside the
-fresh clone and passed in runs signoff-6 and signoff-eco-1). Every
-project check of both revisions passed. `signoff run --release` then passed on both
-configurations. No item is pending. Later commits change only documents,
-the run records and this file.
+database, and both sign-off configurations ended with SIGNOFF PASS (29
+and 30 checks passed; the lock check had no locked copy beside the fresh
+clone and passed in runs signoff-8 and signoff-eco-3). `signoff run
+--release` then passed on both configurations, and `make views` built the
+hand-off views of both (`runs/release_1_1.rst`). Later commits change only
+documents and records. Every project check of
+both revisions passed but one: the clock plan bounds the mean latency of
+the gated registers of `clk` against the free ones at 0.05 ns, and the
+layout reads +0.075 ns at the slow corner. Three layouts were tried, and
+the item stands in `signoff/pending` (`runs/power_1_1.rst`, section 5).
+Sign-off's clock, setup and hold checks, which time every path between
+gated and free registers, pass at every corner.
 
-The base was signed off before in run signoff-5. In this round its RTL
-changed once: the register-exchange rows of the reliability update are
-declared as packed vectors (commit cd5e732), because sign-off's comparison
-of the netlist with the RTL paired the unpacked rows' bits with other
-entries (`runs/rtl_comparison.rst`). The comparison now proves every
-register of the rows, and the `[[retimed]]` entry that left them to random
-runs is gone. The function is unchanged: every bench run matches the
-reference RTL's port traces. The constraints bound the ring field wires
-to two core periods, as the hold protocol allows (`runs/eco_layout.rst`),
-and a post-route hook buffers any SRAM input that OpenROAD's antenna
-check flags (`runs/sram_antenna.rst`).
+Release 1.1 gates the clock for power, with the function, the ports and
+every cycle unchanged:
 
-The ECO revision is a script on the routed base database
-(`eco/eco_layout.tcl`): four ceiling flops on an existing ring clock leaf
-and in the ring clock's scan chain, a clamp per state synthesized from the
-patch's expression, and two buffers per ceiling bit, placed in free sites,
-routed incrementally and streamed again. The equivalence checker proves
-its final netlist equal to the patched RTL, and sign-off's frozen check
-finds the base's clock tree, pins, outline, ports and placement kept. See
-`eco/README.rst`.
+- Each of the sixteen SRAM ports has its own gate in its wrapper, enabled
+  in the cycle of an access and in the cycle after it, so every access
+  ends with a deselected edge at the macro. The core reset opens every
+  port gate, so no row is left open by a reset, power-up or scan shift.
+  An assertion bound to each wrapper checks this in every bench build
+  that the project makes.
+- Seventeen register banks of 16 or more flip-flops that idle on half of
+  the workload's cycles or more have gates of their own. Banks with a
+  load enable lost their hold multiplexers and are proved equal to their
+  release 1.0 units with each gate taken as a load enable (`make
+  gate-equivalence`). The front end (NCO, interpolator, derotator, matched
+  filter, branch-metric front registers) is gated on the ring's reading
+  window, delayed to each stage, and proved equal to release 1.0 on what
+  the next stage takes (`make window-proofs`).
+- Every bench run matches release 1.0's port traces (`make
+  trace-compare`). The bank duty, the gates and the power before and
+  after by unit and class are in `runs/power_1_1.rst`, and the review of
+  the gating plan in `doc/design_review.rst`.
+- The ECO stage runs again on the 1.1 base with the same rules, and now
+  holds the base's clock wiring through its route. `make
+  eco-check-clock-wires` compares every clock net's wires with the base
+  and fails on any change but the ring clock leaf that takes the four new
+  flops; it passes on 622 nets.
+
+The sign-off simulator (Verilator 5.046) computed one sum of the
+interpolator wrongly once the units were gated, and the RTL now writes it
+so that this simulator gets it right (`runs/power_1_1.rst`, section 5).
 
 What sign-off does not cover, or covers with reservations:
 
-- The SRAMs have typical-only timing views, so every path into or out of
-  them is timed at all corners from that view with a 10% derate, and the
-  SRAM part of slack, power and IR drop is an estimate.
+- The SRAMs have typical-only views, which charge every clock edge whatever
+  the select does, so the SRAM share of power, and of slack and IR drop,
+  is an estimate, and so is the saving in the SRAMs.
 - DRC and LVS take the SRAMs as black boxes. Metal fill is not inserted and
   the density rules were not run; fill is left to chip integration
   (`doc/integration.rst`).
 - The comparison of the final netlist with the RTL rests on random runs for
-  180 of its 12,161 points, datapath registers of the front end whose
-  next-state functions it does not decide. The project's own proof
-  (`make equivalence-final`) covers the whole netlist.
-- Four mutants of the draw survive in both revisions (28 of 30 and 18 of
-  20 caught). Each has an assertion bound into its unit that fails on it,
-  run by every bench build the project makes, CI's trace comparison among
-  them; the sign-off command refuses binds in the bench and simulates its
-  mutants without them, so its count is unchanged. Sequential proofs of
-  the mutated designs from reset ended undecided for three and found the
-  fourth's extra write at the SRAM pins (`runs/mutants.rst`).
-- The router moved the wires of four clock leaf nets behind the trellis
-  clock gate during the ECO's detailed routing; their cells, places and
-  sinks are unchanged, which is what sign-off's frozen check judges.
+  182 of its 12,255 points, datapath registers of the front end. The
+  project's own proof (`make equivalence-final`) covers the whole netlist.
+- Six mutants of the draw survive in both revisions (26 of 30 and 18 of 20
+  caught, the bars met). Five have an assertion that fails on them in the
+  project's own bench builds, which the sign-off command does not take;
+  one, in the reliability update, has no test yet (`runs/mutants.rst`).
+- The SRAM port assertions run in the project's RTL bench builds only. On
+  the netlists the gates are covered by sign-off's gate-level runs of
+  every bench run, not by these assertions.
 
 The reliability depth is 28, the largest that the architecture allows. The
 planned size was corrected after trial synthesis to about 25,300 cells at
-that depth; the netlist has 25,331 logic cells. The matched filter has
-constant taps, the branch metrics are differential, and only entries 3 to
-27 of each reliability row are registers. Nothing was padded. Cells by unit
-are in `runs/synthesis.rst`.
+that depth; the netlist of release 1.1 has 25,494 logic cells. Nothing was
+padded. Cells by unit are in `runs/synthesis.rst`.
 
 The trellis loops were first committed plainly in a529c02. `make
-trace-compare` shows every bench run equal to the reference RTL's port
-traces on every port and clock edge, and `make loop-equivalence` proves
-both loop units equal to the reference versions.
+loop-equivalence` proves both loop units equal to the reference versions.
 
 ## Building and checking
 
@@ -124,8 +139,9 @@ bench, mutants and coverage checks, the four-state reset simulation, the
 negative runs of the bench assertions, synthesis, the layout through
 placement, the placed-design checks in both modes, the equivalence proof of
 the placed netlist, the early sign-off, the floorplan and scan target
-check, the scan shift of the placed netlist, the trace comparison and the
-loop proofs, and ends with a line of passed and failed steps.
+check, the scan shift of the placed netlist, the trace comparison, the
+loop proofs and the clock gating proofs with their negative runs, and ends
+with a line of passed and failed steps.
 
 `make signoff` rebuilds both revisions from a clean checkout, the base to
 GDS and then the ECO on the base's routed database, runs both sign-off
@@ -149,3 +165,4 @@ synthesis, layout, simulation and equivalence programs named in
 - `doc/design_review.rst`: the review findings and what covers them
 - `eco/README.rst`: the functional ECO
 - `runs/index.rst`: the runs table and a record of each run that decided something
+- `runs/power_1_1.rst`: the power of release 1.0 and 1.1 by unit and class, the bank duty and the gates
