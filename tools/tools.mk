@@ -190,3 +190,50 @@ define prove_gated_unit
 		echo "$(1): $$(grep -m1 -o 'Verdict: .*' equiv.log || echo 'no verdict') ($$(( $$(date +%s) - start )) s)"; \
 		test $$status -eq $(if $(filter unequal,$(7)),1,0)
 endef
+
+# ======================================================================
+# Equivalence of a unit across releases
+# ======================================================================
+
+# $(call prove_revised_unit,MODULE,COMMIT,SOURCE,FOLDER,OUTCOME,CLOCKS):
+# the unit in SOURCE, after synthesis, against the unit's RTL at COMMIT,
+# register by register, where both have the same clock gates. Packages
+# and the gate wrapper come from the same commit as each side. OUTCOME is
+# equal, or unequal for a negative run, and any other verdict fails.
+define prove_revised_unit
+	rm -rf $(4) && mkdir -p $(4)/inputs $(4)/reference
+	for file in sova_pkg sova_tables_pkg clock_gate $(1); do git show $(2):rtl/$$file.sv > $(4)/reference/$$file.sv || exit 1; done
+	$(SYNTHESIS_TOOL) ref --top $(1) --lib $(SLOW_LIB) -o $(4)/inputs/reference.v \
+		$(foreach file,sova_pkg sova_tables_pkg clock_gate $(1),$(4)/reference/$(file).sv) \
+		> $(4)/reference.log 2>&1 || { tail -20 $(4)/reference.log; exit 1; }
+	$(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(4)/synth \
+		libs "$(SLOW_LIB)" tech_lef $(TECH_LEF) lefs "$(CELL_LEF)" \
+		files "rtl/sova_pkg.sv rtl/sova_tables_pkg.sv rtl/clock_gate.sv $(3)" \
+		> $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	cp $(4)/synth/$(1).v $(4)/inputs/netlist.v
+	cp -r $(4)/synth/stages $(4)/inputs/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: ['$(realpath $(SLOW_LIB))']" \
+		"mode: strict" \
+		"registers: paired" \
+		"clock_gates: as_enables" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [$(6)]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['inputs/stages']" \
+		"threads: 2" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		> $(4)/job.yaml
+	cd $$(realpath $(4)) && start=$$(date +%s); \
+		$(EQUIVALENCE_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		echo "$(1): $$(grep -m1 -o 'Verdict: .*' equiv.log || echo 'no verdict') ($$(( $$(date +%s) - start )) s)"; \
+		test $$status -eq $(if $(filter unequal,$(5)),1,0)
+endef
