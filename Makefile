@@ -14,13 +14,23 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds views picture signoff ci clean
 .PHONY: check-placed equivalence equivalence-final early check-floorplan bench trace-compare loop-equivalence FORCE
-.PHONY: clock-report power-sources scan-shift scan-shift-placed scan-shift-negative four-state four-state-negative
+.PHONY: bench-90mhz clock-report power-sources scan-shift scan-shift-placed scan-shift-negative four-state four-state-negative
 
 all: gds
 
 # ======================================================================
 # Sources and views
 # ======================================================================
+
+# The layout is built for the 90 MHz grade and signed off at both grades'
+# periods. The stamp holds the period that the build was made for, and a
+# change of it builds again from synthesis.
+export CORE_PERIOD ?= 11.11
+PERIOD_STAMP := $(BUILD)/core_period.txt
+
+$(PERIOD_STAMP): FORCE
+	mkdir -p $(@D)
+	echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(TOP)_func.sdc
@@ -56,7 +66,7 @@ $(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 UNITS_DIR     := $(BUILD)/units
-SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_LEFS) tools/synth.tcl
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(PERIOD_STAMP) $(SRAM_LIBS) $(SRAM_LEFS) tools/synth.tcl
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP).sdc $(UNITS_DIR)/cells_by_unit.txt
 
@@ -112,13 +122,13 @@ $(ORFS_MARKS)/$(1): $(wildcard $(2))
 	touch $$@
 endef
 
-$(eval $(call restart,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/scan_replace.tcl))
+$(eval $(call restart,2_1_floorplan,$(PERIOD_STAMP) flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/scan_replace.tcl))
 $(eval $(call restart,2_2_floorplan_macro,flow/outline.tcl flow/macros.tcl))
 $(eval $(call restart,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart,3_2_place_iop,flow/outline.tcl flow/pins.tcl))
 $(eval $(call restart,3_3_place_gp,flow/scan_stitch.tcl))
-$(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl))
-$(eval $(call restart,4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))
+$(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl flow/pre_detail_place.tcl))
+$(eval $(call restart,4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC) $(PERIOD_STAMP)))
 $(eval $(call restart,5_1_grt,flow/post_global_route.tcl))
 $(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/sram_antenna_check.tcl))
 
@@ -243,9 +253,13 @@ loop-equivalence:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).bench -j 8
 
+# The faster grade's bench runs at 11.11 ns.
+bench-90mhz: $(BUILD)/grade_90mhz/design.json
+	signoff run signoff/$(TOP)_90mhz.toml --only lock,design,bench --out build/signoff/$(TOP)_90mhz.bench -j 8
+
 # The supplies are fed at the met5 strap ends on the outer edges. The
 # points are found on the final layout and must equal those that
-# signoff/$(TOP).toml lists.
+# signoff/$(TOP)_block.toml lists for every configuration.
 power-sources: $(FINAL_DB) flow/power_sources.tcl
 	SOURCES_DB=$< SOURCES_OUT=$(FINAL_DIR)/power_sources.toml \
 		$(call route_script,flow/power_sources.tcl,$(FINAL_DIR)/power_sources.log,2)
@@ -254,7 +268,7 @@ power-sources: $(FINAL_DB) flow/power_sources.tcl
 		found = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
 		listed = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("sources"); \
 		sys.exit(0 if found == listed else sys.argv[2] + ": [power] sources differ from " + sys.argv[1])' \
-		$(FINAL_DIR)/power_sources.toml signoff/$(TOP).toml
+		$(FINAL_DIR)/power_sources.toml signoff/$(TOP)_block.toml
 
 # ======================================================================
 # Scan and reset simulations
@@ -292,25 +306,44 @@ four-state-negative:
 # checks all run, so that every verdict is seen, and any failure fails the
 # target. A run that renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
 SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths \
-                      gate-equivalence soft-write-proof port-proofs window-proofs
+                      gate-equivalence soft-write-proof port-proofs window-proofs front-equivalence
 ECO_SIGNOFF_CHECKS := eco-own-checks eco-clock-report eco-worst-paths
 
 SIGNOFF_FLAGS ?=
+
+# The faster grade's configurations run the bench at its period, so each
+# revision's design description is copied with the core clock at 11.11 ns.
+FAST_PERIOD := 11.11
+FAST_DESIGNS := $(BUILD)/grade_90mhz/design.json $(BUILD)/eco/grade_90mhz/design.json
+
+$(BUILD)/grade_90mhz/design.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@ --period $(FAST_PERIOD)
+
+$(BUILD)/eco/grade_90mhz/design.json: $(BUILD)/eco/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@ --period $(FAST_PERIOD)
 
 .PHONY: eco-clock-report eco-worst-paths
 
 eco-clock-report eco-worst-paths:
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) REPORT_REVISION=eco
 
-signoff: gds eco-layout eco-sources
+# Each revision is judged at both grades, the two runs side by side, since
+# one layout serves both.
+signoff: gds eco-layout eco-sources $(FAST_DESIGNS)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_90mhz.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_90mhz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff_$(TOP).log build/signoff_$(TOP)_90mhz.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "==== $$check"; \
 		$(MAKE) --no-print-directory -o $(FINAL_DB) -o $(PLACED_DB) -o $(ORFS_RESULTS)/4_cts.odb $$check \
 			|| { status=1; echo "==== $$check failed"; }; \
 	done; \
-	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco.log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_eco_90mhz.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco_90mhz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff_$(TOP)_eco.log build/signoff_$(TOP)_eco_90mhz.log; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 		echo "==== $$check"; \
 		$(MAKE) --no-print-directory -o $(FINAL_DB) -o $(PLACED_DB) -o $(ORFS_RESULTS)/4_cts.odb $$check \
@@ -324,16 +357,16 @@ signoff: gds eco-layout eco-sources
 
 # Steps after placement take the placed database as it stands, so that a
 # failed placement is not run again by each of them.
-CI_STEPS  := bench four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence \
+CI_STEPS  := bench bench-90mhz four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence \
              gate-equivalence gate-equivalence-negative soft-write-proof soft-write-proof-negative port-proofs port-proofs-negative \
-             window-proofs window-proofs-negative
+             window-proofs window-proofs-negative front-equivalence front-equivalence-negative
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "==== $$step"; \
-		case $$step in synth|place|bench|four-state|assertions-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		case $$step in synth|place|bench|bench-90mhz|four-state|assertions-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
 		if $(MAKE) --no-print-directory $$options $$step; then \
 			passed=$$((passed + 1)); \
 		else \
@@ -359,6 +392,7 @@ include tests/power/power.mk
 include tests/gating/enables.mk
 include tests/gating/ports.mk
 include tests/gating/windows.mk
+include tests/grade/grade.mk
 
 # ======================================================================
 # Functional ECO

@@ -9,7 +9,12 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ======================================================================
 
-set core_period 12.12
+# The speed grade sets the core period: 12.12 ns at 82.5 MHz and 11.11 ns
+# at 90 MHz. The constraints are otherwise the same for both grades.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: give the grade's core period in ns"
+}
+set core_period $::env(CORE_PERIOD)
 set ring_period 100.0
 
 create_clock -name clk      -period $core_period [get_ports clk]

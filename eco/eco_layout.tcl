@@ -360,7 +360,7 @@ for {set state 0} {$state < $state_count} {incr state} {
 # ceiling bit reaches the clamps through a buffer beside its flop, which
 # drives the long wire, and a buffer at the middle of the clamps, which
 # drives them. The ceiling paths end at the rows under the ring fields'
-# bound of one core period, behind the clamp and the delta fanout.
+# bound of two core periods, behind the clamp and the delta fanout.
 for {set bit 0} {$bit < 4} {incr bit} {
   set q [dict get $ceiling_nets $bit]
   set near_net [new_net "eco_ceiling_near$bit"]

@@ -50,6 +50,27 @@ proc lib_cell {iterm} {
   return [get_property [get_property [sta_pin $iterm] liberty_port] lib_cell]
 }
 
+# Signal inputs and outputs of an instance
+proc input_terms {inst} {
+  set terms {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
+proc output_terms {inst} {
+  set terms {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
 # Register clock pins behind a clock net, through the tree's buffers and
 # inverters but not through clock gates. The router's antenna diodes on
 # the clock nets are no sinks.
@@ -63,8 +84,8 @@ proc sinks_below {net} {
         continue
       }
       set inst [$iterm getInst]
-      set inputs  [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-      set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      set inputs  [input_terms $inst]
+      set outputs [output_terms $inst]
       if {![[$inst getMaster] isBlock] && ![llength $outputs]} {
         continue
       }
@@ -100,7 +121,7 @@ proc tree_pins {net} {
         lappend found [list $iterm "SRAM clock"]
         continue
       }
-      set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      set outputs [output_terms $inst]
       if {![llength $outputs]} {
         lappend found [list $iterm "antenna diode"]
         continue
@@ -183,16 +204,19 @@ report_clock_skew -hold -digits 3
 # spread between the earliest and the latest.
 puts "Clocks (sinks, least, mean and most latency in ns)"
 foreach port {clk ring_clk} {
-  set times [lmap iterm [sinks_below [[$block findBTerm $port] getNet]] {
+  set times {}
+  set gates {}
+  foreach iterm [sinks_below [[$block findBTerm $port] getNet]] {
     if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      continue
+      lappend gates [$iterm getInst]
+    } else {
+      lappend times [latency [sta_pin $iterm]]
     }
-    latency [sta_pin $iterm]
-  }]
-  foreach gate [lmap iterm [sinks_below [[$block findBTerm $port] getNet]] {
-    expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? [$iterm getInst] : [continue]}
-  }] {
-    lappend times {*}[lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] {latency [sta_pin $iterm]}]
+  }
+  foreach gate $gates {
+    foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
+      lappend times [latency [sta_pin $iterm]]
+    }
   }
   summary $port $times
   puts [format "  %-44s %5s  %7.3f" "$port spread" "" \
@@ -229,7 +253,10 @@ if {$plan} {
   }
   set gated {}
   foreach gate $gates {
-    set branch [lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] {latency [sta_pin $iterm]}]
+    set branch {}
+    foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
+      lappend branch [latency [sta_pin $iterm]]
+    }
     summary "behind [$gate getName]" $branch
     lappend gated {*}$branch
     puts [format "  %-44s %5s  %7.3f" "[$gate getName]/CLK" "" [latency [sta_pin [$gate findITerm CLK]]]]
@@ -242,9 +269,34 @@ if {$plan} {
     }
   }
   summary "free registers" $free
+  summary "gated registers" $gated
+  puts [format "  %-44s %5s  %+7.3f  (bound %.3f)" "gated less free, mean" "" [expr {[mean $gated] - [mean $free]}] $branch_bound]
   if {[llength $gated] && abs([mean $gated] - [mean $free]) > $branch_bound} {
     fail [format "gated and free branches of clk differ by %.3f ns" [expr {[mean $gated] - [mean $free]}]]
   }
+
+  # The buffers that delay free leaves after the tree must clock free
+  # registers alone, never a clock gate or an SRAM. A negative run points
+  # the check at other buffers.
+  set leaf_pattern clock_leaf_delay_*
+  if {[info exists ::env(REPORT_LEAF_PATTERN)] && $::env(REPORT_LEAF_PATTERN) ne ""} {
+    set leaf_pattern $::env(REPORT_LEAF_PATTERN)
+  }
+  set leaf_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match $leaf_pattern [$inst getName]]} {
+      continue
+    }
+    incr leaf_buffers
+    foreach iterm [sinks_below [[lindex [output_terms $inst] 0] getNet]] {
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isBlock] || [$sink findITerm GCLK] ne "NULL"} {
+        fail "[$inst getName] clocks [$sink getName], which is no free register"
+        break
+      }
+    }
+  }
+  puts "Free leaf delay buffers ($leaf_pattern): $leaf_buffers"
 }
 
 # ======================================================================
@@ -419,9 +471,12 @@ foreach iterm $ring_sinks {
   dict set extracted [get_full_name [sta_pin $iterm]] [get_property [sta_pin $iterm] slew_max]
 }
 set slew_before [tcl::mathfunc::max {*}[dict values $extracted]]
+set leaf_sizes {}
+foreach {name iterms} $leaves {
+  lappend leaf_sizes [llength $iterms]
+}
 puts [format "ring_clk: %d leaves clock the ring, %d to %d sinks each" [dict size $leaves] \
-  [tcl::mathfunc::min {*}[lmap {name iterms} $leaves {llength $iterms}]] \
-  [tcl::mathfunc::max {*}[lmap {name iterms} $leaves {llength $iterms}]]]
+  [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes]]
 
 if {$plan && $ring_spare > 0} {
   # Spare flops have no extracted wires, so the leaves are estimated from

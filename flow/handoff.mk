@@ -13,7 +13,14 @@ RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Corner, cell library and extraction rules of each timing view.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_MODES   := func shift
+VIEW_MODES   := func_82p5mhz func_90mhz shift
+
+# Each grade has its own functional constraints, read from the one file
+# of the mode at the grade's core period. Shift mode does not use it.
+view_source        = constraints/$(TOP)_$(firstword $(subst _, ,$(1))).sdc
+view_period.func_82p5mhz := 12.12
+view_period.func_90mhz   := 11.11
+view_period.shift        := $(CORE_PERIOD)
 view_lib      = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 view_rules    = $(RC_RULES).$(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom)).calibre
 
@@ -58,11 +65,11 @@ endef
 # constraints as it has read them, with every port budget against a
 # reference pin, and the script takes out what binds them to one corner.
 define handoff_constraints
-$(HANDOFF)/$(1)/$(TOP)_$(2).sdc: $(HANDOFF)/$(1)/$(TOP).odb constraints/$(TOP)_$(2).sdc \
+$(HANDOFF)/$(1)/$(TOP)_$(2).sdc: $(HANDOFF)/$(1)/$(TOP).odb $(call view_source,$(2)) \
 		$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).spef) \
 		flow/write_handoff.tcl scripts/handoff_sdc.py scripts/handoff_manifest.py
 	mkdir -p $(HANDOFF_WORK)/$(1)
-	HANDOFF_STEP=constraints HANDOFF_DB=$(HANDOFF)/$(1)/$(TOP).odb HANDOFF_SDC=constraints/$(TOP)_$(2).sdc \
+	CORE_PERIOD=$(view_period.$(2)) HANDOFF_STEP=constraints HANDOFF_DB=$(HANDOFF)/$(1)/$(TOP).odb HANDOFF_SDC=$(call view_source,$(2)) \
 	HANDOFF_CORNER_VIEWS="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call view_lib,$(corner)) $(HANDOFF)/$(1)/$(TOP)_$(corner).spef})" \
 	HANDOFF_MACRO_LIBS="$(SRAM_LIBS)" \
 	HANDOFF_RAW_SDC=$(HANDOFF_WORK)/$(1)/$(2)_written.sdc HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)/$(2)_arrivals.tsv \
@@ -78,11 +85,11 @@ endef
 # another reference pin.
 define handoff_reference
 $(HANDOFF_WORK)/$(1)/$(2)/original/$(3).tsv: $(HANDOFF)/$(1)/$(TOP).def $(HANDOFF)/$(1)/$(TOP)_$(2).sdc \
-		$(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(TOP)_$(2).sdc scripts/handoff_sdc.py
+		$(HANDOFF)/$(1)/$(TOP)_$(3).spef $(call view_source,$(2)) scripts/handoff_sdc.py
 	mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py reference --def $(HANDOFF)/$(1)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	CORE_PERIOD=$(view_period.$(2)) python3 scripts/handoff_sdc.py reference --def $(HANDOFF)/$(1)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 		--lib $(call view_lib,$(3)) --macro-lib $(SRAM_LIBS) --spef $(HANDOFF)/$(1)/$(TOP)_$(3).spef \
-		--original constraints/$(TOP)_$(2).sdc --written $(HANDOFF)/$(1)/$(TOP)_$(2).sdc --out $$@
+		--original $(call view_source,$(2)) --written $(HANDOFF)/$(1)/$(TOP)_$(2).sdc --out $$@
 endef
 
 # $(call handoff_check,REVISION,MODE): lint, a read into a fresh session
@@ -167,7 +174,7 @@ views: views-base views-eco
 # Negative test of the constraints check
 # ======================================================================
 
-views-negative: $(HANDOFF)/base/$(TOP)_func.sdc $(HANDOFF)/base/$(TOP).v $(HANDOFF_WORK)/base/func/original/ss_100C_1v60.tsv
-	tests/handoff/check_negative.sh $(HANDOFF)/base/$(TOP)_func.sdc --netlist $(HANDOFF)/base/$(TOP).v --top $(TOP) \
+views-negative: $(HANDOFF)/base/$(TOP)_func_90mhz.sdc $(HANDOFF)/base/$(TOP).v $(HANDOFF_WORK)/base/func_90mhz/original/ss_100C_1v60.tsv
+	tests/handoff/check_negative.sh $(HANDOFF)/base/$(TOP)_func_90mhz.sdc --netlist $(HANDOFF)/base/$(TOP).v --top $(TOP) \
 		--corner ss_100C_1v60 $(call view_lib,ss_100C_1v60) $(HANDOFF)/base/$(TOP)_ss_100C_1v60.spef \
-		--macro-lib $(SRAM_LIBS) --reference $(HANDOFF_WORK)/base/func/original
+		--macro-lib $(SRAM_LIBS) --reference $(HANDOFF_WORK)/base/func_90mhz/original

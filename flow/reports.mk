@@ -21,6 +21,10 @@ revision_def.eco      := $(BUILD)/eco/final/$(TOP).def
 revision_signoff.eco  := build/signoff/$(TOP)_eco
 revision_spares.eco   := 0
 
+# Each revision is signed off at both grades' periods, each in a run of
+# its own. The parasitics of the slower grade's run serve both.
+grade_run.11.11 := _90mhz
+
 ifeq ($(revision_db.$(REPORT_REVISION)),)
 $(error REPORT_REVISION is base or eco, not $(REPORT_REVISION))
 endif
@@ -28,11 +32,13 @@ endif
 REVISION_DB      ?= $(revision_db.$(REPORT_REVISION))
 REVISION_DEF     ?= $(revision_def.$(REPORT_REVISION))
 SIGNOFF_SPEF_DIR ?= $(revision_signoff.$(REPORT_REVISION))/parasitics
-SIGNOFF_REPORT   ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF_DIR)))report.json
+SIGNOFF_REPORT      ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF_DIR)))report.json
+SIGNOFF_FAST_REPORT ?= $(revision_signoff.$(REPORT_REVISION))$(grade_run.11.11)/report.json
 REPORT_DIR       ?= build/reports/$(REPORT_REVISION)
 
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-REPORT_MODES   := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+REPORT_PERIODS := 12.12 11.11
+REPORT_MODES   := $(foreach period,$(REPORT_PERIODS),func:$(FUNC_SDC):$(period)) shift:$(SHIFT_SDC):-
 REPORT_SPEFS    = $(foreach corner,$(REPORT_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 
 .PHONY: worst-paths reports-negative
@@ -58,24 +64,26 @@ BRANCH_BOUND     ?=
 SRAM_BOUND       ?=
 RING_SLEW_LIMIT  ?=
 GATE_MARGIN      ?=
+LEAF_PATTERN     ?=
 
 clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SDC) flow/clock_report.tcl
 	mkdir -p $(REPORT_DIR)
 	status=0; \
 	for corner in $(REPORT_CORNERS); do \
 		case $$corner in tt_*) ring_slew=0.150 ;; *) ring_slew= ;; esac; \
-		for pair in $(REPORT_MODES); do \
-			mode=$${pair%%:*}; \
-			log=$(REPORT_DIR)/clock_$${corner}_$$mode.log; \
-			REPORT_DB=$(REVISION_DB) REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+		for entry in $(REPORT_MODES); do \
+			mode=$${entry%%:*}; sdc=$${entry#*:}; period=$${sdc#*:}; sdc=$${sdc%%:*}; \
+			case $$period in -) name=$$mode; period=$(CORE_PERIOD) ;; *) name=$${mode}_$$period ;; esac; \
+			log=$(REPORT_DIR)/clock_$${corner}_$$name.log; \
+			CORE_PERIOD=$$period REPORT_DB=$(REVISION_DB) REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
 			REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-			REPORT_SDC=$${pair#*:} REPORT_MODE=$$mode REPORT_SDC_COPY=$(REPORT_DIR)/clock_$${corner}_$$mode.sdc \
+			REPORT_SDC=$$sdc REPORT_MODE=$$mode REPORT_SDC_COPY=$(REPORT_DIR)/clock_$${corner}_$$name.sdc \
 			REPORT_RING_SPARE=$(revision_spares.$(REPORT_REVISION)) REPORT_RING_SLEW=$$ring_slew \
 			REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 			REPORT_BRANCH_BOUND=$(BRANCH_BOUND) REPORT_SRAM_BOUND=$(SRAM_BOUND) REPORT_RING_LIMIT=$(RING_SLEW_LIMIT) \
-			REPORT_GATE_MARGIN=$(GATE_MARGIN) \
+			REPORT_GATE_MARGIN=$(GATE_MARGIN) REPORT_LEAF_PATTERN='$(LEAF_PATTERN)' \
 				$(call route_script,flow/clock_report.tcl,$$log,4) || status=1; \
-			echo "== $$corner $$mode"; \
+			echo "== $$corner $$name"; \
 			grep -q '^Clocks' $$log && sed -n '/^Clocks/,$$p' $$log || tail -5 $$log; \
 		done; \
 	done; \
@@ -92,7 +100,8 @@ clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SD
 # both sides without taking back their common part, which cost the
 # channelizer and stream ports 0.26 ns at the slow corner against
 # sign-off.
-WORST_RUNS := setup:func:ss_100C_1v60 hold:func:ff_n40C_1v95 hold:shift:ff_n40C_1v95
+WORST_RUNS := setup:func:ss_100C_1v60:12.12 setup:func:ss_100C_1v60:11.11 \
+              hold:func:ff_n40C_1v95:11.11 hold:shift:ff_n40C_1v95:11.11
 WORST_LEFS  = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 worst-paths: $(REVISION_DEF) $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef $(SIGNOFF_SPEF_DIR)/ff_n40C_1v95.spef \
@@ -101,13 +110,15 @@ worst-paths: $(REVISION_DEF) $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef $(SIGNOFF_SPE
 	rm -f $(REPORT_DIR)/worst_paths.txt $(REPORT_DIR)/worst_*.part
 	status=0; \
 	for run in $(WORST_RUNS); do \
-		check=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%%:*}; \
+		check=$$(echo $$run | cut -d: -f1); mode=$$(echo $$run | cut -d: -f2); \
+		corner=$$(echo $$run | cut -d: -f3); period=$$(echo $$run | cut -d: -f4); \
 		case $$mode in func) sdc=$(FUNC_SDC) ;; shift) sdc=$(SHIFT_SDC) ;; esac; \
-		log=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.log; \
-		REPORT_DEF=$(REVISION_DEF) REPORT_LEFS="$(WORST_LEFS)" REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+		case $$period in 12.12) report=$(SIGNOFF_REPORT) ;; *) report=$(SIGNOFF_FAST_REPORT) ;; esac; \
+		log=$(REPORT_DIR)/worst_$${check}_$${mode}_$${corner}_$$period.log; \
+		CORE_PERIOD=$$period REPORT_DEF=$(REVISION_DEF) REPORT_LEFS="$(WORST_LEFS)" REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
 		REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" REPORT_SDC=$$sdc \
-		WORST_CHECK=$$check WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-		WORST_OUT=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.part \
+		WORST_CHECK=$$check WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SIGNOFF_REPORT=$$report \
+		WORST_OUT=$(REPORT_DIR)/worst_$${check}_$${mode}_$${corner}_$$period.part \
 			openroad -no_init -no_splash -threads 4 -exit flow/worst_paths.tcl > $$log 2>&1 \
 			|| { status=1; grep -E '^(ERROR|Error)' $$log || tail -5 $$log; }; \
 	done; \
@@ -115,9 +126,10 @@ worst-paths: $(REVISION_DEF) $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef $(SIGNOFF_SPE
 	  echo "Layout $(REVISION_DEF), parasitics $(SIGNOFF_SPEF_DIR)"; \
 	  echo "Times in ns. Skew is the capture clock latency less the launch clock latency, each midway between early and late."; echo; \
 	  for run in $(WORST_RUNS); do \
-		check=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%%:*}; \
-		part=$(REPORT_DIR)/worst_$${check}_$${mode}_$$corner.part; \
-		if test -f $$part; then cat $$part; else echo "$$check, mode $$mode, corner $$corner: failed"; echo; fi; \
+		check=$$(echo $$run | cut -d: -f1); mode=$$(echo $$run | cut -d: -f2); \
+		corner=$$(echo $$run | cut -d: -f3); period=$$(echo $$run | cut -d: -f4); \
+		part=$(REPORT_DIR)/worst_$${check}_$${mode}_$${corner}_$$period.part; \
+		if test -f $$part; then cat $$part; else echo "$$check, mode $$mode, corner $$corner, $$period ns: failed"; echo; fi; \
 	  done; } > $(REPORT_DIR)/worst_paths.txt; \
 	cat $(REPORT_DIR)/worst_paths.txt; \
 	exit $$status

@@ -103,9 +103,12 @@ foreach cell [all_registers -cells] {
 # Registers of a name pattern; gates that share the prefix are left out.
 proc registers {pattern} {
   global flop_names
-  set found [lmap cell [get_cells -quiet $pattern] {
-    expr {[dict exists $flop_names [get_full_name $cell]] ? $cell : [continue]}
-  }]
+  set found {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {[dict exists $flop_names [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
   return [matched $pattern $found]
 }
 
@@ -113,12 +116,25 @@ set trellis     [registers u_acs_array.*]
 set delta       [registers u_acs_array.delta*]
 set rows        [registers u_reliability_update.*]
 set ring_fields [registers u_config_ring.chain*]
+set cic         [registers u_cic_decimator.*]
+set nco         [registers u_nco.*]
+set derotator   [registers u_derotator.*]
+set interpolate [registers u_timing_interpolator.*]
+set filter      [registers u_matched_filter.*]
+set detector    [registers u_branch_metric.differential*]
+set survivor    [registers u_survivor_store.write_word*]
 set chan_inputs [matched chan_*                 [get_ports -quiet {chan_valid chan_first chan_i[*] chan_q[*]}]]
 set soft_out    [matched soft_*                 [get_ports -quiet {soft_valid soft_last soft_data[*]}]]
 
 # Class name, then the options that select its paths.
 if {$check eq "setup"} {
   set classes [list \
+    [list "CIC decimator"             -from $cic -to $cic] \
+    [list "into the interpolator"     -to $interpolate] \
+    [list "NCO to derotator"          -from $nco -to $derotator] \
+    [list "derotator to filter"       -from $derotator -to $filter] \
+    [list "filter to detector"        -from $filter -to $detector] \
+    [list "trellis to survivor word"  -from $trellis -to $survivor] \
     [list "trellis loop"              -from $trellis -to $trellis] \
     [list "metric difference to rows" -from $delta -to $rows] \
     [list "SRAM read to register"     -from $srams -to $flops] \
@@ -209,7 +225,8 @@ proc skew {points ignores_latency} {
 # Worst path of each class
 # ======================================================================
 
-set title [format "%s, mode %s, corner %s" [string totitle $check] $mode $corner]
+set title [format "%s, mode %s, corner %s, clk period %.2f ns" [string totitle $check] $mode $corner \
+  [get_property [get_clocks clk] period]]
 puts $out $title
 puts $out [string repeat - [string length $title]]
 puts $out [format "%-26s %7s %7s %5s %6s  %s" Class Slack Skew Cells Wires "Start and end"]

@@ -42,7 +42,7 @@ QUERIES = {
 
 REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*?-reference_pin \[get_pins \{([^}]+)\}\]")
 LIBRARY_OPTION = re.compile(r" -library \S+")
-MODE_NAMES = {"func": "functional", "shift": "scan shift"}
+MODE_NAMES = {"func": "functional", "func_82p5mhz": "82.5 MHz functional", "func_90mhz": "90 MHz functional", "shift": "scan shift"}
 
 
 def statements(text):

@@ -109,22 +109,23 @@ expect_line() {
 
 run_failing clock_limits clock-report "$@" REPORT_CORNERS=tt_025C_1v80 REPORT_DIR=$work/clock_limits \
   CLOCK_SLEW_LIMIT=$tight_slew BRANCH_BOUND=$tight_branch SRAM_BOUND=$tight_sram RING_SLEW_LIMIT=$tight_ring \
-  GATE_MARGIN=$tight_gate
+  GATE_MARGIN=$tight_gate LEAF_PATTERN='clkbuf_leaf_*'
 expect_line clock_slew "^FAIL: .* slew [0-9.]+ ns at .*, over $tight_slew"
 expect_line branch_offset "^FAIL: gated and free branches of clk differ"
 expect_line sram_offset "^FAIL: .*/clk[01] is [-+][0-9.]+ ns off its read-data registers"
 expect_line ring_spare "^FAIL: ring_clk leaves with [0-9]+ more sinks"
 expect_line gate_enable "^FAIL: .*: enable misses, setup [-0-9.]+ ns"
+expect_line leaf_delay "^FAIL: .* clocks .*, which is no free register"
 
 run_failing clock_parasitics clock-report "$@" REPORT_CORNERS=ss_100C_1v60 SIGNOFF_SPEF_DIR=$work/parasitics \
   REPORT_DIR=$work/clock_parasitics
 expect_line clock_parasitics "^FAIL: .* does not match the layout"
 
-run_failing paths_parasitics worst-paths "$@" SIGNOFF_SPEF_DIR=$work/parasitics WORST_RUNS=setup:func:ss_100C_1v60 \
+run_failing paths_parasitics worst-paths "$@" SIGNOFF_SPEF_DIR=$work/parasitics WORST_RUNS=setup:func:ss_100C_1v60:12.12 \
   REPORT_DIR=$work/paths
 expect_line paths_parasitics "^ERROR: .* does not match the layout"
 
-run_failing paths_agreement worst-paths "$@" SIGNOFF_REPORT=$work/report.json WORST_RUNS=setup:func:ss_100C_1v60 \
+run_failing paths_agreement worst-paths "$@" SIGNOFF_REPORT=$work/report.json WORST_RUNS=setup:func:ss_100C_1v60:12.12 \
   REPORT_DIR=$work/agreement
 expect_line paths_agreement "^ERROR: worst setup slack [-0-9.]+ differs from sign-off's"
 
