@@ -192,3 +192,91 @@ and output word as they were, and each best-score gate opens only on a
 score strobe of its slot. The clock-gating checks are judged in ``func``.
 In ``shift`` the test enable holds every gate open, so an enable has no
 effect there.
+
+Review of the 90 MHz speed grade
+================================
+
+Release 1.2 signs each layout off at two periods and restructures the
+differential products, so the plan was reviewed again before the RTL
+changed. Findings S-1 to S-6 come from the review of the architecture's
+plan. A reviewer who had no part in the change then got only the
+requirements, the architecture and the Block Specification with its
+section 10, recomputed every figure of that section and worked cases
+through it. The reviewer's findings are V-1 to V-5, and the points that
+were checked and held are listed after the table. Each finding is listed
+below with its failing case, severity, fix and cover.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+S-1     A layout at 24.0 mW of standard-cell power    Serious   Each grade's configurations hold only   The four sign-off runs, each
+        at 82.5 MHz draws about 26.2 mW at 90 MHz.              that grade's goals, and the 90 MHz      with its own goals and its
+        It meets 27.3 mW, yet fails if the 25.0 mW              configurations run the bench at         workload at its own period
+        goal of 82.5 MHz is carried into the 90 MHz             11.11 ns from a copy of the design
+        configuration.                                          description, because sign-off takes
+                                                                the activity at the constraints'
+                                                                period.
+S-2     ``soft_ready`` keeps +0.03 ns at 11.11 ns on  Serious   The layout is built for 11.11 ns, the   The 90 MHz sign-off runs and
+        the 1.1 layout, and a tree that reaches                 stream's pin buffers and pin nets are   ``make worst-paths``, class
+        ``read_step`` 30 ps earlier fails it.                   held, and synthesis at 11.11 ns builds  ``soft_ready in``, at both
+                                                                the path in 8 cells where 1.1 had 17.   periods
+                                                                The RTL's logic from the pin is two
+                                                                gates into the register enables and
+                                                                was not rewritten. Every port path
+                                                                must keep +0.3 ns at 11.11 ns.
+S-3     Rounding moved across a register leaves an    Minor     No register's content moves: the first  ``make front-equivalence``
+        unrounded value in it, and a per-unit proof             symbol's select moves after the         (the unit against release
+        that pairs registers fails there.                       products inside one stage, and no       1.1, register by register)
+                                                                logic moves into the trellis loops.     and its negative run, and
+                                                                                                        ``make trace-compare``
+S-4     The mutant 31 test was asked of a locked      Minor     A test beside the locked ones that      The mutant record, section
+                                                                fails on the mutant, or a recorded      5.1
+        bench, and the mutant may be unable to                  proof that it is equivalent.
+        change any output.
+S-5     Release 1.1 was described as signed off       Minor     The README states that 1.1 is SIGNOFF   README, section Status
+        while a project bound stood in the pending              PASS by the sign-off command, with one
+        list.                                                   listed miss of the project's own clock
+                                                                bound.
+S-6     The ECO revision's worst path, +0.313 ns at   Minor     Its endpoints below +1.01 ns are listed The ECO revision's 90 MHz
+        12.12 ns, becomes -0.70 ns at 11.11 ns, and             from its own run at 11.11 ns. They are  sign-off run and the timing
+        a path made by the clamp cannot be fixed by             the base's classes, and no clamp path   record of the grade, section
+        the base's RTL.                                         lies below +1.01 ns, so the ECO stage   1
+                                                                repairs at 11.11 ns and must close at
+                                                                both periods.
+V-1     The link needs +0.3 ns at 11.11 ns, so its    Minor     The ceiling is given as 9.9 ns plus     The 90 MHz sign-off runs and
+        feedthrough may take 0.91 ns, which would               the achieved feedthrough delay, and     the link's path in
+        open 92.5 MHz, against the plan's "about                the record states both. The +0.3 ns     ``make worst-paths``
+        92 MHz" ceiling.                                        rule stands for the link.
+V-2     The grade-dependent limits were stated in     Minor     Section 10.2 lists every limit and      The goals of the four sign-off
+        four ways: which power goals a 90 MHz                   budget at both grades with its rule.    runs, and the constraints as
+        configuration holds, whether the ring field             The ring field bound is 2 T, 22.22 ns   sign-off read them
+        bound follows the period, and the SRAM pin              at 90 MHz.                              (``timing/func/*/effective.sdc``)
+        bound and test port budgets in ns.
+V-3     Taken literally, the earliest free leaves     Minor     Only free registers' clock pins move    The clock report's check that
+        are those that drive clock gates and SRAM               behind a leaf delay buffer; gates and   every leaf delay buffer clocks
+        pins, and a buffer there moves a ring                   SRAM pins stay on the leaf's net.       free registers alone, and its
+        bank's clk0 by 0.29 ns, over the 0.222 ns                                                       negative run in make
+        bound.                                                                                          reports-negative; the SRAM pin
+                                                                                                        bound at every corner
+V-4     The clamp's reserve of 2.75 ns was not        Minor     The reserve at 11.11 ns is the clamp's  ``make worst-paths``, classes
+        restated for 11.11 ns, and the 1.1 figures              routed cost plus 0.5 ns, 2.04 ns, on    ``metric difference to rows``
+        give the exit path 2.19 ns there.                       the rows and the exit value.            and ``trellis to survivor
+                                                                                                        word``, and the ECO closing
+                                                                                                        at 11.11 ns
+V-5     Subtracting 1.01 ns does not screen paths     Minor     Both 1.1 layouts were timed at          The timing record of the
+        under a bound of two core periods, which                11.11 ns directly, and every endpoint   grade, section 1
+        lose 2.02 ns.                                           below +0.3 ns there is listed too.
+======  ============================================  ========  ======================================  ==============================
+
+The reviewer recomputed and found sound: the periods, the throughput gain
+and the link's budgets at 12.12, 11.11 and 10 ns; the plan's table of
+slacks at 11.11 ns; the shift mode's worst slack, which does not depend
+on the grade; the identity of the restructured sums with the old ones for
+every operand, the first symbol after a reset, hypotheses that follow
+each other and idle gaps; the 25-bit width of the sums; the SRAM pin
+bound and the half-cycle SRAM reads; the drift allowance of the leaf
+delays at the slow and the fast corner; hold with delayed free leaves;
+the clock gates' enable checks; the ring field bound at both grades; the
+power goals of the grade; and the reset lengths. It did not check
+whether sign-off passes ``CORE_PERIOD`` to the constraints, which the
+sign-off runs of both grades show, or the link's real port load.

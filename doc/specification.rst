@@ -928,3 +928,138 @@ ECO cells added or moved                    300 or fewer                        
 
 DRC and LVS treat the SRAMs as black boxes, and density was not checked. The
 power comes from activity without cell delays, so glitch power is left out.
+
+================
+10 Speed grades
+================
+
+10.1 Grades
+-----------
+
+Release 1.2 adds a faster speed grade. One layout of each revision is
+signed off at two core periods, and the function, the ports and every
+cycle stay as in release 1.0, so a burst still takes 2,353 cycles and the
+throughput in time rises by 9% at the faster grade. The grades are listed
+below.
+
+=========  ============  =========================  ==============================
+Grade      ``clk``       Workload power             Standard-cell power
+=========  ============  =========================  ==============================
+82.5 MHz   12.12 ns      75 mW or less              25.0 mW or less
+90 MHz     11.11 ns      78.2 mW or less            27.3 mW or less
+=========  ============  =========================  ==============================
+
+The power goals of the faster grade hold the energy per workload of the
+slower one. Sign-off runs the workload at the period of the constraints
+that it reads, so each grade's configuration runs the testbench at its own
+period and carries only its own power goals.
+
+The ring clock, the shift mode, the uncertainty, the derates, the
+external delays of the channelizer link and the stream, and the timing
+exceptions are the same in both grades. Budgets and bounds that the plan
+states in core periods follow the period (section 10.2).
+
+The channelizer link's feedthrough from ``chan_first`` to ``chan_ready``
+keeps T - 4.8 - 4.8 - 0.3 ns inside the block, which is 2.22 ns at
+12.12 ns and 1.21 ns at 11.11 ns. With a feedthrough delay d inside the
+block, the fastest grade that the link allows has a period of
+9.9 ns + d. A registered ``chan_ready`` would change the port traces, so
+no faster grade is open without a change of the link. The feedthrough
+and the grade's ceiling of release 1.2 are given in the timing record of
+the grade.
+
+10.2 Constraints
+----------------
+
+Each mode has one constraints file. The functional mode's file takes the
+core period from the variable ``CORE_PERIOD``, which the layout flow sets
+to 11.11 ns and each sign-off configuration sets to its grade's period,
+and stops when it is not given. The shift mode's file does not depend on
+it. The limits that depend on the grade are listed below.
+
+===========================================  ===============  ===============  ==========================
+Limit                                        82.5 MHz         90 MHz           Rule
+===========================================  ===============  ===============  ==========================
+``clk`` period in ``func``                   12.12 ns         11.11 ns         T
+Test port budgets in ``func``                5.454 ns         5.000 ns         45% of T
+Bound on the asynchronous inputs             12.12 ns         11.11 ns         T (ring_clk is slower)
+Bound on the ring fields into the core       24.24 ns         22.22 ns         2 T
+SRAM clock pin against its read registers    0.242 ns         0.222 ns         2% of T
+Gated against free mean latency of ``clk``   0.05 ns          0.05 ns          fixed
+Workload power                               75 mW            78.2 mW          per grade
+Standard-cell power                          25.0 mW          27.3 mW          per grade
+Shift mode, both clocks                      40 ns            40 ns            fixed
+===========================================  ===============  ===============  ==========================
+
+The ring fields' bound of two core periods rests on the hold protocol
+(section 6.2), whose two-flop synchronizer runs on ``clk``, so it shrinks
+with the period. The 82.5 MHz configurations hold only the 82.5 MHz power
+goals, and the 90 MHz configurations, which include the locked limits of
+that grade, hold only the 90 MHz goals.
+
+10.3 Restructured arithmetic
+----------------------------
+
+The differential detector of section 3.6 forms, for each symbol,
+
+.. code-block:: text
+
+   D_re = c_re * r_re + c_im * r_im + 2^11
+   D_im = c_im * r_re - c_re * r_im + 2^11
+
+where c is the matched filter's output and r is the previous output, or
+zero for the first symbol of a hypothesis. In release 1.1 the zero was
+selected into both multiplier operands, so that the first-symbol flag
+drove 24 operand bits ahead of the products, and that select and its
+buffers took 1.5 ns of the worst path at the slow corner. In release 1.2
+the products are always formed from the previous output, and the flag
+selects the rounding constant alone in place of the sum:
+
+.. code-block:: text
+
+   D_re = first ? 2^11 : c_re * r_re + c_im * r_im + 2^11
+   D_im = first ? 2^11 : c_im * r_re - c_re * r_im + 2^11
+
+Both forms give the same value in every cycle, so every register of the
+matched filter and the branch metrics holds what it held in release 1.1,
+and the latency is unchanged. The two products and the constant of each
+sum are built as one carry-save tree with one final adder. No logic moves
+into the trellis loops.
+
+10.4 Clock tree
+---------------
+
+The tree is built for 11.11 ns. Each SRAM clock pin keeps within 2% of
+the period of the mean latency of its read-data registers, 0.222 ns at
+11.11 ns. The mean latency of the gated registers of ``clk`` keeps within
+0.05 ns of that of the free ones at every corner. In release 1.1 the
+tree's estimate had the two level (-0.004 ns) and the routed layout read
++0.075 ns at the slow corner, because the gated branches lie in the
+crowded trellis region, where routed clock wires come out longer than the
+estimate. After the tree is built, the free leaves of ``clk`` that it
+clocks earliest each take one clock buffer, one leaf at a time, until the
+gated mean lies 0.04 ns below the free mean by the estimate at the slow
+corner, which leaves room for the drift seen in release 1.1 at every
+corner. Only the clock pins of free registers move behind such a buffer.
+A clock gate or an SRAM clock pin on the same leaf stays on the leaf's
+own net, so neither a gated branch nor an SRAM pin is delayed. The buffer
+takes the size of the leaf's driver and drives the leaf's wire, so the
+clock slew at the registers is unchanged. Timing repair, hold included,
+follows with the buffers in place, and the clock report checks that
+every such buffer clocks free registers alone.
+
+The functional ECO keeps room for the clamp in the grade too. The clamp
+cost 1.54 ns on the routed paths from the metric difference into the
+rows, so the base keeps at least 1.54 + 0.5 = 2.04 ns of slack at
+11.11 ns on every path from ``delta`` into the rows and into the exit
+value.
+
+10.5 Port paths
+---------------
+
+Every port keeps a buffer at its pin. The link's feedthrough (the input
+buffer of ``chan_first``, the logic to ``chan_ready`` and its output
+buffer) is placed between the two pins, which stand side by side under
+the notch, before legalization. Every port path that had less than
++1.01 ns at 12.12 ns in release 1.1 must keep at least +0.3 ns at
+11.11 ns, ``soft_ready`` to the stream's read step among them.
