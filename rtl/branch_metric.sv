@@ -51,13 +51,25 @@ module branch_metric
   logic signed [FILTER_BITS-1:0] current_imag;
   logic signed [FILTER_BITS-1:0] previous_real;
   logic signed [FILTER_BITS-1:0] previous_imag;
-  logic signed [FILTER_BITS-1:0] reference_real;
-  logic signed [FILTER_BITS-1:0] reference_imag;
 
-  assign current_real   = filtered[2*FILTER_BITS-1 -: FILTER_BITS];
-  assign current_imag   = filtered[FILTER_BITS-1:0];
-  assign reference_real = filtered_first ? '0 : previous_real;
-  assign reference_imag = filtered_first ? '0 : previous_imag;
+  assign current_real = filtered[2*FILTER_BITS-1 -: FILTER_BITS];
+  assign current_imag = filtered[FILTER_BITS-1:0];
+
+  // The first symbol of a hypothesis has a zero reference, so its sums
+  // are the rounding constant alone. The flag selects that constant after
+  // the products instead of zeroing their operands, which kept it and its
+  // fanout ahead of the multipliers.
+  localparam logic signed [PRODUCT_BITS-1:0] ROUNDING = PRODUCT_BITS'(2 ** (DIFF_SHIFT - 1));
+
+  logic signed [PRODUCT_BITS-1:0] product_sum_real;
+  logic signed [PRODUCT_BITS-1:0] product_sum_imag;
+
+  assign product_sum_real = PRODUCT_BITS'(current_real) * previous_real
+                          + PRODUCT_BITS'(current_imag) * previous_imag
+                          + ROUNDING;
+  assign product_sum_imag = PRODUCT_BITS'(current_imag) * previous_real
+                          - PRODUCT_BITS'(current_real) * previous_imag
+                          + ROUNDING;
 
   logic signed [PRODUCT_BITS-1:0] differential_real;
   logic signed [PRODUCT_BITS-1:0] differential_imag;
@@ -65,12 +77,8 @@ module branch_metric
   always_ff @(posedge front_clk) begin
     previous_real     <= current_real;
     previous_imag     <= current_imag;
-    differential_real <= PRODUCT_BITS'(current_real) * reference_real
-                       + PRODUCT_BITS'(current_imag) * reference_imag
-                       + PRODUCT_BITS'(2 ** (DIFF_SHIFT - 1));
-    differential_imag <= PRODUCT_BITS'(current_imag) * reference_real
-                       - PRODUCT_BITS'(current_real) * reference_imag
-                       + PRODUCT_BITS'(2 ** (DIFF_SHIFT - 1));
+    differential_real <= filtered_first ? ROUNDING : product_sum_real;
+    differential_imag <= filtered_first ? ROUNDING : product_sum_imag;
   end
 
   // ==================================================================
