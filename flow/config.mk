@@ -67,7 +67,7 @@ export MACRO_PLACE_HALO = 10 10
 
 export PRE_IO_PLACEMENT_TCL  = $(PROJECT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = $(PROJECT)/flow/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT)/flow/pre_detail_place.tcl
 # At 0.60 the trellis logic packed against the south-west corner of the
 # first survivor bank, and global routing overflowed there by 21 tracks.
 export PLACE_DENSITY         = 0.45

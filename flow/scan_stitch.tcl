@@ -10,8 +10,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_plan   {clk 8 ring_clk 1}
 set strip_height 50.0
 
-# scan_en tree: loads per buffer and the buffers at each level.
+# scan_en tree: loads per buffer, the largest half perimeter of a group
+# in um, and the buffers at each level. A leaf that spanned 340 um by
+# 420 um with 12 loads came to 0.79 ns of slew at the slow corner.
 set enable_fanout     20
+set enable_span       300.0
 set enable_leaf_cell  sky130_fd_sc_hd__buf_4
 set enable_trunk_cell sky130_fd_sc_hd__buf_8
 
@@ -357,25 +360,29 @@ proc pin_location {iterm} {
 }
 
 # Halves a list of {x y iterm} along its longer side until every group
-# holds at most limit loads.
-proc split_groups {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
+# holds at most limit loads within a half perimeter of span.
+proc split_groups {items limit span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
   }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set groups [expr {int(ceil(double([llength $sorted]) / $limit))}]
+  set groups [expr {max(2, int(ceil(double([llength $sorted]) / $limit)))}]
   set middle [expr {int(ceil($groups / 2.0)) * [llength $sorted] / $groups}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
-                 [split_groups [lrange $sorted $middle end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $middle end] $limit $span]]
 }
 
 # Buffers the loads of one net in levels of at most limit pins and
 # returns the new buffers and nets.
-proc build_tree {root limit leaf_cell trunk_cell} {
+proc build_tree {root limit span leaf_cell trunk_cell} {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$root getITerms] {
@@ -390,7 +397,7 @@ proc build_tree {root limit leaf_cell trunk_cell} {
     set master [[ord::get_db] findMaster $cell]
     set items [lmap iterm $loads {concat [pin_location $iterm] [list $iterm]}]
     set next_loads {}
-    foreach group [split_groups $items $limit] {
+    foreach group [split_groups $items $limit $span] {
       # A cell and a net of one name break netlist readers, so the two
       # names differ.
       set number [incr ::scan_enable_count]
@@ -446,7 +453,7 @@ while {[llength $pending] > 0} {
 set ::scan_enable_count 0
 set tree {}
 foreach net $enable_nets {
-  lappend tree {*}[build_tree $net $enable_fanout $enable_leaf_cell $enable_trunk_cell]
+  lappend tree {*}[build_tree $net $enable_fanout [expr {$enable_span * $dbu}] $enable_leaf_cell $enable_trunk_cell]
 }
 foreach object $tree {
   $object setDoNotTouch 1
