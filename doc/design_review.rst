@@ -229,10 +229,12 @@ S-3     Rounding moved across a register leaves an    Minor     No register's co
         that pairs registers fails there.                       products inside one stage, and no       1.1, register by register)
                                                                 logic moves into the trellis loops.     and its negative run, and
                                                                                                         ``make trace-compare``
-S-4     The mutant 31 test was asked of a locked      Minor     A test beside the locked ones that      The mutant record, section
-                                                                fails on the mutant, or a recorded      5.1
-        bench, and the mutant may be unable to                  proof that it is equivalent.
-        change any output.
+S-4     The mutant 31 test was asked of a locked      Minor     The mutant changes soft bits in noisy   ``make mutant-31`` and
+        bench, and the mutant may be unable to                  bursts. A new case beside the locked    ``mutant-31-negative`` in
+        change any output.                                      ones (``reliability_merge``), which     ``make ci``; the mutant
+                                                                the locked testbench reads, passes on   record, section 5.1
+                                                                the RTL, and the bench rejects the
+                                                                mutant on three beats.
 S-5     Release 1.1 was described as signed off       Minor     The README states that 1.1 is SIGNOFF   README, section Status
         while a project bound stood in the pending              PASS by the sign-off command, with one
         list.                                                   listed miss of the project's own clock

@@ -240,12 +240,114 @@ Mutant  Draw     Change                                                Answer
 19      all      The survivor bank 0 read gate's enable stuck at 1     ``idle_edge_blocked`` (SRAM port
                                                                        assertions), seen to fail on the
                                                                        same change
-31      all      ``reliability_update.sv`` line 58: bit 0 of           None yet
-                 ``hard[LOWER]`` stuck at 1 for state 4, entry 4
+31      all      ``reliability_update.sv`` line 58: bit 0 of           Case ``reliability_merge``
+                 ``hard[LOWER]`` stuck at 1 for state 4, entry 4       (``make mutant-31``), seen to
+                                                                       fail on the same change
 ======  =======  ====================================================  ==================================
 
 Mutant 19 changes only power: the read port of survivor bank 0 takes an
 edge every cycle. Mutant 31 lies in the reliability update, which release
 1.1 did not change, and is new to the draw because the draw was moved. It
-has no test of its own yet and is listed as a miss of the project's
-tests; the sign-off bars are met with it.
+changes soft bits, and a case of its own catches it (section 5.1). The
+sign-off bars are met with it.
+
+5.1 Mutant 31
+-------------
+
+Mutant 31 reads the hard bit of state 2 as 1 where entry 4 of state 4 is
+updated. That bit is entry 3 of state 2, the decision of state 2 one step
+earlier. Wherever it is 0, the mutant inverts ``differ`` at this merge.
+Where the two paths into state 4 agree on the bit, the entry takes the
+minimum with the state's delta, and where they differ it keeps the
+predecessor's reliability. The row changes only when the delta is below
+that reliability. A soft bit changes only when, in addition, the traced
+path passes state 4 at that step and the delta is below every other bound
+on the bit within the 28 entries.
+
+The runs made to find out whether the change reaches a port are listed
+below. Those marked by hand are not part of the make flow.
+
+==================================================  ==========================================
+Run                                                 Result
+==================================================  ==========================================
+The twelve bench runs in the project's bench        12 of 12 pass
+build, with the change as a patch
+A copy of the model's register exchange with the    In 32,613 trellis steps of every
+change, over the twelve case folders                hypothesis, ``differ`` changes in 12,598
+                                                    and the row in 3,734. None of the 2,865
+                                                    output beats changes
+A monitor bound to the unit in the workload run,    The exit value of some state differs at
+by hand                                             19 of 12,384 trellis edges. No beat
+                                                    changes
+The unit alone, both versions, driven with the      Each version equals the model copy with
+decisions and deltas of workload burst 2,           or without the change from step 28 on
+hypothesis 0, by hand
+A cover on two copies of the unit from rows of      The stored rows differ after 2 steps.
+zero (SBY, smtbmc with z3), by hand                 The exit cover had no answer within
+                                                    1,200 s at step 25, the first step at
+                                                    which the exit can differ
+The model copy on 300 random bursts of 64 symbols   See the table below
+for each noise level, one matched hypothesis
+==================================================  ==========================================
+
+The share of random bursts in which the change alters a soft bit rises with
+the noise, as listed below.
+
+=======================================  ===  =====  =====  =====  ======  ======
+Noise                                    0    4000   6000   8000   10000   12000
+=======================================  ===  =====  =====  =====  ======  ======
+Bursts with a changed soft bit, of 300   0    0      1      7      19      34
+=======================================  ===  =====  =====  =====  ======  ======
+
+Of 24 changed soft bits in another 300 bursts at a noise of 10000, 22 lie
+where both paths agree on the bit and the mutant lowers the reliability,
+and 2 where they differ and the mutant keeps a higher one. The mutant is
+therefore observable at the ports. The twelve cases miss it because most
+of their bursts have less noise, and in their noisy bursts the merge never
+sets a soft bit.
+
+The case ``tests/cases/reliability_merge`` answers it. Its generator,
+``gen_case.py`` in the same folder, builds four bursts of 256 symbols at a
+noise of 10000 with one hypothesis and takes the first seed at which the
+changed merge alters at least three soft bits. Seed 8 gives bits 140, 165
+and 204 of bursts 1, 2 and 3. The testbench runs the case as its phase run
+from the folder given by ``+cases``, and compares every beat with the model.
+``make mutant-31`` runs it on a copy of the RTL in the bench build with the
+assertions, and ``make mutant-31-negative`` also runs it with
+``tests/mutants/merge_lower_stuck.patch`` applied. The negative run printed
+the following lines::
+
+  PASS  unchanged +cases=tests/cases/reliability_merge +test=phase: 4 bursts compared, 516 beats compared, 0 beats framing only, 19330 core cycles
+  PASS  merge_lower_stuck +cases=tests/cases/reliability_merge +test=phase: rejected with 3 mismatched beats
+        ERROR 129247.680 ns, cycle 10664, run phase: burst 1 beat 71: soft_data 1c29, model 1c1c (mismatch)
+        ERROR 180151.680 ns, cycle 14864, run phase: burst 2 beat 83: soft_data f2c1, model c1c1 (mismatch)
+        ERROR 231249.600 ns, cycle 19080, run phase: burst 3 beat 103: soft_data 1e3f, model 1e1e (mismatch)
+
+Both directions of the change appear. In bursts 1 and 3 the paths differ
+and the mutant keeps 41 and 63 where the model gives 28 and 30. In burst 2
+they agree and the mutant gives -14 where the model gives -63. The same
+case, generated in a copy with the ECO patch applied, passes on the ECO
+revision and fails there with the change, on the same three beats. That
+run was made by hand.
+
+The counts before and after the case are listed below.
+
+================================================  ========  ========
+Item                                              Before    After
+================================================  ========  ========
+Survivors of release 1.1 caught by the project's  5 of 6    6 of 6
+bench
+Sign-off check, all modules                       26 of 30  26 of 30
+================================================  ========  ========
+
+The sign-off command's bench takes at most twelve runs and the project has
+twelve, so the case is not on the bench list of ``design.json``. Mutant 31
+therefore stays a survivor of the sign-off check, which was not run again.
+The case has no recorded port trace and is not part of the trace
+comparison. The ECO flow regenerates only the cases of
+``model/gen_cases.py`` in its copy, so the ECO bench does not run it.
+``make mutant-31-negative``, which runs ``mutant-31`` first, is a step of
+``make ci``.
+The run script was seen to fail on the changed RTL where a pass is
+required, on the unchanged RTL where a failure is required, on a missing
+case folder and on a patch that does not apply.
