@@ -53,8 +53,8 @@ eco-power-sources: flow/power_sources.tcl
 		found = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
 		listed = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("sources"); \
 		sys.exit(0 if found == listed else sys.argv[2] + ": [power] sources differ from " + sys.argv[1])' \
-		$(ECO_CHECKS)/power_sources/power_sources.toml signoff/$(TOP)_eco.toml
-	@echo "Power sources: equal to [power] sources of signoff/$(TOP)_eco.toml"
+		$(ECO_CHECKS)/power_sources/power_sources.toml signoff/$(TOP)_block.toml
+	@echo "Power sources: equal to [power] sources of signoff/$(TOP)_block.toml, which every configuration includes"
 
 # Every item of the floorplan check holds on the ECO's final database.
 # Utilization is read there with the clock tree and repair buffers, not

@@ -331,6 +331,7 @@ for {set state 0} {$state < $state_count} {incr state} {
   foreach cell $clamp_cells {
     lassign $cell name master pins
     set cell_target $target
+    set drives_readers 0
     foreach {pin net} $pins {
       if {[regexp {^clamped\[(\d+)\]$} $net -> bit]} {
         set readers {}
@@ -338,12 +339,19 @@ for {set state 0} {$state < $state_count} {incr state} {
           lappend readers [$iterm getInst]
         }
         set cell_target [centre $readers]
+        set drives_readers 1
       }
     }
 
     # The clamp spans the way from the registers to the heads of the delta
-    # fanout trees, so every cell takes the double drive.
+    # fanout trees, so every cell takes the double drive. A cell that drives
+    # a clamped bit takes the delta's readers in place of its register and
+    # takes the quadruple drive: one of size 2 reached 0.90 ns of slew at
+    # the slow corner on the release 1.2 base.
     set stronger [regsub {_1$} $master {_2}]
+    if {$drives_readers} {
+      set stronger [regsub {_[12]$} $master {_4}]
+    }
     if {[$db findMaster $stronger] ne "NULL"} {
       set master $stronger
     }
