@@ -28,9 +28,9 @@ all: gds
 export CORE_PERIOD ?= 11.11
 PERIOD_STAMP := $(BUILD)/core_period.txt
 
-$(PERIOD_STAMP): FORCE
-	mkdir -p $(@D)
-	echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
+# Written when make starts, and only if the period differs, so that an
+# unchanged period leaves every step as it is.
+$(shell mkdir -p $(BUILD) && (echo $(CORE_PERIOD) | cmp -s - $(PERIOD_STAMP) || echo $(CORE_PERIOD) > $(PERIOD_STAMP)))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(TOP)_func.sdc

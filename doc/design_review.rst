@@ -239,12 +239,13 @@ S-5     Release 1.1 was described as signed off       Minor     The README state
         while a project bound stood in the pending              PASS by the sign-off command, with one
         list.                                                   listed miss of the project's own clock
                                                                 bound.
-S-6     The ECO revision's worst path, +0.313 ns at   Minor     Its endpoints below +1.01 ns are listed The ECO revision's 90 MHz
-        12.12 ns, becomes -0.70 ns at 11.11 ns, and             from its own run at 11.11 ns. They are  sign-off run and the timing
-        a path made by the clamp cannot be fixed by             the base's classes, and no clamp path   record of the grade, section
-        the base's RTL.                                         lies below +1.01 ns, so the ECO stage   1
-                                                                repairs at 11.11 ns and must close at
-                                                                both periods.
+S-6     The ECO revision's worst path, +0.313 ns at   Minor     The ECO revision's endpoints below      The ECO revision's 90 MHz
+        12.12 ns, becomes -0.70 ns at 11.11 ns, and             +1.01 ns are listed from its own run    sign-off run and the timing
+        a path made by the clamp cannot be fixed by             at 11.11 ns. They are the base's        record of the grade, section
+        the base's RTL.                                         classes, and no clamp path lies below   1
+                                                                +1.01 ns, so the ECO stage repairs at
+                                                                11.11 ns and must close at both
+                                                                periods.
 V-1     The link needs +0.3 ns at 11.11 ns, so its    Minor     The ceiling is given as 9.9 ns plus     The 90 MHz sign-off runs and
         feedthrough may take 0.91 ns, which would               the achieved feedthrough delay, and     the link's path in
         open 92.5 MHz, against the plan's "about                the record states both. The +0.3 ns     ``make worst-paths``

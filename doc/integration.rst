@@ -213,20 +213,24 @@ block's own drop from its feed points at the typical corner (1.80 V), with the
 workload's activity and 5 mW added to each SRAM. The budget is split as
 follows.
 
-==========  ==================  ===============  ============================
-Revision    Power (workload)    Block's drop     Chip, supply to feed points
-==========  ==================  ===============  ============================
-Base        68.8 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
-ECO         68.8 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
-==========  ==================  ===============  ============================
+=====================  ==================  ===============  ============================
+Revision and grade     Power (workload)    Block's drop     Chip, supply to feed points
+=====================  ==================  ===============  ============================
+Base, 82.5 MHz         69.3 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
+Base, 90 MHz           71.8 mW             0.24% (4.4 mV)   2.76% (49.6 mV)
+ECO, 82.5 MHz          69.3 mW             0.24% (4.3 mV)   2.76% (49.7 mV)
+ECO, 90 MHz            71.8 mW             0.24% (4.4 mV)   2.76% (49.6 mV)
+=====================  ==================  ===============  ============================
 
 The figures come from the whole sign-off runs on the layouts of release
-1.1 (runs signoff-8 and signoff-eco-3), which differ by less than 0.1 mW
-and 0.01 mV. In both the larger drop is on VPWR, and VGND reads 0.24%
-(4.3 mV), both at the first survivor bank. Release 1.0 drew 98.8 mW with a
-drop of 0.33% (5.9 mV), before its clocks were gated. The figures are estimates, because each SRAM counts with its
+1.2 (runs signoff-10, grade90-1, signoff-eco-5 and grade90-eco-1), at the
+workload's activity at each grade's period. In every run the larger drop
+is on VPWR, at the first survivor bank, and VGND reads 0.01 points less.
+Release 1.1 drew 68.8 mW at 82.5 MHz with the same drop, and release 1.0
+drew 98.8 mW with a drop of 0.33% (5.9 mV), before its clocks were gated.
+The figures are estimates, because each SRAM counts with its
 Liberty power plus the added 5 mW, and glitch power is left out. The
-block draws about 38 mA from each rail at that power. No drop was computed
+block draws about 39 mA from each rail at 82.5 MHz and 40 mA at 90 MHz. No drop was computed
 with fewer feed points than those listed.
 
 ============================
@@ -240,12 +244,16 @@ Sign-off times two modes, each at the slow, typical and fast corners. The
 clocks are asynchronous to each other in both, with 0.3 ns of setup and
 50 ps of hold uncertainty. Their periods are listed below.
 
-============  ==========  ==========
-Clock         ``func``    ``shift``
-============  ==========  ==========
-``clk``       12.12 ns    40 ns
-``ring_clk``  100 ns      40 ns
-============  ==========  ==========
+============  =====================  ==========
+Clock         ``func``               ``shift``
+============  =====================  ==========
+``clk``       12.12 ns or 11.11 ns   40 ns
+``ring_clk``  100 ns                 40 ns
+============  =====================  ==========
+
+The block comes in two speed grades, 82.5 MHz and 90 MHz, and each layout
+is signed off at both. The functional constraints take the grade's core
+period from ``CORE_PERIOD`` and are otherwise the same for both grades.
 
 The constraints take every input as driven by ``sky130_fd_sc_hd__buf_2`` and
 every output as loaded with 20 fF, and limit every transition to 0.75 ns.
@@ -313,17 +321,21 @@ Soft-bit stream       ``soft_ready``                    ``soft_valid``,     ``cl
                                                         ``soft_last``,
                                                         ``soft_data``
 Configuration ring    ``ring_en``, ``ring_in``          ``ring_out``        ``ring_clk``  45 ns     18 ns
-Test on ``clk``       ``scan_en``, ``test_mode``,       ``scan_out[7:0]``   ``clk``       5.454 ns  18 ns
+Test on ``clk``       ``scan_en``, ``test_mode``,       ``scan_out[7:0]``   ``clk``       45% of T  18 ns
                       ``scan_in[7:0]``
 Test on ``ring_clk``  ``scan_in[8]``                    ``scan_out[8]``     ``ring_clk``  45 ns     18 ns
 ====================  ================================  ==================  ============  ========  =======
 
 ``rst_n``, ``ring_rst_n`` and ``ring_hold`` are asynchronous and have no
 budget. The wire from each of them to its first register is bounded at one
-core period (12.12 ns in ``func``, 40 ns in ``shift``), without a hold check.
+core period (12.12 or 11.11 ns in ``func``, 40 ns in ``shift``), without a
+hold check. T is the grade's core period, so the test budgets on ``clk``
+are 5.454 ns at 82.5 MHz and 5.0 ns at 90 MHz.
 
 ``chan_ready`` depends on ``chan_first`` through logic, which leaves
-2.22 ns for that path inside the block. The channelizer must not drive
+2.22 ns for that path inside the block at 82.5 MHz and 1.21 ns at 90 MHz.
+The two pins stand side by side under the notch with the feedthrough's
+cells between them. The channelizer must not drive
 ``chan_first`` from ``chan_ready`` through logic, or the two form a loop.
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0, and in
 ``shift`` both at 1. No other combination is timed.
@@ -507,12 +519,13 @@ Liberty     ``sova_CORNER.lib``          One timing view at each of ss_100C_1v60
 Netlist     ``sova.v``, ``sova_pg.v``    Verilog without and with supply pins
 SPEF        ``sova_CORNER.spef``         Parasitics at each corner, extracted with the
                                          kit's maximum, nominal and minimum rules
-SDC         ``sova_func.sdc``,           One stand-alone file for each mode (section 6.2)
+SDC         ``sova_func_82p5mhz.sdc``,   One stand-alone file for each mode and, in
+            ``sova_func_90mhz.sdc``,     ``func``, for each speed grade (section 6.2)
             ``sova_shift.sdc``
 Manifest    ``manifest.tsv``             Every file with its size and SHA-256 checksum,
                                          the revision, the commit and whether the tree
                                          was clean
 ==========  ===========================  ==================================================
 
-Each folder holds 14 view files and the manifest. The chain record of each
+Each folder holds 15 view files and the manifest. The chain record of each
 revision stays in the build folder of its layout (section 8).

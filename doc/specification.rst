@@ -14,8 +14,8 @@ Pascoite-SOVA Block Specification
 
 Pascoite-SOVA (block ``sova``) is the soft-output Viterbi equalizer for GMSK
 bursts of a spaceborne AIS and VDES receiver. It is one flat sky130hd block
-clocked at 82.5 MHz, with about 25,300 standard cells and eight SRAM
-macros. The block takes 16-bit I/Q samples from the channelizer,
+clocked at 82.5 MHz or, in the faster speed grade of release 1.2, at
+90 MHz, with about 25,300 standard cells and eight SRAM macros. The block takes 16-bit I/Q samples from the channelizer,
 decimates them by 8 to two samples per symbol, stores each detected burst and
 searches it over up to eight Doppler and timing hypotheses. The soft bits of
 the best hypothesis leave on a 16-bit stream behind a header beat that names
@@ -574,6 +574,9 @@ Clock         ``func``         ``shift``         Uncertainty (setup, hold)
 ``ring_clk``  100 ns           40 ns             0.3 ns, 50 ps
 ============  ===============  ================  ==========================
 
+The 90 MHz grade runs ``clk`` at 11.11 ns in ``func`` and keeps everything
+else in this table (section 10).
+
 The external delays at the ports are listed below. The channelizer abuts the
 block, which sets its short budget.
 
@@ -587,8 +590,8 @@ Every port           45% of 40 ns                     ``shift``
 ===================  ===============================  ==================
 
 ``chan_ready`` depends on ``chan_first`` through logic only. That path has
-12.12 - 4.8 - 4.8 - 0.3 = 2.22 ns inside the block, so it must be kept short
-and placed under the channelizer pins.
+12.12 - 4.8 - 4.8 - 0.3 = 2.22 ns inside the block (1.21 ns at 90 MHz), so
+it must be kept short and placed under the channelizer pins.
 
 6.2 Clock-domain crossings
 --------------------------
@@ -651,7 +654,7 @@ The two modes are set by the test pins as follows.
 ==========  ============  ==============  =====================================
 Mode        ``scan_en``   ``test_mode``   Use
 ==========  ============  ==============  =====================================
-``func``    0             0               Operation at 82.5 MHz and 10 MHz
+``func``    0             0               Operation at 82.5 or 90 MHz and 10 MHz
 ``shift``   1             1               Scan shift at 25 MHz on both clocks
 ==========  ============  ==============  =====================================
 
@@ -895,32 +898,39 @@ The throughput figure and its spans are given in section 4.3, the outline
 and the utilization on the L in section 7.1, and the clamp's delay in
 section 8.2. The other figures are listed below against their targets.
 
-The figures are those of release 1.1, measured by the whole sign-off runs
-of both revisions (runs signoff-8 and signoff-eco-3, and again in the
-release runs signoff-9 and signoff-eco-4), with release 1.0's beside them
-where the clock gating moved them. Paths through the SRAMs rest on
-typical-only timing views, so their slack at the slow and fast corners is
-an estimate. Power and IR drop are estimates for the same reason, because
-the SRAM power is only what their Liberty views state plus the 5 mW that
-sign-off adds to each macro, and those views charge every clock edge
-whatever the select does.
+The figures are those of release 1.2, measured by the whole sign-off runs
+of both revisions at both grades (runs signoff-10, grade90-1,
+signoff-eco-5 and grade90-eco-1, and again in the release runs), with
+release 1.1's beside them where the grade moved them. Paths through the
+SRAMs rest on typical-only timing views, so their slack at the slow and
+fast corners is an estimate. Power and IR drop are estimates for the same
+reason, because the SRAM power is only what their Liberty views state
+plus the 5 mW that sign-off adds to each macro, and those views charge
+every clock edge whatever the select does. One layout of each revision
+serves both grades, so the figures that do not depend on the period are
+given once.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      Target or plan          Base                    ECO revision
 ==========================================  ======================  ======================  ======================
-Standard cells, flat netlist                about 25,300 planned,   25,494 (buffers and     26,185 (patched
-                                            ceiling 51,000          ties aside)             netlist)
+Standard cells, flat netlist                about 25,300 planned,   27,209 (buffers and     26,266 (patched
+                                            ceiling 51,000          ties aside; 1.1:        netlist)
+                                                                    25,494)
 Registers                                                           3,919                   3,923
-Standard cell area, final layout                                    0.307 mm2               0.309 mm2
-Worst setup slack, ``func``, ss             0 ns or more            +0.331 ns               +0.313 ns
-Worst hold slack, ff                        0 ns or more            +0.128 ns               +0.128 ns
-Worst setup slack, ``shift``, ss            0 ns or more            +2.237 ns               +2.237 ns
-``clk`` mean latency at its sinks, ss                               2.995 ns                2.996 ns
-Gated less free latency of ``clk``, ss      0.05 ns or less         +0.075 ns (open)        +0.075 ns (open)
-Static IR drop, worst rail                  3% or less              0.24% (estimate)        0.24% (estimate)
-Power, workload run, ``func``, tt           75 mW or less           68.8 mW (1.0: 98.8)     68.8 mW (1.0: 98.8)
-SRAM views in it (estimate)                                         6.6 mW (1.0: 30.9)      6.6 mW (1.0: 30.9)
-Standard cells in it                        25.0 mW or less         22.2 mW (1.0: 27.9)     22.3 mW (1.0: 27.9)
+Standard cell area, final layout                                    0.316 mm2               0.318 mm2
+Worst setup slack, ``func``, ss, 12.12 ns   0 ns or more            +1.386 ns, 1.1 +0.331    +1.386 ns, 1.1 +0.313
+Worst setup slack, ``func``, ss, 11.11 ns   0 ns or more            +0.376 ns               +0.376 ns
+Worst hold slack, ff                        0 ns or more            +0.138 ns               +0.138 ns
+Worst setup slack, ``shift``, ss            0 ns or more            +2.938 ns               +2.938 ns
+``chan_first`` to ``chan_ready``, 11.11 ns  +0.3 ns or more         +0.448 ns               +0.448 ns
+``clk`` mean latency at its sinks, ss                               2.935 ns                2.935 ns
+Gated less free latency of ``clk``, ss      0.05 ns or less         -0.015 ns               -0.015 ns
+Static IR drop, worst rail, 90 MHz          3% or less              0.24% (estimate)        0.24% (estimate)
+Power, workload run, ``func``, tt, 82.5     75 mW or less           69.3 mW (1.1: 68.8)     69.3 mW (1.1: 68.8)
+Standard cells in it                        25.0 mW or less         22.7 mW (1.1: 22.2)     22.8 mW (1.1: 22.3)
+Power, workload run, ``func``, tt, 90       78.2 mW or less         71.8 mW                 71.8 mW
+Standard cells in it                        27.3 mW or less         24.7 mW                 24.7 mW
+SRAM views at 82.5 and 90 MHz (estimate)                            6.6 and 7.1 mW          6.6 and 7.1 mW
 DRC violations                              0                       0                       0
 LVS                                         clean                   clean                   clean
 ECO cells added or moved                    300 or fewer                                    200 added, 0 moved

@@ -327,39 +327,46 @@ and chain record are written to ``build/sova/eco/final``.
 7.2 Result
 ----------
 
-The figures of the delivered revision, on the base of release 1.1, are
+The figures of the delivered revision, on the base of release 1.2, are
 listed below. The cell counts come from sign-off's frozen check and the
 stage's change list (``build/sova/eco/layout/changes.tsv``), the paths
 from ``make worst-paths`` at ss in ``func`` on each revision's sign-off
-parasitics (runs signoff-8 and signoff-eco-3). Release 1.0's figures are
-given beside them.
+parasitics (runs signoff-10 and signoff-eco-5), at 12.12 ns unless the
+row gives 11.11 ns. Release 1.1's figures are given beside them.
 
 ================================================  ==========  ==========  ==========
-Figure                                            Base        Revision    1.0
+Figure                                            Base        Revision    1.1
 ================================================  ==========  ==========  ==========
 Cells added                                                   200         200
 Cells moved, removed or resized                               0           0
-Fill cells removed under new cells, put back                  273, 193    289, 226
-Clock nets held as routed in the base                         622 of 623  none held
-Nets rerouted (sign-off's count)                              272         291
-Worst slack, delta registers to rows              3.207 ns    1.851 ns    2.243 ns
-Worst slack, ring fields into the core            20.311 ns   12.567 ns   13.292 ns
-Worst setup slack, all paths                      0.331 ns    0.313 ns    0.552 ns
-Worst hold slack, all paths (ff)                  0.128 ns    0.128 ns    0.139 ns
+Fill cells removed under new cells, put back                  300, 219    273, 193
+Clock nets held as routed in the base                         640 of 641  622 of 623
+Nets rerouted (sign-off's count)                              290         272
+Worst slack, delta registers to rows              3.302 ns    1.745 ns    1.851 ns
+Same at 11.11 ns                                  2.292 ns    0.735 ns    0.841 ns
+Worst slack, ring fields into the core            20.089 ns   13.036 ns   12.567 ns
+Worst setup slack, all paths                      1.386 ns    1.386 ns    0.313 ns
+Same at 11.11 ns                                  0.376 ns    0.376 ns    -0.697 ns
+Worst hold slack, all paths (ff)                  0.138 ns    0.138 ns    0.128 ns
 ================================================  ==========  ==========  ==========
 
-The clamp costs 1.36 ns on the delta-to-row paths, which kept 3.21 ns in
+The clamp costs 1.56 ns on the delta-to-row paths, which kept 3.30 ns in
 the base. The 200 cells are the four flops and their muxes, eight ceiling
-buffers and 8 x 23 clamp cells. On the 1.1 base a repair buffer stands
-between ``chain[187]`` and its load multiplexer, which the stage follows.
+buffers and 8 x 23 clamp cells. The cells that drive a clamped bit take
+the quadruple drive: they drive the delta's readers in place of its
+register, and with the double drive one of them reached 0.90 ns of slew
+at ss on the 1.2 base, over the 0.75 ns limit. The stage repairs at the
+faster grade's period, 11.11 ns, and the revision closes at both grades.
 The runs that led here, with what failed on the way, are recorded in
-``runs/eco_layout.rst`` and ``runs/power_1_1.rst``.
+``runs/eco_layout.rst``, ``runs/power_1_1.rst`` and
+``runs/grade_90mhz.rst``.
 
 7.3 Sign-off
 ------------
 
-``signoff/sova_eco.toml`` includes the base's locked limits and judges the
-revision's own files: the patched copy's sources through
+``signoff/sova_eco.toml`` includes the base's locked limits and
+``signoff/sova_eco_90mhz.toml`` the locked limits of the 90 MHz grade. Both
+judge the revision's own files: the patched copy's sources through
 ``build/sova/eco/design.json``, the patched RTL's netlist as the netlist
 that the final one is compared with, and the revision's DEF and GDS. Its
 ``[frozen]`` table starts from the base's final DEF and keeps clock tree,
@@ -402,9 +409,9 @@ check fails unless both sets agree in each revision, and also on a clock net
 that appears or disappears and on a DEF that it cannot read. Wires are
 compared as sets of segments and vias, each with its layer, taper rule and
 mask, together with the net's non-default rule and the definitions of its
-rule and vias. On the base of release 1.1 it compares 623 clock nets, and
-622 of them keep all 11,935 wire segments and 12,313 vias of the base
-(run signoff-eco-3).
+rule and vias. On the base of release 1.2 it compares 641 clock nets, and
+640 of them keep all their wire segments and vias of the base (11,946
+segments and 12,571 vias in the base; run signoff-eco-5).
 
 For this check, ``make eco-checks-negative`` moves one clock wire segment
 by a site, draws a rule wire as taper, takes a net's rule away, removes a

@@ -43,6 +43,18 @@ clock slew limit in shift mode. Runs 33 and 34 are ``make signoff`` and
 ``signoff run --release`` of both configurations in a fresh clone of
 release 1.1's commit.
 
+Runs 35 to 46 belong to release 1.2, the 90 MHz grade
+(``grade_90mhz.rst``). Runs 35 and 36 timed the layouts of release 1.1 at
+11.11 ns with sign-off's timing checks alone. Runs 37 to 40 are layouts
+built for 11.11 ns, judged by sign-off's timing checks at both periods;
+runs 38 and 39 were made on working trees that led to the commit shown.
+Their WNS is the one at 11.11 ns. Run 41 is the first ECO stage on the
+new base, which failed sign-off's slew check. Runs 42 to 45 are the
+whole sign-off runs of the four configurations that renewed
+``runs/signoff.csv``, with WNS at the configuration's own period, and
+run 46 is ``make signoff`` and ``signoff run --release`` of all four in a
+fresh clone of the release commit.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -88,6 +100,17 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 32   free-delay       9c5845c  GDS, clocks FAIL    +0.876    0         +0.129     not read  not read  not read    power_1_1.rst
 33   signoff-9        5fe03b9  release PASS        +0.331    0         +0.128     not read  0 (35)    307,178     release_1_1.rst
 34   signoff-eco-4    5fe03b9  release PASS        +0.313    0         +0.128     not read  0 (35)    308,820     release_1_1.rst
+35   t90-base-1.1     5fe03b9  timing FAIL         -0.679    -46.78    +0.128     not read  not read  not read    grade_90mhz.rst
+36   t90-eco-1.1      5fe03b9  timing FAIL         -0.697    -47.18    +0.128     not read  not read  not read    grade_90mhz.rst
+37   a1               61e6680  GDS, slew FAIL      +0.145    0         +0.123     not read  not read  not read    grade_90mhz.rst
+38   a2               f8b1055  GDS, clocks FAIL    +0.291    0         +0.119     not read  not read  not read    grade_90mhz.rst
+39   a3               f8b1055  GDS, timing PASS    +0.291    0         +0.135     not read  not read  not read    grade_90mhz.rst
+40   a4               f8b1055  GDS, timing PASS    +0.376    0         +0.138     1         not read  not read    grade_90mhz.rst
+41   eco-a4           f8b1055  ECO, slew FAIL      +0.376    0         +0.138     not read  not read  not read    grade_90mhz.rst
+42   signoff-10       515d543  GDS, sign-off PASS  +1.386    0         +0.138     1         0 (35)    315,626     grade_90mhz.rst
+43   grade90-1        515d543  GDS, sign-off PASS  +0.376    0         +0.138     1         0 (35)    315,626     grade_90mhz.rst
+44   signoff-eco-5    515d543  ECO, sign-off PASS  +1.386    0         +0.138     not read  0 (35)    317,498     grade_90mhz.rst
+45   grade90-eco-1    515d543  ECO, sign-off PASS  +0.376    0         +0.138     not read  0 (35)    317,498     grade_90mhz.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items

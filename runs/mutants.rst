@@ -351,3 +351,28 @@ comparison. The ECO flow regenerates only the cases of
 The run script was seen to fail on the changed RTL where a pass is
 required, on the unchanged RTL where a failure is required, on a missing
 case folder and on a patch that does not apply.
+
+6 Release 1.2
+=============
+
+The restructured differential products of release 1.2 moved the draw
+again. The sign-off runs of release 1.2 catch 27 of 30 over all modules
+and 18 of 20 of the control logic, at both grades (runs signoff-10 and
+signoff-90-1 of the base). Mutant 31 of the 1.1 draw is no longer drawn.
+The survivors are listed below; each is a mutant of an earlier draw and
+keeps its answer.
+
+======  =======  ====================================================  ==================================
+Mutant  Draw     Change                                                Answer
+======  =======  ====================================================  ==================================
+10      all      ``soft_stream.sv`` line 68, as mutant 10 of 1.1       ``stream_busy_while_offered``
+19      all      The survivor bank 0 read gate's enable stuck at 1,    ``idle_edge_blocked``
+                 as mutant 19 of 1.1
+28      all      ``soft_stream.sv`` line 85, as mutant 27 of 1.1       ``symbols_odd_held``
+97      control  ``hypothesis_control.sv`` line 218, as 97 of 1.1      ``survivor_rule_three_untraced``
+102     control  ``survivor_store.sv`` line 40, as 102 of 1.1          ``survivor_write_off_in_reset``
+======  =======  ====================================================  ==================================
+
+The check set aside without proof five mutants that change only a macro's
+idle pins (11 and 18 over all modules, 91, 105 and 107 of the control
+draw), as in release 1.1.

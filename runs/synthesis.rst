@@ -106,3 +106,38 @@ soft_store                   64         24       2
 glue and synchronizers       87          6       0
 Total                    25,145      3,919       8
 =======================  ======  =========  ======
+
+5 Release 1.2
+=============
+
+Release 1.2 is synthesized for 11.11 ns, the period of its faster grade,
+which the layout is built for. The first-symbol select of the differential
+products moves after the products and no register is added or removed.
+The synthesis that keeps every module gives 25,790 cells and 3,919
+registers, against 25,145 and 3,919 at 12.12 ns in release 1.1: the
+front-end units take faster, larger adder trees. The flat netlist has
+27,228 cells, and sign-off counts 27,209 without buffers and ties (run
+signoff-10), against 25,494 in release 1.1. The reliability depth stays
+at 28. The count by unit is below.
+
+=======================  ======  =========  ======
+Unit                      Cells  Registers   SRAMs
+=======================  ======  =========  ======
+reliability_update        7,185      1,400       0
+derotator                 3,936        138       0
+cic_decimator             3,154        582       0
+branch_metric             3,000        193       0
+acs_array                 1,987        139       0
+timing_interpolator       1,468        206       0
+matched_filter            1,382        179       0
+nco                         828        112       0
+hypothesis_control          737        143       0
+traceback                   592        236       0
+config_ring                 579        191       0
+sample_ring                 469        225       4
+survivor_store              164         89       2
+soft_stream                 156         56       0
+soft_store                   58         24       2
+glue and synchronizers       95          6       0
+Total                    25,790      3,919       8
+=======================  ======  =========  ======
