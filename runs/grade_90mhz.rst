@@ -282,6 +282,17 @@ front-equivalence`` proves equal to the 1.2 unit in every cycle, and
 passes in 32.6 s, with its wrong-window run failing in 13.0 s (commit
 dd09236). Every other project check of both revisions passed.
 
+The negative runs of the project's report checks were made on the
+layouts of runs signoff-10 and signoff-eco-5. ``make reports-negative``
+rejected all nine bad inputs, among them the new check that every leaf
+delay buffer clocks free registers alone, pointed at the tree's own leaf
+buffers (``FAIL: clkbuf_leaf_0_clk clocks u_trellis_gate.u_cell, which is
+no free register``). ``make views-negative`` rejected its four bad
+constraint files against the 90 MHz hand-off SDC, and ``make
+eco-checks-negative`` passed its 25 items. ``make views`` wrote both
+revisions' views, with a functional SDC for each grade (clk at 12.12 and
+11.11 ns), and every SDC check passed (12 minutes).
+
 Left unchecked or with reservations:
 
 - The reserve for the clamp on the path through the exit value was not

@@ -43,7 +43,7 @@ clock slew limit in shift mode. Runs 33 and 34 are ``make signoff`` and
 ``signoff run --release`` of both configurations in a fresh clone of
 release 1.1's commit.
 
-Runs 35 to 46 belong to release 1.2, the 90 MHz grade
+Runs 35 to 49 belong to release 1.2, the 90 MHz grade
 (``grade_90mhz.rst``). Runs 35 and 36 timed the layouts of release 1.1 at
 11.11 ns with sign-off's timing checks alone. Runs 37 to 40 are layouts
 built for 11.11 ns, judged by sign-off's timing checks at both periods;
@@ -52,8 +52,8 @@ Their WNS is the one at 11.11 ns. Run 41 is the first ECO stage on the
 new base, which failed sign-off's slew check. Runs 42 to 45 are the
 whole sign-off runs of the four configurations that renewed
 ``runs/signoff.csv``, with WNS at the configuration's own period, and
-run 46 is ``make signoff`` and ``signoff run --release`` of all four in a
-fresh clone of the release commit.
+runs 46 to 49 are ``make signoff`` and ``signoff run --release`` of all
+four in a fresh clone of the release commit.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -111,19 +111,24 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 43   grade90-1        515d543  GDS, sign-off PASS  +0.376    0         +0.138     1         0 (35)    315,626     grade_90mhz.rst
 44   signoff-eco-5    515d543  ECO, sign-off PASS  +1.386    0         +0.138     not read  0 (35)    317,498     grade_90mhz.rst
 45   grade90-eco-1    515d543  ECO, sign-off PASS  +0.376    0         +0.138     not read  0 (35)    317,498     grade_90mhz.rst
+46   signoff-11       4f11921  release PASS        +1.386    0         +0.138     1         0 (35)    315,626     release_1_2.rst
+47   grade90-2        4f11921  release PASS        +0.376    0         +0.138     1         0 (35)    315,626     release_1_2.rst
+48   signoff-eco-6    4f11921  release PASS        +1.386    0         +0.138     not read  0 (35)    317,498     release_1_2.rst
+49   grade90-eco-2    4f11921  release PASS        +0.376    0         +0.138     not read  0 (35)    317,498     release_1_2.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
-Release 1.1 was signed off in runs signoff-9 and signoff-eco-4
-(``release_1_1.rst``). One project check fails in both revisions: the
-clock plan's bound on the gated registers' mean latency against the free
-ones (+0.075 ns at ss against 0.05 ns), which stands in
-``signoff/pending`` after three attempts (``power_1_1.rst``). Every other
-own check passed. The figures of both revisions stand in
-``runs/signoff.csv``. Release 1.0 was signed off in runs signoff-7 and
-signoff-eco-2 (``release_1_0.rst``).
+Release 1.2 was signed off in runs signoff-11, grade90-2, signoff-eco-6
+and grade90-eco-2 (``release_1_2.rst``): both revisions at both grades,
+with every project check passed and ``signoff/pending`` empty. The clock
+plan's bound on the gated registers' mean latency, which release 1.1
+missed, holds (-0.015 ns at ss), after a fourth approach
+(``grade_90mhz.rst``, section 2). The figures of all four configurations
+stand in ``runs/signoff.csv``. Release 1.1 was signed off in runs
+signoff-9 and signoff-eco-4 (``release_1_1.rst``) and release 1.0 in runs
+signoff-7 and signoff-eco-2 (``release_1_0.rst``).
 
 The mutant survivors and their answers are in mutants.rst, and the cell
 counts by unit with the choice of reliability depth in synthesis.rst.

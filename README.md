@@ -23,15 +23,15 @@ bounding box is left to the channelizer.
 
 ## Targets and results
 
-This is release 1.2: release 1.1 with a faster
+This is release 1.2, commit 4f11921: release 1.1 with a faster
 speed grade. Each revision is laid out once, and that one layout is
 signed off at 12.12 ns (82.5 MHz, every target of release 1.1) and at
 11.11 ns (90 MHz). Function, ports and every cycle are those of release
 1.0, so a burst still takes 2,353 cycles and throughput in time rises by
-9% at 90 MHz. Every figure below comes from the whole sign-off runs of
-the four configurations (`runs/grade_90mhz.rst`): runs signoff-10 (base,
-82.5 MHz), grade90-1 (base, 90 MHz), signoff-eco-5 (ECO, 82.5 MHz) and
-grade90-eco-1 (ECO, 90 MHz), unless the row names another source. Paths into and out
+9% at 90 MHz. Every figure below comes from the runs made on that commit
+in a fresh clone (`runs/release_1_2.rst`): runs signoff-11 (base, 82.5
+MHz), grade90-2 (base, 90 MHz), signoff-eco-6 (ECO, 82.5 MHz) and
+grade90-eco-2 (ECO, 90 MHz), unless the row names another source. Paths into and out
 of the SRAMs rest on their typical-only timing views with a 10% derate,
 so those parts of the slack, and the SRAM share of power and IR drop,
 are estimates.
@@ -52,6 +52,7 @@ are estimates.
 | Static IR drop per rail | at most 3% | 0.24% | 0.24% | 0.24% | 0.24% |
 | Signal layers | met1 to met4, met5 power only | met | met | met | met |
 | Outline | L, die area at most 6,961,405 um2 | 6,961,404 um2 (2972.52 um x 2341.92 um) | same | same, frozen | same |
+| Utilization on the L core at first placement | 44% | 44.89% (floorplan check) | same layout | not placed again | same layout |
 | SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | same | same | same |
 | Cells | about 25,300 planned, at most 51,000 | 27,209 cells, buffers and ties aside | same layout | 26,266 cells; the layout adds 200 to the base | same layout |
 | ECO size | at most 300 cells added or moved | | | 200 added, 0 moved | same layout |
@@ -68,16 +69,20 @@ standard cells.
 
 ## Status
 
-In the working tree that led to the release commit, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the base to GDS and the ECO revision on
-the base's routed database, and all four sign-off configurations ended
-with SIGNOFF PASS (29, 29, 30 and 30 checks passed; runs signoff-10,
-grade90-1, signoff-eco-5 and grade90-eco-1). Every project check of both
-revisions passed but the front window proof, which had no answer within
-its limit on the restructured unit and now takes the 1.1 unit that `make
-front-equivalence` proves equal to it (`runs/grade_90mhz.rst`, section
-6). The clock plan's bound on gated against free latency, which release
-1.1 missed, now holds, and `signoff/pending` is empty.
+Release 1.2 is commit 4f11921. In a fresh clone of it, `make signoff`
+rebuilt the base to GDS and the ECO revision on the base's routed
+database, and all four sign-off configurations ended with SIGNOFF PASS
+(29, 29, 30 and 30 checks passed; the lock check had no locked copy
+beside the fresh clone and passed in the working-tree runs signoff-10,
+grade90-1, signoff-eco-5 and grade90-eco-1, which renewed
+`runs/signoff.csv`). Every project check of both revisions passed, and
+`make signoff` ended with status 0. `signoff run --release` then passed
+on all four configurations, and `make views` built the hand-off views of
+both revisions with a functional SDC for each grade
+(`runs/release_1_2.rst`). The layouts are byte for byte those of the
+working-tree runs. Later commits change only documents and records.
+`signoff/pending` is empty: the clock plan's bound on gated against free
+latency, which release 1.1 missed, holds at -0.015 ns.
 
 Release 1.1 (commit 5fe03b9) is SIGNOFF PASS by the sign-off command in
 both revisions (runs signoff-9 and signoff-eco-4), with one listed miss
@@ -217,3 +222,4 @@ synthesis, layout, simulation and equivalence programs named in
 - `runs/index.rst`: the runs table and a record of each run that decided something
 - `runs/power_1_1.rst`: the power of release 1.0 and 1.1 by unit and class, the bank duty and the gates
 - `runs/grade_90mhz.rst`: the timing record of the 90 MHz grade
+- `runs/release_1_2.rst`: the release runs of 1.2, with excerpts of the sign-off reports
