@@ -218,8 +218,10 @@ S-1     A layout at 24.0 mW of standard-cell power    Serious   Each grade's con
                                                                 period.
 S-2     ``soft_ready`` keeps +0.03 ns at 11.11 ns on  Serious   The layout is built for 11.11 ns, the   The 90 MHz sign-off runs and
         the 1.1 layout, and a tree that reaches                 stream's pin buffers and pin nets are   ``make worst-paths``, class
-        ``read_step`` 30 ps earlier fails it.                   held, and synthesis at 11.11 ns builds  ``soft_ready in``, at both
-                                                                the path in 8 cells where 1.1 had 17.   periods
+        ``read_step`` 30 ps earlier fails it.                   held. After synthesis at 11.11 ns the   ``soft_ready in``, at both
+                                                                pin's worst path has 8 cells (to        periods
+                                                                ``soft_valid``, +1.205 ns), where
+                                                                1.1's had 17 (to ``read_step[8]``).
                                                                 The RTL's logic from the pin is two
                                                                 gates into the register enables and
                                                                 was not rewritten. Every port path
