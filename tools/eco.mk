@@ -53,3 +53,10 @@ define prove_revision
 		|| { tail -20 $(4)/equiv.log; exit 1; }
 	grep -m1 'Verdict' $(4)/equiv.log
 endef
+
+# $(call synthesize_clamp_spares,FOLDER): the clamp of one state on the
+# general spare types alone, from which the spare mix is derived.
+synthesize_clamp_spares = mkdir -p $(1) && barred=$$(python3 eco/spare_mix.py barred --lib $(SLOW_LIB)) \
+	&& $(SYNTHESIS_TOOL) --top metric_clamp --lib $(SLOW_LIB) --lef $(TECH_LEF) \
+	--sdc eco/metric_clamp.sdc --same-polarity --threads 4 $$(printf -- '--dont-use %s ' $$barred) \
+	-o $(1)/metric_clamp.v eco/metric_clamp.sv > $(1)/synth.log 2>&1
