@@ -66,7 +66,7 @@ export MACRO_PLACE_HALO = 10 10
 # ======================================================================
 
 export PRE_IO_PLACEMENT_TCL  = $(PROJECT)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT)/flow/pre_detail_place.tcl
 # At 0.60 the trellis logic packed against the south-west corner of the
 # first survivor bank, and global routing overflowed there by 21 tracks.
@@ -100,7 +100,7 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets
 
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/post_detail_route.tcl
 

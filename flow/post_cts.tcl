@@ -6,6 +6,7 @@
 # Port delays count from the mean arrival of the built tree, which the
 # constraints measure only once this is set.
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] spare_clocks.tcl]
 read_sdc $::env(SOVA_SDC_FILE)
 
 # A gate that clocks an SRAM port alone hangs from a leaf buffer, so its

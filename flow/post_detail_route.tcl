@@ -76,3 +76,7 @@ if {[llength $flagged] > 0} {
   error "SRAM inputs still break the antenna rule: $flagged"
 }
 puts "SRAM antenna rounds: $round"
+
+# The spares' open pins were kept free of met1 for the route only.
+source [file join [file dirname [info script]] spare_access.tcl]
+spare_access_clear

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# spare_access.tcl
+# Routing blockages over the open pins of spares
+# ----------------------------------------------------------------------
+
+# A metal-only ECO reaches a spare's output through a new contact on its
+# li1 pin. The router would run met1 over pins that no net uses, so each
+# open pin of a spare (outputs, diode pins) keeps met1 off it, 0.2 um
+# around, for the base's route. The blockages go again once the route is
+# done, so that the final layout has none.
+proc spare_access_boxes {} {
+  set block  [ord::get_db_block]
+  set margin [expr {round(0.2 * [$block getDefUnits])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(reliability|coarse|ring)\d+_\d+$} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm getNet] eq "NULL"} {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The spares are fixed from here on, so that the legalization after each
+# repair keeps them under their blockages.
+proc spare_access_block_pins {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer met1]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set boxes [spare_access_boxes]
+  foreach box $boxes {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+  puts "Spare access: [llength $boxes] open spare pins kept free of met1"
+}
+
+proc spare_access_clear {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer met1]
+  set wanted [dict create]
+  foreach box [spare_access_boxes] {
+    dict set wanted $box 1
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [dict exists $wanted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [dict size $wanted]} {
+    error "spare access: $removed blockages removed of [dict size $wanted]"
+  }
+  puts "Spare access: $removed blockages removed"
+}
