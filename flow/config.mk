@@ -88,6 +88,11 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
+# The routed tree can put one gated bank's registers 0.45 ns after
+# another's where the estimate after the tree saw them level (NCO to
+# derotator, 10.85 ns of logic), so repair aims that far above zero.
+export SETUP_SLACK_MARGIN     = 0.4
+
 # One tree per clock. The trellis registers sit behind u_trellis_gate and
 # exchange data with free registers every cycle, so the gated branch is
 # balanced against the free ones. The SRAM clock pins are sinks of the

@@ -183,6 +183,51 @@ if {![llength $free_sinks] || ![llength $gated_sinks]} {
   error "clk has no free or no gated registers: [llength $free_sinks] free, [llength $gated_sinks] gated"
 }
 
+# A bank gate stands where the tree builder put a sink, often below a
+# leaf buffer, so its registers come one or two stages after the others.
+# Between two gated banks that exchange data (NCO to derotator) such a
+# late launch cost 0.45 ns at the slow corner in one build. A gate whose
+# registers lie more than 0.15 ns after the mean of all gated registers
+# moves its clock input one buffer up the tree, as long as that brings
+# its registers nearer to the mean.
+set gated_mean [mean_arrival $gated_sinks]
+set gate_hops 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [single_sram_pin $gate] ne ""} {
+    continue
+  }
+  set sinks [register_sinks [$output getNet]]
+  if {![llength $sinks]} {
+    continue
+  }
+  set clock_input [$gate findITerm CLK]
+  while {[mean_arrival $sinks] - $gated_mean > 0.15} {
+    set driver [[$clock_input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater_cell [$driver getInst]]
+        || [get_property [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0] is_inverter]} {
+      break
+    }
+    set stage [$driver getInst]
+    set lower [$clock_input getNet]
+    set upper [[$stage findITerm A] getNet]
+    set before [expr {abs([mean_arrival $sinks] - $gated_mean)}]
+    $clock_input disconnect
+    $clock_input connect $upper
+    estimate_parasitics -placement
+    if {abs([mean_arrival $sinks] - $gated_mean) >= $before} {
+      $clock_input disconnect
+      $clock_input connect $lower
+      estimate_parasitics -placement
+      break
+    }
+    incr gate_hops
+    puts [format "%s: clock input moved above %s, registers %.3f ns against gated mean %.3f ns" \
+      [$gate getName] [$stage getName] [mean_arrival $sinks] $gated_mean]
+  }
+}
+puts "Bank gates moved up the tree: $gate_hops stages"
+
 # Free leaf nets, earliest first
 set leaves {}
 foreach iterm $free_sinks {

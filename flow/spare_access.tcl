@@ -13,7 +13,7 @@ proc spare_access_boxes {} {
   set margin [expr {round(0.2 * [$block getDefUnits])}]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {![regexp {^spare_(reliability|coarse|ring)\d+_\d+$} [$inst getName]]} {
+    if {![regexp {^spare_(kit|reliability|coarse|ring)\d+_\d+$} [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

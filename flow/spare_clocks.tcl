@@ -24,7 +24,15 @@ foreach inst [$spare_clock_block getInsts] {
   if {![regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} {
     continue
   }
-  set leaf [[$inst findITerm X] getNet]
+  set leaf ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getNet]
+    }
+  }
+  if {$leaf eq "" || $leaf eq "NULL"} {
+    continue
+  }
   foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       set box [[$iterm getInst] getBBox]

@@ -9,6 +9,7 @@ set spare_kit {
   sky130_fd_sc_hd__a21oi_1        2
   sky130_fd_sc_hd__a21oi_4        1
   sky130_fd_sc_hd__a22oi_1        1
+  sky130_fd_sc_hd__buf_8          1
   sky130_fd_sc_hd__inv_1          5
   sky130_fd_sc_hd__inv_2          2
   sky130_fd_sc_hd__nand2_1        3
@@ -32,7 +33,6 @@ set spare_reliability {
   sky130_fd_sc_hd__buf_1          3
   sky130_fd_sc_hd__buf_2          3
   sky130_fd_sc_hd__buf_4          3
-  sky130_fd_sc_hd__buf_8          16
   sky130_fd_sc_hd__diode_2        16
   sky130_fd_sc_hd__dlygate4sd3_1  8
   sky130_fd_sc_hd__inv_1          3
@@ -117,6 +117,7 @@ set spare_coarse {
 # ring-type flops with their load muxes and buffers at the ring's head
 set spare_ring {
   sky130_fd_sc_hd__buf_4          8
+  sky130_fd_sc_hd__diode_2        4
   sky130_fd_sc_hd__mux2_1         8
   sky130_fd_sc_hd__sdfstp_1       8
 }

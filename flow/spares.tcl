@@ -138,13 +138,28 @@ proc deal {cells sites} {
   return $groups
 }
 
-# Each kit of the clamp takes the general spares of its share beside it.
-set extra [interleave $spare_reliability]
-set fine_cells {}
-for {set kit 0} {$kit < $spare_kit_count} {incr kit} {
-  set first [expr {$kit * [llength $extra] / $spare_kit_count}]
-  set last  [expr {($kit + 1) * [llength $extra] / $spare_kit_count - 1}]
-  lappend fine_cells {*}[expand $spare_kit] {*}[lrange $extra $first $last]
+# The clamp goes in at the registered metric difference of each state,
+# so each state's kits stand at the middle of its six delta registers,
+# where the clamp's cells drive the delta's fanout as the register did.
+# The general spares are dealt over the fine grid.
+set delta_bits 6
+set kits_per_state [expr {$spare_kit_count / 8}]
+set kit_groups {}
+for {set state 0} {$state < 8} {incr state} {
+  set points {}
+  for {set bit 0} {$bit < $delta_bits} {incr bit} {
+    set net [$spare_block findNet "u_acs_array.delta\[[expr {$state * $delta_bits + $bit}]\]"]
+    if {$net eq "NULL"} {
+      utl::error FLW 5 "spares: no delta register of state $state"
+    }
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    lappend points [list [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}]]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $delta_bits}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $delta_bits}]
+  for {set kit 0} {$kit < $kits_per_state} {incr kit} {
+    lappend kit_groups [list [list [expr {$x + 12.0 * $kit}] $y] [expand $spare_kit]]
+  }
 }
 
 set head_net  [$spare_block findNet {u_config_ring.chain[187]}]
@@ -156,7 +171,8 @@ set head_box  [$head_inst getBBox]
 set head_site [list [expr {double([$head_box xMin]) / $spare_dbu}] [expr {double([$head_box yMin]) / $spare_dbu}]]
 
 set regions [list \
-  reliability [deal $fine_cells $fine_sites] \
+  kit         $kit_groups \
+  reliability [deal [interleave $spare_reliability] $fine_sites] \
   coarse      [deal [interleave $spare_coarse] $coarse_sites] \
   ring        [list [list $head_site [expand $spare_ring]]]]
 
