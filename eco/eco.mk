@@ -107,6 +107,23 @@ eco-routed-reserve: $(FINAL_DB) $(ECO_PATH_LIBS) eco/delta_paths.tcl
 	head -12 $(ECO_TRIAL)/routed/endpoints.txt
 
 # ======================================================================
+# Spare mix
+# ======================================================================
+
+# The base's spare mix is committed as flow/spare_mix.tcl. This derives it
+# again from the clamp and fails where the two differ.
+SPARE_MIX   := flow/spare_mix.tcl
+SPARE_CLAMP := $(ECO_DIR)/spare_clamp
+
+.PHONY: spare-mix
+
+spare-mix: eco/metric_clamp.sv eco/metric_clamp.sdc eco/spare_mix.py
+	rm -rf $(SPARE_CLAMP)
+	$(call synthesize_clamp_spares,$(SPARE_CLAMP)) || { tail -20 $(SPARE_CLAMP)/synth.log; exit 1; }
+	python3 eco/spare_mix.py mix --netlist $(SPARE_CLAMP)/metric_clamp.v --out $(SPARE_CLAMP)/spare_mix.tcl
+	diff $(SPARE_MIX) $(SPARE_CLAMP)/spare_mix.tcl
+
+# ======================================================================
 # Layout ECO on the routed base
 # ======================================================================
 
@@ -118,15 +135,15 @@ ECO_DB      := $(ECO_LAYOUT)/$(TOP).odb
 
 .PHONY: eco-layout
 
-# The clamp of one state, synthesized alone from the patch's expression,
-# as a list of cells for the layout script.
-$(ECO_CLAMP)/clamp_cells.tcl: eco/metric_clamp.sv eco/metric_clamp.sdc eco/clamp_cells.py
+# The clamp of one state, synthesized alone from the patch's expression
+# on the general spare types, as a list of cells for the layout script.
+$(ECO_CLAMP)/clamp_cells.tcl: eco/metric_clamp.sv eco/metric_clamp.sdc eco/clamp_cells.py eco/spare_mix.py
 	rm -rf $(ECO_CLAMP)
-	$(call synthesize_clamp,$(ECO_CLAMP)) || { tail -20 $(ECO_CLAMP)/synth.log; exit 1; }
+	$(call synthesize_clamp_spares,$(ECO_CLAMP)) || { tail -20 $(ECO_CLAMP)/synth.log; exit 1; }
 	python3 eco/clamp_cells.py $(ECO_CLAMP)/metric_clamp.v $@
 
-# The edit, placement in free sites and incremental routing, on a copy of
-# the base's final database.
+# The edit on the base's spares and the route of the changed nets, with
+# every other wire held, on a copy of the base's final database.
 $(ECO_DB): $(FINAL_DB) $(ECO_CLAMP)/clamp_cells.tcl eco/eco_layout.tcl
 	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
 	ECO_START_DB=$(FINAL_DB) ECO_CLAMP_CELLS=$(ECO_CLAMP)/clamp_cells.tcl ECO_OUT_DB=$@.partial \
@@ -136,24 +153,11 @@ $(ECO_DB): $(FINAL_DB) $(ECO_CLAMP)/clamp_cells.tcl eco/eco_layout.tcl
 	grep '^ECO' $(ECO_LAYOUT)/eco.log
 	mv $@.partial $@
 
-# Sizing on the paths that the ECO made, timed with the slow corner's
-# extraction.
-ECO_REPAIRED_DB := $(ECO_LAYOUT)/$(TOP)_repaired.odb
-
-$(ECO_REPAIRED_DB): $(ECO_DB) eco/eco_repair.tcl $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIBS)
-	ECO_IN_DB=$(ECO_DB) ECO_OUT_DB=$@.partial ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_SDC=$(FUNC_SDC) \
-	ECO_RC_RULES=$(RC_RULES).max.calibre ECO_REPORT=$(ECO_LAYOUT)/repair.tsv \
-	ECO_DRC_REPORT=$(ECO_LAYOUT)/repair_drc.rpt \
-		$(call route_script,eco/eco_repair.tcl,$(ECO_LAYOUT)/repair.log,8) \
-		|| { grep -E 'ECO|ERROR|Error' $(ECO_LAYOUT)/repair.log | tail -20; exit 1; }
-	grep '^ECO' $(ECO_LAYOUT)/repair.log
-	mv $@.partial $@
-
 # The flow's final report and GDS merge run on the edited database as a
 # variant of the flow.
-$(ECO_RESULTS)/6_final.odb: $(ECO_REPAIRED_DB) $(FUNC_SDC)
+$(ECO_RESULTS)/6_final.odb: $(ECO_DB) $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_REPAIRED_DB) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_DB) $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FUNC_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || { tail -20 $(ECO_LAYOUT)/final.log; exit 1; }
 
@@ -171,7 +175,7 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_RESULTS)/6_final.odb
 	cp $< $@
 
 # The chain record of the revision: the base's, with the ceiling flops
-# after chain[187] in the ring clock's chain.
+# ahead of chain[187] in the ring clock's chain.
 $(ECO_FINAL)/scan_chains.tsv: $(ORFS_RESULTS)/scan_chains.tsv eco/eco_chains.py
 	mkdir -p $(@D)
 	python3 eco/eco_chains.py $< $@

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco_layout.tcl
-# Clamp ECO on the routed base database
+# Clamp ECO in metal on the spares of the routed base
 # ----------------------------------------------------------------------
 
 read_db $::env(ECO_START_DB)
@@ -13,6 +13,7 @@ global_route -start_incremental
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set tech  [$db getTech]
+set dbu   [$block getDefUnits]
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "kind\tname\tmaster\tx_um\ty_um\tnote"
@@ -59,34 +60,12 @@ proc pin_net {inst pin} {
   return $net
 }
 
-proc master_of {name} {
-  global db
-  set master [$db findMaster $name]
-  if {$master eq "NULL" || $master eq ""} {
-    fail "no master $name"
-  }
-  return $master
-}
-
 proc new_net {name} {
   global block
   if {[$block findNet $name] ne "NULL"} {
     fail "net $name exists already"
   }
   return [odb::dbNet_create $block $name]
-}
-
-# New cells wait in this list for their places.
-set new_cells {}
-
-proc new_inst {master_name name target} {
-  global block new_cells
-  if {[$block findInst $name] ne "NULL"} {
-    fail "cell $name exists already"
-  }
-  set inst [odb::dbInst_create $block [master_of $master_name] $name]
-  lappend new_cells [list $inst $target]
-  return $inst
 }
 
 proc connect {inst pin net} {
@@ -105,16 +84,169 @@ proc touch {net} {
   dict set touched_nets [$net getName] $net
 }
 
-proc centre {insts} {
+# ======================================================================
+# Antenna faults of the base
+# ======================================================================
+
+# Violations of a report as {net pin} pairs: the report lists every net
+# and pin, and marks each ratio that breaks the rule.
+proc antenna_faults {report} {
+  set faults {}
+  set net ""
+  set pin ""
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        fail "$report: a violation outside a net and pin"
+      }
+      lappend faults [list [string map {\\ {}} $net] [string map {\\ {}} $pin]]
+    }
+  }
+  close $handle
+  return [lsort -unique $faults]
+}
+
+# The router's antenna check flags some nets of the base that sign-off's
+# check passed. They are listed before the edit and left as they are.
+set base_antenna_report $::env(ECO_DRC_REPORT).base_antenna
+set base_antenna_nets {}
+if {[check_antennas -report_file $base_antenna_report] > 0} {
+  foreach fault [antenna_faults $base_antenna_report] {
+    lappend base_antenna_nets [lindex $fault 0]
+  }
+  set base_antenna_nets [lsort -unique $base_antenna_nets]
+}
+puts "ECO: [llength $base_antenna_nets] nets of the base flagged by the router's antenna check"
+
+
+# ======================================================================
+# Spares
+# ======================================================================
+
+# Spares of the base by master, with the counts that the half rule is
+# judged against: at least half of each type stays free over the block
+# and within the reliability groups.
+proc spare_scope {inst} {
+  return [expr {[regexp {^spare_(kit|reliability)} [$inst getName]] ? "reliability" : "other"}]
+}
+
+set spare_pool  [dict create]
+set spare_total [dict create]
+set spare_free  [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(kit|reliability|coarse|ring)\d+_\d+$} [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict lappend spare_pool $master [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach scope [list all [spare_scope $inst]] {
+    dict incr spare_total "$master $scope"
+    dict incr spare_free "$master $scope"
+  }
+}
+if {[dict size $spare_pool] == 0} {
+  fail "the base has no spare cells"
+}
+set used_spares [dict create]
+
+proc may_take {master inst} {
+  global spare_total spare_free
+  foreach scope [list all [spare_scope $inst]] {
+    if {$scope eq "other"} {
+      continue
+    }
+    set free [expr {[dict get $spare_free "$master $scope"] - 1}]
+    if {2 * $free < [dict get $spare_total "$master $scope"]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free spare of the first master in the list that has one
+# within the half rule. Its inputs leave the tie cell, whose nets are
+# routed again.
+proc take_spare {masters target purpose} {
+  global spare_pool spare_free used_spares
+  lassign $target target_x target_y
+  foreach master $masters {
+    if {![dict exists $spare_pool $master]} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    foreach entry [dict get $spare_pool $master] {
+      lassign $entry inst x y
+      if {[dict exists $used_spares $inst] || ![may_take $master $inst]} {
+        continue
+      }
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $entry
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best inst x y
+    dict set used_spares $inst $master
+    foreach scope [list all [spare_scope $inst]] {
+      if {$scope ne "other"} {
+        dict incr spare_free "$master $scope" -1
+      }
+    }
+    # dont_touch kept repair off the spares in the base, and goes here
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [regexp {^spare_.*_(low|high)$} [$net getName]]} {
+        $net setDoNotTouch 0
+        $iterm disconnect
+        touch $net
+      }
+    }
+    note used [$inst getName] $master $x $y \
+      [format "%s, %.1f um from its target" $purpose [expr {double($best_distance) / [[ord::get_db_block] getDefUnits]}]]
+    return $inst
+  }
+  fail "no free spare of [join $masters {, }] within the half rule for $purpose"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {points} {
   set x 0
   set y 0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  foreach point $points {
+    lassign $point px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
-  set count [llength $insts]
+  set count [llength $points]
   return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Masters of one function, the given drive first and then the others in
+# the order listed.
+proc drives_of {master drives} {
+  regexp {^(.*)_(\d+)$} $master -> function drive
+  set masters [list $master]
+  foreach other $drives {
+    if {$other != $drive} {
+      lappend masters "${function}_$other"
+    }
+  }
+  return $masters
 }
 
 # ======================================================================
@@ -185,50 +317,69 @@ set scan_en    [pin_net $head SCE]
 # chain[187], so that every scan link stays beside the ring's head.
 set predecessor_net [pin_net $head SCD]
 
-set ring_target [centre [list $head]]
-set ceiling_nets {}
+set leaf_net [pin_net $head CLK]
+set set_net  [pin_net $head SET_B]
+set scan_en  [pin_net $head SCE]
+
+# The load mux of the head is X = (A1 | A2) & (B1 | B2), with the register
+# on one pin of a pair and the ring enable on the other. So the pair with
+# the register holds while the enable is low, and the other pair passes
+# the serial input while it is high: a two-input mux selected by the
+# register's partner, which the spare mux2 cells build.
+set ring_enable $hold_net
+
+# The ceiling flops are ring-type spares at the head, already sinks of
+# its ring_clk leaf. They join chain 8 just ahead of chain[187], so that
+# every scan link stays beside the ring's head.
+set predecessor_net [pin_net $head SCD]
+set head_target [location $head]
+set ceiling_nets [dict create]
+set ceiling_flops [dict create]
 set previous_q $predecessor_net
+set previous_serial $serial_net
 
 foreach bit {191 190 189 188} {
-  set name [string map [list {\[187\]} "\\\[$bit\\\]"] [$head getName]]
-  set flop [new_inst $head_master $name $ring_target]
+  set flop [take_spare [list $head_master] $head_target "ceiling flop chain\[$bit\]"]
+  if {[pin_net $flop CLK] ne $leaf_net} {
+    fail "[$flop getName] is not on the ring leaf [$leaf_net getName] of chain\[187\]"
+  }
+  set mux [take_spare {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2} [location $flop] "load mux of chain\[$bit\]"]
   set q    [new_net "u_config_ring.chain\\\[$bit\\\]"]
-  set d    [new_net "eco_ring_load_$bit"]
-  set mux  [new_inst $mux_master "eco_ring_mux_$bit" $ring_target]
+  set load [new_net "eco_ring_load_$bit"]
+
+  # The spare takes the register's name, so that constraints, proofs and
+  # the chain record know it as the ring field it now is.
+  set spare_name [$flop getName]
+  if {![$flop rename "u_config_ring.chain\\\[$bit\\\]\$_DFFE_PP1P_"]} {
+    fail "cannot rename $spare_name"
+  }
+  note renamed [$flop getName] $head_master {*}[location $flop] "spare $spare_name"
 
   connect $flop Q     $q
-  connect $flop D     $d
-  connect $flop CLK   $leaf_net
+  connect $flop D     $load
   connect $flop SET_B $set_net
   connect $flop SCE   $scan_en
-  connect $mux  X     $d
-  connect $mux  A1    $hold_net
-  connect $mux  A2    $q
-  connect $mux  B2    $enable_net
+  connect $flop SCD   $previous_q
+  connect $mux  X     $load
+  connect $mux  S     $ring_enable
+  connect $mux  A0    $q
+  connect $mux  A1    $previous_serial
+  foreach net [list $q $load $previous_q $previous_serial] {
+    touch $net
+  }
   dict set ceiling_nets [expr {$bit - 188}] $q
-
-  # scan order: the old predecessor, 191 down to 188, then chain[187]
-  connect $flop SCD $previous_q
-  touch $previous_q
+  dict set ceiling_flops [expr {$bit - 188}] $flop
   set previous_q $q
+  set previous_serial $q
 }
 
-# serial input: ring_in to chain[191], chain[188] to chain[187]
-connect [$block findInst eco_ring_mux_191] B1 $serial_net
-connect [$block findInst eco_ring_mux_190] B1 [dict get $ceiling_nets 3]
-connect [$block findInst eco_ring_mux_189] B1 [dict get $ceiling_nets 2]
-connect [$block findInst eco_ring_mux_188] B1 [dict get $ceiling_nets 1]
+# serial input and scan input of chain[187] from chain[188]
 [$head_mux findITerm $serial_pin] disconnect
 connect $head_mux $serial_pin [dict get $ceiling_nets 0]
-
 [$head findITerm SCD] disconnect
 connect $head SCD [dict get $ceiling_nets 0]
-
-foreach net [list $serial_net $leaf_net $set_net $scan_en $hold_net $enable_net] {
+foreach net [list $serial_net $predecessor_net $set_net $scan_en $ring_enable [dict get $ceiling_nets 0]] {
   touch $net
-}
-foreach bit {0 1 2 3} {
-  touch [dict get $ceiling_nets $bit]
 }
 
 # ======================================================================
@@ -249,24 +400,6 @@ for {set state 0} {$state < $state_count} {incr state} {
     lappend delta_registers [[driver_of $net] getInst]
     dict lappend state_registers $state [[driver_of $net] getInst]
   }
-}
-
-proc clamp_net {prefix state net} {
-  global delta_nets ceiling_nets clamped_nets internal_nets
-  if {[regexp {^delta\[(\d+)\]$} $net -> bit]} {
-    return [dict get $delta_nets $state $bit]
-  }
-  if {[regexp {^ceiling\[(\d+)\]$} $net -> bit]} {
-    return [dict get $ceiling_nets $bit]
-  }
-  if {[regexp {^clamped\[(\d+)\]$} $net -> bit]} {
-    return [dict get $clamped_nets $state $bit]
-  }
-  set key "$prefix/$net"
-  if {![dict exists $internal_nets $key]} {
-    dict set internal_nets $key [new_net "${prefix}_net[string map {_ {}} $net]"]
-  }
-  return [dict get $internal_nets $key]
 }
 
 set internal_nets [dict create]
@@ -321,108 +454,136 @@ for {set state 0} {$state < $state_count} {incr state} {
   }
 }
 
-# Every cell of the clamp is built for each state beside its registers,
-# so that no ceiling inverter drives the whole trellis.
-set trellis_target [centre $delta_registers]
-# A cell that drives a clamped bit goes to the middle of that bit's
-# readers, and the rest of the clamp beside the state's registers.
-for {set state 0} {$state < $state_count} {incr state} {
-  set target [centre [dict get $state_registers $state]]
-  foreach cell $clamp_cells {
-    lassign $cell name master pins
-    set cell_target $target
-    set drives_readers 0
-    foreach {pin net} $pins {
-      if {[regexp {^clamped\[(\d+)\]$} $net -> bit]} {
-        set readers {}
-        foreach iterm [[dict get $clamped_nets $state $bit] getITerms] {
-          lappend readers [$iterm getInst]
-        }
-        set cell_target [centre $readers]
-        set drives_readers 1
-      }
-    }
-
-    # The clamp spans the way from the registers to the heads of the delta
-    # fanout trees, so every cell takes the double drive. A cell that drives
-    # a clamped bit takes the delta's readers in place of its register and
-    # takes the quadruple drive: one of size 2 reached 0.90 ns of slew at
-    # the slow corner on the release 1.2 base.
-    set stronger [regsub {_1$} $master {_2}]
-    if {$drives_readers} {
-      set stronger [regsub {_[12]$} $master {_4}]
-    }
-    if {[$db findMaster $stronger] ne "NULL"} {
-      set master $stronger
-    }
-    set inst [new_inst $master "eco_clamp${state}_cell[string map {_ {}} $name]" $cell_target]
-    foreach {pin net} $pins {
-      set target_net [clamp_net eco_clamp$state $state $net]
-      connect $inst $pin $target_net
-      touch $target_net
-    }
-  }
-}
-
-# The ceiling field lies at the ring's head, far from the trellis. Each
-# ceiling bit reaches the clamps through a buffer beside its flop, which
-# drives the long wire, and a buffer at the middle of the clamps, which
-# drives them. The ceiling paths end at the rows under the ring fields'
-# bound of two core periods, behind the clamp and the delta fanout.
+# The ceiling runs from the ring's head to the trellis through a buffer
+# beside each ceiling flop, which drives the long wire, and a drive-8
+# buffer of the kits at the middle of the delta registers, which drives
+# the clamps.
+set trellis_target [centre [lmap inst $delta_registers {location $inst}]]
+set ceiling_far [dict create]
 for {set bit 0} {$bit < 4} {incr bit} {
-  set q [dict get $ceiling_nets $bit]
+  set flop [dict get $ceiling_flops $bit]
+  set near [take_spare {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2} [location $flop] "ceiling\[$bit\] near buffer"]
+  set far  [take_spare {sky130_fd_sc_hd__buf_8} $trellis_target "ceiling\[$bit\] far buffer"]
   set near_net [new_net "eco_ceiling_near$bit"]
   set far_net  [new_net "eco_ceiling_far$bit"]
-  set near [new_inst sky130_fd_sc_hd__buf_8 "eco_ceiling_near_buffer$bit" $ring_target]
-  set far  [new_inst sky130_fd_sc_hd__buf_8 "eco_ceiling_far_buffer$bit" $trellis_target]
-  foreach iterm [$q getITerms] {
-    set reader [[$iterm getInst] getName]
-    if {[$iterm isOutputSignal] || ![string match eco_clamp* $reader]} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  connect $near A $q
+  connect $near A [dict get $ceiling_nets $bit]
   connect $near X $near_net
   connect $far  A $near_net
   connect $far  X $far_net
-  foreach net [list $near_net $far_net] {
-    touch $net
-  }
+  touch $near_net
+  touch $far_net
+  dict set ceiling_far $bit $far_net
+  dict set ceiling_places $bit [location $far]
 }
 
-puts "ECO: [llength $new_cells] cells added, $moved_loads delta loads moved to the clamps, $scan_kept scan links kept on the registers"
+proc clamp_net {state net} {
+  global delta_nets ceiling_far clamped_nets internal_nets
+  if {[regexp {^delta\[(\d+)\]$} $net -> bit]} {
+    return [dict get $delta_nets $state $bit]
+  }
+  if {[regexp {^ceiling\[(\d+)\]$} $net -> bit]} {
+    return [dict get $ceiling_far $bit]
+  }
+  if {[regexp {^clamped\[(\d+)\]$} $net -> bit]} {
+    return [dict get $clamped_nets $state $bit]
+  }
+  set key "$state/$net"
+  if {![dict exists $internal_nets $key]} {
+    dict set internal_nets $key [new_net "eco_clamp${state}_net[string map {_ {}} $net]"]
+  }
+  return [dict get $internal_nets $key]
+}
 
-# ======================================================================
-# Supplies
-# ======================================================================
-
-set power  [find_net VPWR]
-set ground [find_net VGND]
-foreach item $new_cells {
-  set inst [lindex $item 0]
-  foreach iterm [$inst getITerms] {
-    switch [[$iterm getMTerm] getSigType] {
-      POWER  { $iterm connect $power }
-      GROUND { $iterm connect $ground }
+# Cells in the order of their inputs, so that every cell's sources are
+# placed before it.
+set output_pins {X Y}
+set ordered {}
+set known [dict create]
+set waiting $clamp_cells
+while {[llength $waiting] > 0} {
+  set progress 0
+  set still {}
+  foreach cell $waiting {
+    lassign $cell name master pins
+    set ready 1
+    foreach {pin net} $pins {
+      if {$pin ni $output_pins && ![regexp {^(delta|ceiling)\[} $net] && ![dict exists $known $net]} {
+        set ready 0
+      }
+    }
+    if {$ready} {
+      lappend ordered $cell
+      foreach {pin net} $pins {
+        if {$pin in $output_pins} {
+          dict set known $net 1
+        }
+      }
+      set progress 1
+    } else {
+      lappend still $cell
     }
   }
+  if {!$progress} {
+    fail "the clamp's cells form a loop"
+  }
+  set waiting $still
 }
 
-# ======================================================================
-# Clock wiring lock
-# ======================================================================
-
-# Every clock net that the ECO does not touch keeps the base's wires. The
-# router moves routed wires to make way for new ones, so these nets are
-# made special for the route, and their wires then count as fixed metal.
-set held_clocks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
-    lappend held_clocks $net
+# Each gate takes the nearest free spare of its function to the middle
+# of its state's delta registers, where the base holds that state's clamp
+# kits, so that the clamp drives the delta's fanout from where the
+# register did. A gate that drives a clamped bit takes the largest drive
+# that is free. The states take turns, so that none takes every near
+# spare of a type.
+set places [dict create]
+for {set state 0} {$state < $state_count} {incr state} {
+  dict set state_places $state [centre [lmap inst [dict get $state_registers $state] {location $inst}]]
+  for {set bit 0} {$bit < $delta_bits} {incr bit} {
+    dict set places "$state delta\[$bit\]" [location [[driver_of [dict get $delta_nets $state $bit]] getInst]]
+    set readers [lmap iterm [[dict get $clamped_nets $state $bit] getITerms] {location [$iterm getInst]}]
+    dict set reader_places $state $bit [centre $readers]
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    dict set places "$state ceiling\[$bit\]" [dict get $ceiling_places $bit]
   }
 }
+
+set clamp_count 0
+foreach cell $ordered {
+  lassign $cell name master pins
+  for {set state 0} {$state < $state_count} {incr state} {
+    set sources {}
+    set output_bit ""
+    foreach {pin net} $pins {
+      if {$pin in $output_pins} {
+        regexp {^clamped\[(\d+)\]$} $net -> output_bit
+      } else {
+        lappend sources [dict get $places "$state $net"]
+      }
+    }
+    set target [dict get $state_places $state]
+    if {$output_bit ne ""} {
+      set masters [drives_of [regsub {_\d+$} $master {_4}] {2 1}]
+    } else {
+      set masters [drives_of $master {1 2 4}]
+    }
+    set inst [take_spare $masters $target "state $state clamp cell $name"]
+    foreach {pin net} $pins {
+      set target_net [clamp_net $state $net]
+      connect $inst $pin $target_net
+      touch $target_net
+      if {$pin in $output_pins} {
+        dict set places "$state $net" [location $inst]
+      }
+    }
+    incr clamp_count
+  }
+}
+puts "ECO: $clamp_count clamp cells on spares, $moved_loads delta loads moved to the clamps, $scan_kept scan links kept on the registers"
+
+# ======================================================================
+# Held wiring
+# ======================================================================
 
 # Shapes of a routed net as {layer x0 y0 x1 y1 half_width rule_spacing}:
 # wires by their centre lines, vias by their boxes on each metal.
@@ -474,224 +635,46 @@ proc wire_shapes {net} {
   return $shapes
 }
 
+# Every routed net that the ECO does not touch keeps the base's wires.
+# The router moves routed wires to make way for new ones, so these nets
+# are made special for the route, and their wires then count as fixed
+# metal.
+set held_nets {}
 set held_wiring [dict create]
-foreach net $held_clocks {
-  dict set held_wiring [$net getName] [wire_shapes $net]
-}
-puts "ECO: [llength $held_clocks] clock nets keep their wires"
-
-# ======================================================================
-# Placement in free sites
-# ======================================================================
-
-# Every cell but fill counts as taken. A new cell goes to the nearest
-# run of sites that only fill covers, and the fill under it is removed.
-set rows [$block getRows]
-set first_row [lindex $rows 0]
-set row_height [[$first_row getSite] getHeight]
-set site_width [[$first_row getSite] getWidth]
-
-set row_of_y [dict create]
-foreach row $rows {
-  lassign [$row getOrigin] row_x row_y
-  set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
-  dict lappend row_of_y $row_y [list $row_x $row_end [$row getOrient]]
-}
-
-# The search window around a target, in rows and in distance.
-set window_rows 60
-set window_dbu  [expr {120 * [$block getDefUnits]}]
-
-set windows [dict create]
-foreach item $new_cells {
-  lassign [lindex $item 1] x y
-  dict set windows "$x $y" [list [expr {$x - 2 * $window_dbu}] [expr {$y - $window_rows * $row_height}] \
-    [expr {$x + 2 * $window_dbu}] [expr {$y + ($window_rows + 1) * $row_height}]]
-}
-set windows [dict values $windows]
-
-proc in_window {x0 y0 x1 y1} {
-  global windows
-  foreach window $windows {
-    lassign $window wx0 wy0 wx1 wy1
-    if {$x1 > $wx0 && $x0 < $wx1 && $y1 > $wy0 && $y0 < $wy1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set taken [dict create]
-set fills [dict create]
-set new_names [dict create]
-foreach item $new_cells {
-  dict set new_names [[lindex $item 0] getName] 1
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  if {![in_window $x0 $y0 $x1 $y1] || [dict exists $new_names [$inst getName]]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
     continue
   }
-  set is_fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
-  foreach y [dict keys $row_of_y] {
-    if {$y >= $y0 && $y < $y1} {
-      if {$is_fill} {
-        dict lappend fills $y [list $x0 $x1 $inst]
-      } else {
-        dict lappend taken $y [list $x0 $x1]
-      }
-    }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
   }
+  lappend held_nets $net
+  dict set held_wiring [$net getName] [wire_shapes $net]
 }
-
-# Held clock wires on li1 and met1 would leave the pins of a new cell
-# under them without access, so sites within a site width of such a
-# shape are taken as well.
-foreach net $held_clocks {
-  foreach shape [dict get $held_wiring [$net getName]] {
-    lassign $shape layer x0 y0 x1 y1 half
-    if {[$layer getName] ni {li1 met1}} {
-      continue
-    }
-    set x0 [expr {$x0 - $half - $site_width}]
-    set y0 [expr {$y0 - $half - $site_width}]
-    set x1 [expr {$x1 + $half + $site_width}]
-    set y1 [expr {$y1 + $half + $site_width}]
-    if {![in_window $x0 $y0 $x1 $y1]} {
-      continue
-    }
-    foreach y [dict keys $row_of_y] {
-      if {$y < $y1 && $y + $row_height > $y0} {
-        dict lappend taken $y [list $x0 $x1]
-      }
-    }
-  }
-}
-
-# Gaps of a row: its spans less the taken cells, as {x0 x1 origin}.
-proc row_gaps {y} {
-  global taken row_of_y
-  set spans {}
-  if {[dict exists $taken $y]} {
-    set spans [lsort -integer -index 0 [dict get $taken $y]]
-  }
-  set gaps {}
-  foreach row [dict get $row_of_y $y] {
-    lassign $row row_x0 row_x1
-    set cursor $row_x0
-    foreach span $spans {
-      lassign $span x0 x1
-      if {$x1 <= $cursor || $x0 >= $row_x1} {
-        continue
-      }
-      if {$x0 > $cursor} {
-        lappend gaps [list $cursor $x0 $row_x0]
-      }
-      set cursor [expr {max($cursor, $x1)}]
-    }
-    if {$cursor < $row_x1} {
-      lappend gaps [list $cursor $row_x1 $row_x0]
-    }
-  }
-  return $gaps
-}
-
-proc row_orient {y} {
-  global row_of_y
-  return [lindex [dict get $row_of_y $y] 0 2]
-}
-
-set base_y [lindex [[lindex $rows 0] getOrigin] 1]
-foreach row $rows {
-  set base_y [expr {min($base_y, [lindex [$row getOrigin] 1])}]
-}
-
-set removed_fill 0
-set placed 0
-foreach item $new_cells {
-  lassign $item inst target
-  lassign $target target_x target_y
-  set width [[$inst getMaster] getWidth]
-  set target_row [expr {$base_y + round(double($target_y - $base_y) / $row_height) * $row_height}]
-
-  set best {}
-  set best_cost 0
-  for {set step 0} {$step <= $window_rows} {incr step} {
-    set row_cost [expr {$step * $row_height}]
-    if {$best ne "" && $row_cost >= $best_cost} {
-      break
-    }
-    foreach y [lsort -unique [list [expr {$target_row - $row_cost}] [expr {$target_row + $row_cost}]]] {
-      if {![dict exists $row_of_y $y]} {
-        continue
-      }
-      foreach gap [row_gaps $y] {
-        lassign $gap x0 x1 origin
-        set low  [expr {$origin + (($x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
-        set high [expr {$x1 - $width}]
-        if {$high < $low} {
-          continue
-        }
-        set x [expr {min(max($target_x, $low), $high)}]
-        set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
-        if {$x < $low} {
-          set x $low
-        }
-        set cost [expr {$row_cost + abs($x - $target_x)}]
-        if {$best eq "" || $cost < $best_cost} {
-          set best [list $x $y]
-          set best_cost $cost
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    fail "no free sites for [$inst getName] near $target"
-  }
-
-  lassign $best x y
-  $inst setOrient [row_orient $y]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict lappend taken $y [list $x [expr {$x + $width}]]
-  incr placed
-
-  # fill under the new cell goes
-  if {[dict exists $fills $y]} {
-    set kept {}
-    foreach span [dict get $fills $y] {
-      lassign $span x0 x1 fill
-      if {$x < $x1 && $x + $width > $x0} {
-        note removed_fill [$fill getName] [[$fill getMaster] getName] $x0 $y "under [$inst getName]"
-        odb::dbInst_destroy $fill
-        incr removed_fill
-      } else {
-        lappend kept $span
-      }
-    }
-    dict set fills $y $kept
-  }
-  note added [$inst getName] [[$inst getMaster] getName] $x $y \
-    [format "%.1f um from its target" [expr {double($best_cost) / [$block getDefUnits]}]]
-}
-puts "ECO: $placed cells placed, $removed_fill fill cells removed"
+puts "ECO: [llength $held_nets] nets keep their wires"
 
 # ======================================================================
 # Routing
 # ======================================================================
 
-foreach {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
+proc route_touched {} {
+  global touched_nets
+  set count 0
+  foreach {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
   }
+  return $count
+}
+
+foreach {name net} $touched_nets {
   note rerouted $name - 0 0 ""
 }
-puts "ECO: [dict size $touched_nets] nets to route"
+puts "ECO: [route_touched] nets to route"
 
 global_route -end_incremental
 
@@ -725,7 +708,7 @@ proc subtract {rect cut} {
 }
 
 set blockages {}
-foreach net $held_clocks {
+foreach net $held_nets {
   $net setSpecial
   if {[$net getNonDefaultRule] eq "NULL"} {
     continue
@@ -770,51 +753,102 @@ foreach net $held_clocks {
 }
 puts "ECO: [llength $blockages] blockages keep the spacing of held clock wires with a non-default rule"
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(ECO_DRC_REPORT)
 
-# Rerouted long nets can break the antenna rules again.
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas -ratio_margin 10
+proc route {} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(ECO_DRC_REPORT)
-  incr antenna_rounds
+    -skip_antennas -output_drc $::env(ECO_DRC_REPORT)
+}
+route
+
+# The router's own antenna cure adds cells, so it is left out. Antenna
+# faults on the new wires take a diode spare at the gate pin that the
+# long wire reaches, and the net is routed again. The base's own
+# faults by this check, which sign-off's antenna check passed on the base,
+# are listed at the start and stay as they are.
+proc antenna_nets {report} {
+  if {[check_antennas -report_file $report] == 0} {
+    return {}
+  }
+  set faults [antenna_faults $report]
+  if {[llength $faults] == 0} {
+    fail "antenna faults without a violation in $report"
+  }
+  return $faults
 }
 
-# held clock nets back to regular nets
+set antenna_report $::env(ECO_DRC_REPORT).antenna
+set antenna_rounds 0
+while {1} {
+  set faults {}
+  foreach fault [antenna_nets $antenna_report] {
+    if {[lindex $fault 0] ni $base_antenna_nets} {
+      lappend faults $fault
+    }
+  }
+  if {[llength $faults] == 0} {
+    break
+  }
+  if {[incr antenna_rounds] > 3} {
+    fail "antenna faults remain after three rounds of diode spares: [lrange $faults 0 4]"
+  }
+  set mended [dict create]
+  foreach fault $faults {
+    lassign $fault name pin
+    set net [find_net $name]
+    if {![dict exists $touched_nets $name]} {
+      fail "antenna fault on held net $name"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      fail "antenna fault at an unknown pin $pin"
+    }
+    set diode [take_spare {sky130_fd_sc_hd__diode_2} [location $inst] "antenna diode of $name at $pin"]
+    connect $diode DIODE $net
+    dict set mended $name $net
+  }
+  dict for {name net} $mended {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  route
+}
+
+# held nets back to regular nets
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-set moved_clocks {}
-foreach net $held_clocks {
+set moved {}
+foreach net $held_nets {
   $net clearSpecial
   if {[wire_shapes $net] ne [dict get $held_wiring [$net getName]]} {
-    lappend moved_clocks [$net getName]
+    lappend moved [$net getName]
   }
 }
-if {[llength $moved_clocks] > 0} {
-  fail "the route moved wires of [llength $moved_clocks] held clock nets: [lrange $moved_clocks 0 4]"
+if {[llength $moved] > 0} {
+  fail "the route moved wires of [llength $moved] held nets: [lrange $moved 0 4]"
 }
-puts "ECO: [llength $held_clocks] clock nets routed as in the base"
+puts "ECO: [llength $held_nets] held nets routed as in the base"
 
-# Fill goes back into what the new cells left of the removed fill.
-proc fill_count {} {
-  global block
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      incr count
-    }
+# ======================================================================
+# Record
+# ======================================================================
+
+# spares used and left by type, over the block and in the reliability groups
+foreach key [lsort [dict keys $spare_total]] {
+  lassign $key master scope
+  if {$scope eq "other"} {
+    continue
   }
-  return $count
+  set total [dict get $spare_total $key]
+  set free  [dict get $spare_free $key]
+  if {$free < $total} {
+    puts [format "ECO: spares %-28s %-12s %3d used, %3d left of %3d" $master $scope \
+      [expr {$total - $free}] $free $total]
+  }
+  note spares_$scope - $master 0 0 "[expr {$total - $free}] used of $total"
 }
-
-set fill_before [fill_count]
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set fill_added [expr {[fill_count] - $fill_before}]
-puts "ECO: $fill_added fill cells added in the gaps"
-note fill_added - - 0 0 $fill_added
+puts "ECO: [dict size $used_spares] spares used"
 
 check_placement -verbose
 

@@ -19,18 +19,22 @@ gds   = "build/sova/eco/final/sova.gds"
 # Frozen base
 # ----------------------------------------------------------------------
 
-# The four ceiling flops are new sinks of the ring clock's leaf net at the
-# ring's head, and the only change to the clock tree.
+# The ECO changes metal only: every cell of the base, fill included,
+# stays in its place. The four ceiling flops are ring-type spares that
+# were sinks of the ring clock's leaf at the ring's head in the base
+# already. They take the names of the ring registers that they become, so
+# the clock tree sees four sinks renamed.
 [frozen]
 start  = "build/sova/final/sova.def"
-keep   = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 except = [
+  "spare_ring0_*",
   "u_config_ring.chain[188]$_DFFE_PP1P_",
   "u_config_ring.chain[189]$_DFFE_PP1P_",
   "u_config_ring.chain[190]$_DFFE_PP1P_",
   "u_config_ring.chain[191]$_DFFE_PP1P_",
 ]
-reason = "the ECO adds the four ceiling flops of the ring as sinks of an existing ring clock leaf net; no clock cell is added, moved or resized"
+reason = "the four ceiling flops are ring-type spares of the base at the ring's head, renamed to the ring registers chain[188] to chain[191]; each keeps its cell, place and clock leaf"
 
 # ----------------------------------------------------------------------
 # Modes
