@@ -340,6 +340,51 @@ cells between them. The channelizer must not drive
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0, and in
 ``shift`` both at 1. No other combination is timed.
 
+6.4 Channelizer link load
+-------------------------
+
+The path from ``chan_first`` to ``chan_ready`` runs through the pin buffer
+of ``chan_first``, the gate that forms ``chan_ready`` and two inverters to
+the pin buffer of ``chan_ready``. The constraints take ``chan_first`` as
+driven by ``sky130_fd_sc_hd__buf_2`` with that cell's own output
+transition (no ``set_input_transition``), and ``chan_ready`` as loaded with
+20 fF. Release 1.2's sign-off runs at 11.11 ns (grade90-1 for the base,
+grade90-eco-1 for the ECO revision) leave this path +0.448 ns in both
+revisions, and the runs at 12.12 ns leave it +1.458 ns.
+
+``chan_ready`` is driven by its pin buffer, a ``sky130_fd_sc_hd__buf_4``
+that the layout flow places at the pin and holds from placement on. A load
+above 20 fF slows that cell alone. At ss_100C_1v60 its Liberty tables,
+taken at the 0.035 ns input transition of the placed layout and with the
+constraints' late derate of 5%, add 3.12 ns per pF to a rising
+``chan_ready`` and 1.58 ns per pF to a falling one, between 0.1 and
+0.2 pF. On the placed layout the rising edge is the worse one on this path,
+and it sets the figures below. A timing run of the placed layout with the load swept from 20 to
+200 fF lost slack within 8 ps of them.
+
+The slack left at each grade and the transition at the pin are listed
+below against the load on ``chan_ready``, the pin's own wire not counted.
+
+==========  ===========  ==================  ==================  ==============
+Load (fF)   Added (ns)   Left at 11.11 ns    Left at 12.12 ns    Rise time (ns)
+==========  ===========  ==================  ==================  ==============
+20          0            +0.448              +1.458              0.11
+50          0.097        +0.351              +1.361              0.23
+100         0.255        +0.193              +1.203              0.44
+150         0.411        +0.037              +1.047              0.65
+162         0.448        0                   +1.010              0.70
+173         0.483        -0.035              +0.975              0.75
+200         0.567        -0.119              +0.891              0.86
+==========  ===========  ==================  ==================  ==============
+
+At 90 MHz the margin of release 1.2 is used up at a load of about 160 fF,
+eight times the constrained load. At 82.5 MHz the link keeps slack beyond
+the cell's own limit of 353 fF, and the constraints' transition limit of
+0.75 ns, reached at 173 fF, binds first. A channelizer whose input and
+wiring load ``chan_ready`` with more than 20 fF must be timed with its own
+load, and the table gives the slack to expect. A driver of ``chan_first``
+weaker than ``buf_2`` takes from the same margin, which was not estimated.
+
 =============================
 7 Resets and configuration
 =============================
