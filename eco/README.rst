@@ -369,56 +369,126 @@ The runs that led here, with what failed on the way, are recorded in
 judge the revision's own files: the patched copy's sources through
 ``build/sova/eco/design.json``, the patched RTL's netlist as the netlist
 that the final one is compared with, and the revision's DEF and GDS. Its
-``[frozen]`` table starts from the base's final DEF and keeps clock tree,
-pins, pin order, outline, ports and placement; the four ceiling flops are
-the only exceptions, as new sinks of the ring clock tree.
+``[frozen]`` table starts from the base's final DEF and keeps the base
+layers, pins, pin order, outline, ports and the clock tree. With the base
+layers kept, sign-off's frozen check fails on any cell that is added,
+moved, resized or removed, fill included, and gives the counts, so the
+project keeps no count of its own.
 
 7.4 Own checks
 --------------
 
 ``make eco-own-checks`` runs the revision's own checks, and ``make
-eco-checks-negative`` shows each failing on a bad input. They are listed
-below.
+eco-checks-negative`` shows each failing on a bad input. The layout checks
+read the final DEFs of both revisions and the stage's change list
+(``build/sova/eco/layout/changes.tsv``). They are listed below.
+
+==========================  ===================================================
+Target                      Check
+==========================  ===================================================
+``eco-check-spares``        The spares whose pins changed are exactly those that
+                            the change list names as used, and at least half of
+                            each spare type stays unused over the block and in
+                            the reliability groups
+``eco-check-leaves``        The four ceiling flops that the change list names
+                            are sinks of the ring clock leaf of chain[187] in
+                            both revisions, every clock net keeps exactly its
+                            base loads, and no clock cell differs
+``eco-check-clock-wires``   The wire segments, vias, widths and rules of every
+                            clock net equal to the base's, but the ring clock
+                            leaf at the ring's head, which may only gain sinks
+                            and must then reach each of them
+``eco-check-held-wires``    The wiring of every net, supply nets included, equal
+                            to the base's, but the nets that the change list
+                            names as rerouted
+``eco-scan-shift``          The chain record against the base's, and a scan
+                            shift through all nine chains of the final netlist
+``eco-equivalence``         The final netlist proved equal to the patched RTL
+``eco-four-state``          The four-state reset run on the patched RTL
+``eco-power-sources``       The supply feed points against the configuration
+``eco-check-floorplan``     The floorplan and scan targets on the final database
+``eco-ceiling-gates``       The ceiling run on the patched netlist and on the
+                            final netlist
+==========================  ===================================================
+
+A spare is a cell named ``spare_<group><n>_<k>``, where the group is
+``reliability``, ``coarse`` or ``ring``. The tie cell of each group
+(``spare_<group><n>_tie``) is not counted. A spare is used when any of its
+signal pins is on another net than in the base, for example an input cut
+from the group's tie net or an output that now drives a net. Supply pins
+are not compared. ``eco-check-spares`` fails unless the used spares are
+exactly the ``used`` rows of the change list and the list's own counts by
+type agree. It prints the spares by type, total, used and left, over the
+block and in the reliability groups, and fails on a type of which fewer
+than half are left (2 x left < total) in either. A spare found in one
+revision only, or of another type in each, fails as an input error. On the
+1.3 base the ECO uses 200 of 847 spares. The tightest types are
+``sdfstp_1`` over the block (4 of 8 used) and ``nand2_1`` in the
+reliability groups (24 of 51 used).
+
+``eco-check-leaves`` takes the ceiling flops from the change list (notes
+``ceiling flop chain[N]``). They are ring-type spares of the base, which
+joined the ring clock leaf of chain[187] when the base's clock tree was
+built, so the ECO changes no clock net. The check traces both clock trees
+from ``clk`` and ``ring_clk`` and fails on a clock net that gains or loses
+a load, on a sink that changes, and on a clock cell that is added, moved or
+resized. On the 1.3 ECO the 560 clock nets keep their 3,967 sinks.
+
+``eco-check-clock-wires`` finds the clock nets in the design. They are the
+nets marked as clock, and the nets traced from ``clk`` and ``ring_clk``
+through buffers, inverters and clock gates down to the clock pins of
+flip-flops, latches and SRAMs. The check fails unless both sets agree in
+each revision, and also on a clock net that appears or disappears and on a
+DEF that it cannot read. Wires are compared as sets of segments and vias,
+each with its layer, taper rule and mask, together with the net's
+non-default rule and the definitions of its rule and vias. On the 1.3 ECO
+all 560 clock nets keep their 12,192 wire segments and 12,977 vias, and the
+ring clock leaf at the ring's head takes no new sinks.
+
+``eco-check-held-wires`` reads both DEFs as a stream and compares, net by
+net, every token after the connections (properties, routing status, layers,
+points, vias, rules and masks) of the regular and the special nets. Only the
+regular nets that the change list names as rerouted are left out. A held
+net that appears or disappears fails, and so does a rerouted net that the
+ECO lacks. Connections are left to sign-off's frozen check and LVS, and the
+spares' pins to ``eco-check-spares``. On the 1.3 ECO it compares 35,208 nets
+(2 of them special) and leaves out the 309 rerouted nets, 200 of them new.
+
+Spare flops whose output is open stay off the scan chains by design.
+``eco-scan-shift`` and the floorplan check leave them out and give their
+count (28 in the ECO, 32 in the base). A spare flop that drives a net must
+be on a chain. The floorplan check also leaves every spare and tie cell out
+of the utilization, whose target holds at the first placement before the
+spares are placed, and reports their area apart (1,011 cells, 8,602 um2).
+
+The bad inputs of ``make eco-checks-negative`` are listed below. Each must
+fail on the named item, and the unchanged inputs must pass.
 
 =========================  ====================================================
-Target                     Check
+Check                      Bad inputs
 =========================  ====================================================
-``eco-check-cells``        Cells added plus moved at most 300, from sign-off's
-                           frozen figures, against the change list
-``eco-check-leaves``       The ceiling flops on existing ring clock leaves,
-                           with the base's clock cells and their nets unchanged
-``eco-check-clock-wires``  The wire segments, vias, widths and rules of every
-                           clock net equal to the base's, but the ring clock
-                           leaf that takes the ceiling flops, which must reach
-                           each of them
-``eco-scan-shift``         The chain record against the base's, and a scan
-                           shift through all nine chains of the final netlist
-``eco-equivalence``        The final netlist proved equal to the patched RTL
-``eco-four-state``         The four-state reset run on the patched RTL
-``eco-power-sources``      The supply feed points against the configuration
-``eco-check-floorplan``    The floorplan and scan targets on the final database
-``eco-ceiling-gates``      The ceiling run on the patched netlist and on the
-                           final netlist
+``eco-check-spares``       One type drawn below half over the block, and one in
+                           the reliability groups, with a matching change
+                           list. A used spare left off the change list, an
+                           unused one put on it, a wrong count note, a garbled
+                           line, a spare in one revision only, a missing DEF
+``eco-check-leaves``       A ceiling flop behind a new clock buffer, or on a
+                           leaf of ``clk``. The leaf's buffer moved or resized,
+                           a base flop taken off the leaf, a core spare named as
+                           ceiling flop, a ceiling flop missing from the list
+``eco-check-clock-wires``  A clock segment moved by a site, a rule wire drawn
+                           as taper, a rule taken away, a clock net removed or
+                           added, a new unwired sink on the ring leaf, a DEF
+                           cut short, a missing DEF
+``eco-check-held-wires``   A signal segment moved by a site, a supply stripe via
+                           moved, a held net removed, a rerouted net left off
+                           the change list, a missing DEF
+``eco-scan-shift``         The base's order changed, a ceiling flop missing,
+                           behind chain[187], out of order or replaced by a
+                           core spare, another chain changed
+``eco-ceiling-gates``      Ceiling bit 3 tied high at its far buffer, also
+                           given to ``eco-equivalence``
 =========================  ====================================================
-
-``eco-check-clock-wires`` compares the final DEFs of both revisions and
-finds the clock nets in the design. They are the nets marked as clock, and
-the nets traced from ``clk`` and ``ring_clk`` through buffers, inverters
-and clock gates down to the clock pins of flip-flops, latches and SRAMs. The
-check fails unless both sets agree in each revision, and also on a clock net
-that appears or disappears and on a DEF that it cannot read. Wires are
-compared as sets of segments and vias, each with its layer, taper rule and
-mask, together with the net's non-default rule and the definitions of its
-rule and vias. On the base of release 1.2 it compares 641 clock nets, and
-640 of them keep all their wire segments and vias of the base (11,946
-segments and 12,571 vias in the base; run signoff-eco-5).
-
-For this check, ``make eco-checks-negative`` moves one clock wire segment
-by a site, draws a rule wire as taper, takes a net's rule away, removes a
-clock net, adds one behind a new buffer, gives the ring leaf its base
-wiring back, cuts the DEF short and names a missing DEF. Each must fail.
-A copy in which every clock net but the ring leaf carries the base's
-wiring must pass.
 
 ``make signoff`` also runs the clock report and the worst paths of the
 revision (``eco-clock-report``, ``eco-worst-paths``).

@@ -9,9 +9,12 @@ import os
 import re
 import sys
 
+from change_list import ChangeError, read_changes
+
 HEADER = ["chain", "position", "clock", "scan_in", "scan_out", "instance"]
-CEILING = re.compile(r"^u_config_ring\.chain\[(\d+)\]\$")
-CEILING_BITS = {188, 189, 190, 191}
+HEAD = "u_config_ring.chain[187]$"
+SPARE = re.compile(r"^spare_ring\d+_\d+$")
+CEILING_BITS = [191, 190, 189, 188]
 
 
 class CheckError(Exception):
@@ -22,6 +25,7 @@ def arguments():
     parser = argparse.ArgumentParser(description="The ECO's chains are the base's, with the ceiling flops added.")
     parser.add_argument("--base", required=True, help="chain record of the base")
     parser.add_argument("--eco", required=True, help="chain record of the ECO")
+    parser.add_argument("--changes", required=True, help="change list of the layout ECO")
     parser.add_argument("--ring-clock", default="ring_clk")
     return parser.parse_args()
 
@@ -48,18 +52,15 @@ def read_record(path):
     return chains, clocks
 
 
-def is_ceiling(name):
-    match = CEILING.match(name)
-    return bool(match) and int(match[1]) in CEILING_BITS
-
-
 def main():
     options = arguments()
     try:
         base, base_clocks = read_record(options.base)
         eco, eco_clocks = read_record(options.eco)
-    except CheckError as error:
+        changes = read_changes(options.changes)
+    except (CheckError, ChangeError, OSError) as error:
         print(f"eco chains: {error}")
+        print("FAIL  read: the records could not be compared")
         print("0 passed, 1 failed")
         return 1
 
@@ -76,27 +77,39 @@ def main():
                      "every chain on another clock is the base's" if not changed else
                      "changed: " + ", ".join(f"chain {chain}" for chain in changed)))
 
-    # the ring chain: the base's order with the four ceiling flops added
+    # The ring chain is the base's with the four ceiling flops, which
+    # the change list names, directly ahead of chain[187], chain[191]
+    # first. They are ring-type spares that no base chain holds.
     ring = [chain for chain, clock in base_clocks.items() if clock == options.ring_clock]
     if len(ring) != 1 or ring[0] not in eco:
         verdicts.append(("ring_chain", False, f"{len(ring)} chains on {options.ring_clock} in the base"))
     else:
         chain = ring[0]
-        added = [name for name in eco[chain] if is_ceiling(name)]
-        kept = [name for name in eco[chain] if not is_ceiling(name)]
+        recorded = {name for members in base.values() for name in members}
+        added = [name for name in eco[chain] if name not in recorded]
+        kept = [name for name in eco[chain] if name in recorded]
+        named = [changes.ceiling.get(bit) for bit in CEILING_BITS]
+        heads = [index for index, name in enumerate(eco[chain]) if name.startswith(HEAD)]
         faults = []
-        if sorted(added) != sorted(set(added)) or len(added) != len(CEILING_BITS):
-            faults.append(f"{len(added)} ceiling flops: {', '.join(added)}")
-        if any(is_ceiling(name) for name in base[chain]):
-            faults.append("the base already holds a ceiling flop")
+        if None in named:
+            faults.append("the change list names " + ", ".join(f"chain[{bit}] {name}" for bit, name in
+                                                               zip(CEILING_BITS, named)))
+        if added != named:
+            faults.append(f"{len(added)} flops added ({', '.join(added) or 'none'}), "
+                          f"the change list names {', '.join(str(name) for name in named)}")
+        faults += [f"{name} is no ring-type spare" for name in added if not SPARE.match(name)]
+        if len(heads) != 1:
+            faults.append(f"{HEAD} found {len(heads)} times")
+        elif eco[chain][heads[0] - len(added):heads[0]] != added:
+            faults.append(f"the added flops do not stand directly ahead of {HEAD}")
         if kept != base[chain]:
             first = next((index for index, (a, b) in enumerate(zip(kept, base[chain])) if a != b),
                          min(len(kept), len(base[chain])))
             faults.append(f"the base's flops differ from position {first} on")
         text = (f"chain {chain} is {len(base[chain])} + {len(added)} = {len(eco[chain])} long, "
-                f"ceiling flops at positions "
-                + ", ".join(str(eco[chain].index(name)) for name in added))
-        verdicts.append(("ring_chain", not faults, text if not faults else "; ".join(faults)))
+                f"{', '.join(added)} at positions {heads[0] - len(added)} to {heads[0] - 1}, "
+                f"ahead of {HEAD[:-1]}" if not faults else "; ".join(faults))
+        verdicts.append(("ring_chain", not faults, text))
 
     for name, passed, text in verdicts:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")

@@ -9,7 +9,7 @@ import os
 import sys
 from collections import Counter
 
-from def_reader import DefError, plain
+from def_reader import DefError, plain, section_statements as statements
 
 WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 PROPERTIES = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP",
@@ -24,6 +24,7 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--clocks", default="clk,ring_clk", help="clock ports")
     parser.add_argument("--ring-clock", default="ring_clk", help="clock whose leaf may take new sinks")
+    parser.add_argument("--ring-head", default="u_config_ring.chain[187]", help="flop on that leaf")
     return parser.parse_args()
 
 
@@ -121,26 +122,6 @@ class Design:
         self.nets = {}         # name: Net
         self.pin_net = {}      # (instance, pin): net
         self.port_net = {}     # port: net
-
-
-def statements(stream, path, section):
-    """Statements of a DEF section, as token lists, until its END line."""
-    tokens = []
-    for line in stream:
-        stripped = line.strip()
-        if not tokens and stripped.startswith("END "):
-            if stripped.split()[1] != section:
-                raise DefError(f"{path}: {section} ends with '{stripped}'")
-            return
-        if not stripped:
-            continue
-        tokens.extend(stripped.replace(";", " ; ").split())
-        if tokens[-1] == ";":
-            if tokens[0] != "-":
-                raise DefError(f"{path}: cannot parse {section} statement '{' '.join(tokens)[:120]}'")
-            yield tokens[:-1]
-            tokens = []
-    raise DefError(f"{path}: {section} section ends without END")
 
 
 def read_component(design, tokens):
@@ -522,25 +503,32 @@ def compare(options):
         if faults:
             changed[net] = faults
 
-    # The leaf that takes the new flops gains their wires and keeps its
-    # base sinks; it alone may be routed again.
+    # The ring clock leaf at the ring's head may gain sinks, each reached
+    # by its new wires, and keeps its base sinks. It alone may be routed
+    # again.
+    heads = [name for name in eco.components if plain(name).startswith(options.ring_head + "$")]
+    leaf = eco.pin_net.get((heads[0], "CLK")) if len(heads) == 1 else None
     leaves = {}
-    for net in sorted(nets["base"] & nets["eco"]):
-        before = set(base.nets[net].connections)
-        after = set(eco.nets[net].connections)
-        added = after - before
-        if (traced["eco"].ports.get(net) == options.ring_clock and added and not before - after
-                and all(instance not in base.components for instance, _ in added)):
-            leaves[net] = sorted(added)
     faults = []
+    if leaf is None or leaf not in nets["base"] & nets["eco"] or traced["eco"].ports.get(leaf) != options.ring_clock:
+        faults.append(f"{len(heads)} flops {options.ring_head}, none on a {options.ring_clock} net of both layouts")
+    else:
+        before = set(base.nets[leaf].connections)
+        after = set(eco.nets[leaf].connections)
+        if after - before and not before - after:
+            leaves[leaf] = sorted(after - before)
     for net, added in leaves.items():
         unreached = [f"{plain(instance)}/{pin}" for instance, pin in added
                      if not reaches(eco_wiring[net], pin_boxes(eco, macros, instance, pin))]
         if unreached:
             faults.append(f"{plain(net)} has no wire to {first_items(unreached)}")
-    report("ring_leaf", bool(leaves) and not faults,
-           "; ".join(f"{plain(net)} is wired to its {len(added)} new sinks" for net, added in leaves.items())
-           if leaves and not faults else "; ".join(faults) or f"no {options.ring_clock} leaf takes new sinks")
+    if faults:
+        text = "; ".join(faults)
+    elif leaves:
+        text = f"{plain(leaf)} at the ring's head is wired to its {len(leaves[leaf])} new sinks"
+    else:
+        text = f"{plain(leaf)} at the ring's head takes no new sinks"
+    report("ring_leaf", not faults, text)
 
     others = {net: faults for net, faults in changed.items() if net not in leaves}
     kept = nets["base"] & nets["eco"] - set(leaves)

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # check_leaves.py
-# Ceiling flops on the base's ring clock leaves
+# Ceiling flops on the ring head's clock leaf
 # ----------------------------------------------------------------------
 
 import argparse
 import re
 import sys
 
+from change_list import ChangeError, read_changes
 from def_reader import DefError, plain, read_def, read_lef_pins
 
-CEILING = re.compile(r"^u_config_ring\.chain\[(\d+)\]\$")
+SPARE = re.compile(r"^spare_ring\d+_\d+$")
+HEAD = "u_config_ring.chain[187]"
 CEILING_BITS = [188, 189, 190, 191]
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)")
 CLOCK_MASTER = re.compile(r"__clk(buf|inv|dlybuf|dlyinv)")
@@ -21,6 +23,7 @@ def arguments():
     parser.add_argument("--base", required=True, help="final DEF of the base")
     parser.add_argument("--eco", required=True, help="final DEF of the ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--changes", required=True, help="change list of the layout ECO")
     parser.add_argument("--clocks", default="clk,ring_clk", help="clock ports")
     parser.add_argument("--ring-clock", default="ring_clk")
     return parser.parse_args()
@@ -115,13 +118,15 @@ def main():
         verdicts.append((name, passed, text))
 
     try:
+        changes = read_changes(options.changes)
         masters = read_lef_pins(options.lef)
         base = read_def(options.base)
         eco = read_def(options.eco)
         base_trees = {port: clock_tree(base, masters, port) for port in clocks}
         eco_trees = {port: clock_tree(eco, masters, port) for port in clocks}
-    except DefError as error:
+    except (ChangeError, DefError, OSError) as error:
         print(f"eco leaves: {error}")
+        print("FAIL  read: the layouts could not be compared")
         print("0 passed, 1 failed")
         return 1
     print(f"Base {options.base}: {len(base.components)} components, {len(base.nets)} nets")
@@ -130,70 +135,67 @@ def main():
         print(f"  {port}: base {len(base_trees[port].cells)} tree cells, {len(base_trees[port].sinks)} sinks; "
               f"ECO {len(eco_trees[port].cells)} tree cells, {len(eco_trees[port].sinks)} sinks")
 
-    # ceiling flops
-    found = {}
-    for name in eco.components:
-        match = CEILING.match(plain(name))
-        if match and int(match[1]) in CEILING_BITS:
-            found.setdefault(int(match[1]), []).append(name)
-    flops = [names[0] for bit, names in sorted(found.items()) if len(names) == 1]
-    in_base = [plain(name) for name in flops if name in base.components]
-    faults = [f"chain[{bit}] found {len(found.get(bit, []))} times" for bit in CEILING_BITS
-              if len(found.get(bit, [])) != 1]
-    faults += [f"{name} is in the base" for name in in_base]
+    # the ceiling flops: the spares that the change list names
+    names = {plain(name): name for name in eco.components}
+    flops = [names.get(changes.ceiling.get(bit)) for bit in CEILING_BITS]
+    faults = [f"no ceiling flop chain[{bit}] in the change list" for bit in CEILING_BITS
+              if bit not in changes.ceiling]
+    faults += [f"chain[{bit}] is {changes.ceiling[bit]}, not in the ECO" for bit, flop in zip(CEILING_BITS, flops)
+               if bit in changes.ceiling and flop is None]
+    faults += [f"chain[{bit}] is {plain(flop)}, not a spare of the base" for bit, flop in zip(CEILING_BITS, flops)
+               if flop is not None and (flop not in base.components or not SPARE.match(plain(flop))
+                                        or base.components[flop][0] != eco.components[flop][0])]
     report("ceiling_flops", not faults,
-           f"{len(flops)} flops chain[188..191], none in the base" if not faults else first_items(faults))
+           "chain[191..188] are " + ", ".join(plain(flop) for flop in reversed(flops)) + ", spares of the base"
+           if not faults else first_items(faults))
     if faults:
         return verdict(verdicts)
 
-    # each flop on a leaf of the base's ring clock tree
+    # each on the ring clock leaf of chain[187], in the base and in the ECO
+    heads = [name for name in eco.components if plain(name).startswith(HEAD + "$")]
+    faults = [] if len(heads) == 1 and heads[0] in base.components else [f"{len(heads)} flops {HEAD}"]
+    leaf = None
     ring = base_trees[options.ring_clock]
-    leaves = {}
-    faults = []
-    for flop in flops:
-        net = eco.pin_net.get((flop, "CLK"))
-        if net is None:
-            faults.append(f"{plain(flop)}/CLK is not connected")
-            continue
-        if net not in base.nets:
-            faults.append(f"{plain(flop)}/CLK is on {plain(net)}, a net that the base does not have")
-            continue
-        base_driver = driver(base, masters, net)
-        eco_driver = driver(eco, masters, net)
-        if base_driver is None or base_driver != eco_driver:
-            faults.append(f"{plain(net)} is driven by {eco_driver and show(eco_driver)}, "
-                          f"in the base by {base_driver and show(base_driver)}")
-            continue
-        cell = base_driver[0]
-        master = base.components[cell][0]
-        if cell not in ring.cells or not is_repeater(masters[master]):
-            faults.append(f"{plain(net)} is driven by {plain(cell)} ({master}), "
-                          f"not a buffer or inverter of the {options.ring_clock} tree")
-            continue
-        inner = [show(load) for load in base.nets[net]
-                 if load[0] in ring.cells and masters[base.components[load[0]][0]].get(load[1]) == "INPUT"]
-        if inner:
-            faults.append(f"{plain(net)} is not a leaf, it drives {first_items(inner)}")
-            continue
-        leaves.setdefault(net, []).append(flop)
-    report("leaf_nets", not faults,
-           "; ".join(f"{plain(net)} driven by {plain(driver(base, masters, net)[0])} "
-                     f"({base.components[driver(base, masters, net)[0]][0]}) takes "
-                     f"{len(added)} ceiling flops" for net, added in sorted(leaves.items()))
-           if not faults else first_items(faults, 3))
+    if not faults:
+        head = heads[0]
+        leaf = base.pin_net.get((head, "CLK"))
+        base_driver = driver(base, masters, leaf) if leaf in base.nets else None
+        if eco.pin_net.get((head, "CLK")) != leaf:
+            faults.append(f"{HEAD}/CLK is on {eco.pin_net.get((head, 'CLK'))} in the ECO, {leaf} in the base")
+        elif base_driver is None or base_driver[0] not in ring.cells \
+                or not is_repeater(masters[base.components[base_driver[0]][0]]):
+            faults.append(f"{HEAD}/CLK is on {leaf}, not a net driven by a buffer or inverter "
+                          f"of the {options.ring_clock} tree")
+        elif any(load[0] in ring.cells and masters[base.components[load[0]][0]].get(load[1]) == "INPUT"
+                 for load in base.nets[leaf]):
+            faults.append(f"{plain(leaf)} drives the {options.ring_clock} tree on, it is no leaf")
+    for bit, flop in zip(CEILING_BITS, flops):
+        for label, design in (("base", base), ("ECO", eco)):
+            net = design.pin_net.get((flop, "CLK"))
+            if leaf is not None and net != leaf:
+                faults.append(f"chain[{bit}] {plain(flop)}/CLK on {net and plain(net)} in the {label}")
+    report("leaf_net", not faults,
+           f"the ceiling flops are sinks of {plain(leaf)} with {HEAD}, driven by "
+           f"{plain(driver(base, masters, leaf)[0])}, in both layouts" if not faults else first_items(faults, 3))
 
-    # loads of those leaves: the ceiling flops and nothing else changed
+    # clock nets and their loads as in the base
     faults = []
-    for net, added in sorted(leaves.items()):
-        before = set(base.nets[net])
-        after = set(eco.nets[net])
-        expected = {(flop, "CLK") for flop in added}
-        if after - before != expected:
+    base_nets = set().union(*(tree.nets for tree in base_trees.values()))
+    eco_nets = set().union(*(tree.nets for tree in eco_trees.values()))
+    for net in sorted(eco_nets ^ base_nets):
+        faults.append(f"{plain(net)} {'added to' if net in eco_nets else 'taken off'} the clock trees")
+    for net in sorted(base_nets & eco_nets):
+        before, after = set(base.nets[net]), set(eco.nets[net])
+        if after - before:
             faults.append(f"{plain(net)} gains {first_items(show(load) for load in after - before)}")
         if before - after:
             faults.append(f"{plain(net)} loses {first_items(show(load) for load in before - after)}")
-    report("leaf_loads", not faults and bool(leaves),
-           f"{len(leaves)} leaf net(s) keep every base load and gain only the ceiling flops"
+    for port in clocks:
+        if eco_trees[port].sinks != base_trees[port].sinks:
+            faults.append(f"{port} sinks differ")
+    sinks = sum(len(tree.sinks) for tree in base_trees.values())
+    report("clock_loads", not faults,
+           f"{len(base_nets)} clock nets keep exactly their base loads, {sinks} sinks in all"
            if not faults else first_items(faults, 3))
 
     # clock cells: none added, moved or resized
@@ -217,36 +219,6 @@ def main():
     report("clock_cells", not faults,
            f"{len(base_cells)} clock tree cells keep master, place and orientation, none added"
            if not faults else first_items(faults))
-
-    # clock nets and sinks
-    faults = []
-    base_nets = set().union(*(tree.nets for tree in base_trees.values()))
-    eco_nets = set().union(*(tree.nets for tree in eco_trees.values()))
-    for net in sorted(eco_nets ^ base_nets):
-        faults.append(f"{plain(net)} {'added to' if net in eco_nets else 'taken off'} the clock trees")
-    for net in sorted(base_nets & eco_nets):
-        expected = set(base.nets[net]) | {(flop, "CLK") for flop in leaves.get(net, [])}
-        if set(eco.nets[net]) != expected:
-            faults.append(f"{plain(net)} has other connections")
-    for port in clocks:
-        added = eco_trees[port].sinks - base_trees[port].sinks
-        lost = base_trees[port].sinks - eco_trees[port].sinks
-        wanted = {(flop, "CLK") for flop in flops} if port == options.ring_clock else set()
-        if added != wanted:
-            faults.append(f"{port} gains sinks {first_items(show(sink) for sink in added)}")
-        if lost:
-            faults.append(f"{port} loses sinks {first_items(show(sink) for sink in lost)}")
-    report("clock_nets", not faults,
-           f"{len(base_nets)} clock nets keep their connections, {options.ring_clock} gains the "
-           f"{len(flops)} ceiling flops alone" if not faults else first_items(faults))
-
-    # The router may rip up clock wires next to the new cells. That keeps
-    # cells, places and sinks, so it is reported and left to the timing.
-    rerouted = {net for net in base_nets & eco_nets if base.wiring[net] != eco.wiring[net]}
-    others = rerouted - set(leaves)
-    print(f"NOTE  clock_wiring: {len(rerouted)} clock nets rerouted, {len(others)} of them without new sinks"
-          + (": " + first_items(plain(net) for net in others) if others else ""))
-
     return verdict(verdicts)
 
 

@@ -3,42 +3,47 @@
 # Checks of the ECO revision
 # ----------------------------------------------------------------------
 
-.PHONY: eco-own-checks eco-checks-negative eco-check-cells eco-check-leaves eco-check-clock-wires
-.PHONY: eco-scan-shift eco-equivalence
+.PHONY: eco-own-checks eco-checks-negative eco-check-spares eco-check-leaves eco-check-clock-wires
+.PHONY: eco-check-held-wires eco-scan-shift eco-equivalence
 .PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
 
 # The checks read what eco-layout and eco-sources built and never build
 # it themselves, so a missing input fails the check that reads it.
 ECO_CHECKS := build/ecochecks
 
-ECO_SIGNOFF_REPORT ?= build/signoff/sova_eco/report.json
-ECO_CELL_LIMIT     := 300
-
 ECO_SYNTH_DIR   = $(ECO_BUILD)/synth
 ECO_NETLIST     = $(ECO_FINAL)/$(TOP).v
 ECO_CHAIN_FILE  = $(ECO_FINAL)/scan_chains.tsv
 BASE_CHAIN_FILE = $(ORFS_RESULTS)/scan_chains.tsv
 ECO_LEFS        = $(CELL_LEF) $(SRAM_LEFS)
+ECO_CHANGES     = $(ECO_LAYOUT)/changes.tsv
 
 # ======================================================================
 # Layout changes
 # ======================================================================
 
-# Cells added and moved, from sign-off's frozen figures, against the
-# change list that the layout ECO wrote.
-eco-check-cells: eco/check_cells.py
-	python3 eco/check_cells.py --report $(ECO_SIGNOFF_REPORT) --changes $(ECO_LAYOUT)/changes.tsv \
-		--limit $(ECO_CELL_LIMIT)
+# Spares whose pins the ECO changed, against the change list, and at
+# least half of each type left over the block and in the reliability
+# groups. Added or moved cells are sign-off's frozen check.
+eco-check-spares: eco/check_spares.py eco/change_list.py eco/def_reader.py
+	python3 eco/check_spares.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --changes $(ECO_CHANGES)
 
-# The ceiling flops on existing ring clock leaves, and the clock tree
-# of the base kept as it was.
-eco-check-leaves: eco/check_leaves.py eco/def_reader.py $(SRAM_LEFS)
-	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
+# The ceiling flops on the ring clock leaf of chain[187] in both layouts,
+# and every clock net with exactly its base loads and cells.
+eco-check-leaves: eco/check_leaves.py eco/change_list.py eco/def_reader.py $(SRAM_LEFS)
+	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
+		--changes $(ECO_CHANGES)
 
-# Every clock net wired as in the base, but the ring clock leaf that takes
-# the ceiling flops.
-eco-check-clock-wires: eco/check_clock_wires.py $(SRAM_LEFS)
+# Every clock net wired as in the base, but the ring clock leaf at the
+# ring's head, which may gain sinks.
+eco-check-clock-wires: eco/check_clock_wires.py eco/def_reader.py $(SRAM_LEFS)
 	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
+
+# Every net, supplies included, wired as in the base, but those that the
+# change list names as rerouted.
+eco-check-held-wires: eco/check_held_wires.py eco/change_list.py eco/def_reader.py
+	python3 eco/check_held_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def \
+		--changes $(ECO_CHANGES)
 
 # Supply feed points of the ECO database against the revision's sign-off
 # configuration.
@@ -57,8 +62,8 @@ eco-power-sources: flow/power_sources.tcl
 	@echo "Power sources: equal to [power] sources of signoff/$(TOP)_block.toml, which every configuration includes"
 
 # Every item of the floorplan check holds on the ECO's final database.
-# Utilization is read there with the clock tree and repair buffers, not
-# at the first placement that its target names.
+# Utilization is read there with the clock tree and repair buffers, and
+# without the spares, not at the first placement that its target names.
 eco-check-floorplan:
 	mkdir -p $(ECO_CHECKS)/floorplan
 	test -f $(ECO_FINAL)/$(TOP).odb
@@ -72,9 +77,10 @@ eco-check-floorplan:
 # ======================================================================
 
 # The record against the base's, then a shift through all nine chains.
-eco-scan-shift: eco/check_chains.py
+eco-scan-shift: eco/check_chains.py eco/change_list.py
 	status=0; \
-	python3 eco/check_chains.py --base $(BASE_CHAIN_FILE) --eco $(ECO_CHAIN_FILE) || status=1; \
+	python3 eco/check_chains.py --base $(BASE_CHAIN_FILE) --eco $(ECO_CHAIN_FILE) --changes $(ECO_CHANGES) \
+		|| status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --chains $(ECO_CHAIN_FILE) \
 		--simulator $(SIMULATE) --models $(SRAM_MODELS) --out $(ECO_CHECKS)/scan_shift || status=1; \
 	exit $$status
@@ -111,8 +117,8 @@ eco-ceiling-gates: eco/ceiling_gates.py
 # All checks
 # ======================================================================
 
-ECO_OWN_CHECKS := eco-check-cells eco-check-leaves eco-check-clock-wires eco-scan-shift eco-equivalence \
-	eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
+ECO_OWN_CHECKS := eco-check-spares eco-check-leaves eco-check-clock-wires eco-check-held-wires eco-scan-shift \
+	eco-equivalence eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
 
 eco-own-checks:
 	@passed=0; failed=0; \
@@ -130,5 +136,5 @@ eco-own-checks:
 eco-checks-negative:
 	python3 tests/eco/check_negative.py --work $(ECO_CHECKS)/negative \
 		--base-def $(FINAL_DIR)/$(TOP).def --eco-def $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
-		--changes $(ECO_LAYOUT)/changes.tsv --base-chains $(BASE_CHAIN_FILE) --eco-chains $(ECO_CHAIN_FILE) \
+		--changes $(ECO_CHANGES) --base-chains $(BASE_CHAIN_FILE) --eco-chains $(ECO_CHAIN_FILE) \
 		--netlist $(ECO_NETLIST) --tree $(ECO_TREE) --simulator $(SIMULATE) --models $(SRAM_MODELS)

@@ -24,7 +24,6 @@ class Design:
         self.path = path
         self.components = {}   # name: (master, status, x, y, orientation)
         self.nets = {}         # name: list of (instance, pin); ports as ("PIN", port)
-        self.wiring = {}       # name: digest of everything after the connections
         self.pin_net = {}      # (instance, pin): net
         self.port_net = {}     # port: net
 
@@ -68,35 +67,23 @@ def read_net(design, parts):
         raise DefError(f"cannot parse net '{parts[0][:120]}'")
     name = tokens[1]
     connections = []
-    digest = hashlib.sha1()
     pending = tokens[2:]
     rest = iter(parts[1:])
-    connecting = True
-    while connecting:
-        while pending:
-            if pending[0] == "(":
-                if len(pending) < 4 or pending[3] != ")":
-                    raise DefError(f"net {name}: cannot parse connection {' '.join(pending[:4])}")
-                instance, pin = pending[1], pending[2]
-                connections.append((instance, pin))
-                if instance == "PIN":
-                    design.port_net[pin] = name
-                else:
-                    design.pin_net[(instance, pin)] = name
-                pending = pending[4:]
-            else:
-                digest.update(" ".join(pending).encode())
-                connecting = False
-                break
-        if connecting:
-            line = next(rest, None)
-            if line is None:
-                break
-            pending = line.split()
-    for line in rest:
-        digest.update(line.encode())
+
+    # Connections may run over several lines, up to the first property.
+    while pending and pending[0] == "(":
+        if len(pending) < 4 or pending[3] != ")":
+            raise DefError(f"net {name}: cannot parse connection {' '.join(pending[:4])}")
+        instance, pin = pending[1], pending[2]
+        connections.append((instance, pin))
+        if instance == "PIN":
+            design.port_net[pin] = name
+        else:
+            design.pin_net[(instance, pin)] = name
+        pending = pending[4:]
+        if not pending:
+            pending = next(rest, "").split()
     design.nets[name] = connections
-    design.wiring[name] = digest.hexdigest()
 
 
 def read_def(path):
@@ -119,6 +106,71 @@ def read_def(path):
         if section not in seen:
             raise DefError(f"{path}: no {section} section")
     return design
+
+
+# ======================================================================
+# Statements and wiring
+# ======================================================================
+
+def section_statements(stream, path, section):
+    """Statements of a DEF section, as token lists, until its END line."""
+    tokens = []
+    for line in stream:
+        stripped = line.strip()
+        if not tokens and stripped.startswith("END "):
+            if stripped.split()[1] != section:
+                raise DefError(f"{path}: {section} ends with '{stripped}'")
+            return
+        if not stripped:
+            continue
+        tokens.extend(stripped.replace(";", " ; ").split())
+        if tokens[-1] == ";":
+            if tokens[0] != "-" or len(tokens) < 3:
+                raise DefError(f"{path}: cannot parse {section} statement '{' '.join(tokens)[:120]}'")
+            yield tokens[:-1]
+            tokens = []
+    raise DefError(f"{path}: {section} section ends without END")
+
+
+def wiring_start(tokens, path):
+    """Index of the first token after a net's connections."""
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        if index + 3 >= len(tokens) or tokens[index + 3] != ")":
+            raise DefError(f"{path}: net {plain(tokens[1])}: cannot parse connection "
+                           f"'{' '.join(tokens[index:index + 4])}'")
+        index += 4
+    return index
+
+
+def read_wiring(path, keep=()):
+    """Digest of each net's wiring, by (section, name) for NETS and
+    SPECIALNETS: every token after the connections, properties included.
+    The nets named in keep also return their tokens."""
+    if not os.path.isfile(path):
+        raise DefError(f"{path}: no DEF")
+    digests, kept = {}, {}
+    seen = set()
+    line = ""
+    with open(path) as stream:
+        for line in stream:
+            keyword = line.split(None, 1)[0] if line.strip() else ""
+            if keyword not in ("NETS", "SPECIALNETS"):
+                continue
+            for tokens in section_statements(stream, path, keyword):
+                key = (keyword, tokens[1])
+                if key in digests:
+                    raise DefError(f"{path}: {keyword} holds {plain(tokens[1])} twice")
+                wiring = tokens[wiring_start(tokens, path):]
+                digests[key] = hashlib.sha1(" ".join(wiring).encode()).digest()
+                if key in keep:
+                    kept[key] = wiring
+            seen.add(keyword)
+        if "END DESIGN" not in line:
+            raise DefError(f"{path}: ends without END DESIGN")
+    if "NETS" not in seen:
+        raise DefError(f"{path}: no NETS section")
+    return digests, kept
 
 
 # ======================================================================

@@ -183,6 +183,15 @@ $(ECO_FINAL)/scan_chains.tsv: $(ORFS_RESULTS)/scan_chains.tsv eco/eco_chains.py
 eco-layout: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).odb \
 	$(ECO_FINAL)/scan_chains.tsv
 
+# The README's picture of the ECO: its rerouted wires over the spares.
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(TOP).def scripts/eco_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_CHANGES=$(ECO_LAYOUT)/changes.tsv \
+		PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/$(TOP)_eco_wires.png \
+		openroad -gui -no_splash scripts/eco_picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_FINAL)/picture.log; exit 1; }
+
 # Sign-off reads the patched copy's sources through a design description
 # whose paths lead into the copy.
 $(ECO_DIR)/design.json: $(ECO_TREE)/patched eco/eco_design.py

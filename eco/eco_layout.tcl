@@ -548,6 +548,25 @@ for {set state 0} {$state < $state_count} {incr state} {
   }
 }
 
+# Clamp inputs that each gate's output drives
+set clamp_readers [dict create]
+foreach cell $clamp_cells {
+  lassign $cell name master pins
+  set count 0
+  foreach {pin net} $pins {
+    if {$pin in $output_pins} {
+      foreach other $clamp_cells {
+        foreach {other_pin other_net} [lindex $other 2] {
+          if {$other_pin ni $output_pins && $other_net eq $net} {
+            incr count
+          }
+        }
+      }
+    }
+  }
+  dict set clamp_readers $name $count
+}
+
 set clamp_count 0
 foreach cell $ordered {
   lassign $cell name master pins
@@ -562,7 +581,7 @@ foreach cell $ordered {
       }
     }
     set target [dict get $state_places $state]
-    if {$output_bit ne ""} {
+    if {$output_bit ne "" || [dict get $clamp_readers $name] > 3} {
       set masters [drives_of [regsub {_\d+$} $master {_4}] {2 1}]
     } else {
       set masters [drives_of $master {1 2 4}]
@@ -579,7 +598,46 @@ foreach cell $ordered {
     incr clamp_count
   }
 }
-puts "ECO: $clamp_count clamp cells on spares, $moved_loads delta loads moved to the clamps, $scan_kept scan links kept on the registers"
+# A clamped bit whose readers spread over more than 200 um (half
+# perimeter with its driver) takes a drive-8 buffer of the kits behind
+# its output cell. An o21ai_4 on a 243 um net reached 0.89 ns of slew at
+# the slow corner in the second trial.
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
+}
+
+set long_limit 200.0
+set buffered 0
+for {set state 0} {$state < $state_count} {incr state} {
+  for {set bit 0} {$bit < $delta_bits} {incr bit} {
+    set clamped [dict get $clamped_nets $state $bit]
+    set span [half_perimeter $clamped]
+    if {$span <= $long_limit} {
+      continue
+    }
+    set output [$clamped getFirstOutput]
+    set buffer [take_spare {sky130_fd_sc_hd__buf_8} [location [$output getInst]] \
+      [format "state %d clamped bit %d buffer, %.0f um net" $state $bit $span]]
+    set inner [new_net "eco_clamp${state}_drive$bit"]
+    $output disconnect
+    $output connect $inner
+    connect $buffer A $inner
+    connect $buffer X $clamped
+    touch $inner
+    incr buffered
+  }
+}
+
+puts "ECO: $clamp_count clamp cells on spares, $buffered clamped bits buffered, $moved_loads delta loads moved to the clamps, $scan_kept scan links kept on the registers"
 
 # ======================================================================
 # Held wiring
@@ -795,7 +853,7 @@ while {1} {
   foreach fault $faults {
     lassign $fault name pin
     set net [find_net $name]
-    if {![dict exists $touched_nets $name]} {
+    if {![dict exists $touched_nets [$net getName]]} {
       fail "antenna fault on held net $name"
     }
     set inst [$block findInst [file dirname $pin]]
@@ -804,7 +862,7 @@ while {1} {
     }
     set diode [take_spare {sky130_fd_sc_hd__diode_2} [location $inst] "antenna diode of $name at $pin"]
     connect $diode DIODE $net
-    dict set mended $name $net
+    dict set mended [$net getName] $net
   }
   dict for {name net} $mended {
     odb::dbWire_destroy [$net getWire]

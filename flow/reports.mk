@@ -52,8 +52,9 @@ REPORT_SPEFS    = $(foreach corner,$(REPORT_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corne
 # plan of the trees in functional mode: the trellis branch level with the
 # free registers, each SRAM with its read-data registers, and room for
 # four more flops on every leaf that clocks the configuration ring at the
-# corner where sign-off judges clock slew (150 ps at typical). The ECO
-# revision has its four flops already and takes no spares.
+# corner where sign-off judges clock slew (150 ps at typical). The ring's
+# spare flops are sinks of those leaves already, so the room is kept for
+# a change beyond them. The ECO revision is judged as it stands.
 
 # Tighter limits for a negative run: clock tree slew, the offset between
 # gated and free branches, the offset of SRAM clock pins and the slew on

@@ -13,8 +13,7 @@ set spare_kit {
   sky130_fd_sc_hd__inv_1          5
   sky130_fd_sc_hd__inv_2          2
   sky130_fd_sc_hd__nand2_1        3
-  sky130_fd_sc_hd__nand2_2        1
-  sky130_fd_sc_hd__nand2_4        2
+  sky130_fd_sc_hd__nand2_4        3
   sky130_fd_sc_hd__nor2_1         1
   sky130_fd_sc_hd__nor2_4         1
   sky130_fd_sc_hd__o21ai_1        1

@@ -123,6 +123,16 @@ set interpolate [registers u_timing_interpolator.*]
 set filter      [registers u_matched_filter.*]
 set detector    [registers u_branch_metric.differential*]
 set survivor    [registers u_survivor_store.write_word*]
+
+# the ceiling field, in the ECO revision only
+set ceiling {}
+foreach bit {188 189 190 191} {
+  foreach cell [get_cells -quiet "u_config_ring.chain\\\[$bit\\\]*"] {
+    if {[dict exists $flop_names [get_full_name $cell]]} {
+      lappend ceiling $cell
+    }
+  }
+}
 set chan_inputs [matched chan_*                 [get_ports -quiet {chan_valid chan_first chan_i[*] chan_q[*]}]]
 set soft_out    [matched soft_*                 [get_ports -quiet {soft_valid soft_last soft_data[*]}]]
 
@@ -137,6 +147,7 @@ if {$check eq "setup"} {
     [list "trellis to survivor word"  -from $trellis -to $survivor] \
     [list "trellis loop"              -from $trellis -to $trellis] \
     [list "metric difference to rows" -from $delta -to $rows] \
+    [list "metric difference through the exit value" -from $delta -to $survivor] \
     [list "SRAM read to register"     -from $srams -to $flops] \
     [list "register to SRAM"          -from $flops -to $srams] \
     [list "channelizer link in"       -from $chan_inputs -to $flops] \
@@ -144,6 +155,9 @@ if {$check eq "setup"} {
     [list "soft stream out"           -to $soft_out] \
     [list "soft_ready in"             -from [get_ports soft_ready] -to $flops] \
     [list "ring fields into core"     -from $ring_fields -to [get_clocks clk]]]
+  if {[llength $ceiling]} {
+    lappend classes [list "ceiling field into core" -from $ceiling -to [get_clocks clk]]
+  }
   set delay max
 } else {
   set classes {}

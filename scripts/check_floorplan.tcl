@@ -239,9 +239,17 @@ report_item notch [expr {[llength $intruders] == 0}] \
 # ======================================================================
 
 # Standard cells, taps and macros over the L-shaped core. Fill cells
-# are left out, so that a routed design can be read too.
+# are left out, so that a routed design can be read too. The target holds
+# at the first placement, before the spare cells and their ties are
+# placed, so they are counted apart.
+proc is_spare {inst} {
+  return [regexp {^spare_(reliability|coarse|ring)\d+_(\d+|tie)$} [$inst getName]]
+}
+
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 set unplaced   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -249,7 +257,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -261,8 +272,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report_item utilization \
   [expr {abs($utilization - $utilization_target) <= $utilization_margin && $unplaced == 0}] \
-  [format "%.2f %% of the L core (%.0f um2 cells and taps, %.0f um2 macros, %.0f um2 core, %d unplaced)" \
-    $utilization $cell_area $macro_area $core_area $unplaced]
+  [format "%.2f %% of the L core (%.0f um2 cells and taps, %.0f um2 macros, %.0f um2 core, %d unplaced; %d spare cells and ties, %.0f um2, not counted)" \
+    $utilization $cell_area $macro_area $core_area $unplaced $spare_count $spare_area]
 
 # ======================================================================
 # Macros
@@ -482,19 +493,28 @@ proc reaches_port {net port} {
   return 0
 }
 
-# Every sequential cell must be a scan flop.
+# Every sequential cell must be a scan flop. Spare flops whose output is
+# open stay off the chains by design and are left out.
+proc unused_spare_flop {inst} {
+  set output [$inst findITerm Q]
+  return [expr {[is_spare $inst] && $output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[unused_spare_flop $inst]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     lappend scan_flops $inst
   } elseif {[regexp {__e?df[a-z]+_[0-9]+$} $master_name]} {
     lappend plain_flops "[$inst getName] ($master_name)"
   }
 }
 report_item scan_flops [expr {[llength $plain_flops] == 0}] \
-  [expr {[llength $plain_flops] == 0 ? "[llength $scan_flops] flops, all scan flops" : [first_items $plain_flops]}]
+  [expr {[llength $plain_flops] == 0 ? "[llength $scan_flops] flops, all scan flops ($spare_flops unused spare flops left out)" : [first_items $plain_flops]}]
 
 # Walk each chain from scan_in[k] to scan_out[k].
 set chain_count [expr {0}]
@@ -552,7 +572,7 @@ foreach inst $scan_flops {
 }
 report_item scan_coverage [expr {[llength $missing] == 0 && [llength $chain_faults] == 0}] \
   [expr {[llength $missing] == 0 && [llength $chain_faults] == 0 ? \
-    "[dict size $on_chain] flops on $chain_count chains" : \
+    "[dict size $on_chain] flops on $chain_count chains, $spare_flops unused spare flops left out" : \
     [first_items [concat $chain_faults [lmap name $missing {string cat "off chain: " $name}]]]}]
 
 # Chains per clock, no chain across two clocks, balanced lengths.
@@ -581,7 +601,7 @@ report_item scan_chains_per_clock [expr {[llength $per_clock_faults] == 0}] \
 set stray {}
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [port_behind $enable] ne "scan_en"} {
+  if {$enable ne "NULL" && ![unused_spare_flop $inst] && [port_behind $enable] ne "scan_en"} {
     lappend stray [$inst getName]
   }
 }

@@ -18,6 +18,7 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 FLOP = re.compile(r"__s?e?df[a-z]*_\d+$")
 SCAN_FLOP = re.compile(r"__se?df[a-z]*_\d+$")
 PLAIN_NAME = re.compile(r"^[A-Za-z_][\w$]*$")
+SPARE_FLOP = re.compile(r"^\s*sky130_\w+__s?e?df[a-z]*_\d+\s+(spare_[a-z]+\d+_\d+)\s*\((.*?)\);", re.M | re.S)
 CHAIN_LINE = re.compile(r"^CHAIN (\d+) length (\d+) delay (-?\d+) output_errors (\d+) "
                         r"cell_errors (\d+) untoggled (\d+)$")
 CELL_INDEX = re.compile(r"\bcell (\d+)\b")
@@ -88,7 +89,9 @@ def read_chains(path, plan):
 # ======================================================================
 
 def check_netlist(path, chains):
-    """Every flop of the netlist is a scan flop in exactly one chain."""
+    """Every flop of the netlist is a scan flop in exactly one chain, but
+    spare flops whose output is open, which stay off the chains by design.
+    Returns how many of those there are."""
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no netlist")
     text = open(path).read()
@@ -98,6 +101,7 @@ def check_netlist(path, chains):
     cells = {}
     for master, name in INSTANCE.findall(text):
         cells[name[1:] if name.startswith("\\") else name] = master
+    unused_spares = {name for name, pins in SPARE_FLOP.findall(text) if ".Q(" not in pins}
     recorded = {name for chain in chains for name in chain}
     problems = []
     for name in sorted(recorded):
@@ -106,11 +110,12 @@ def check_netlist(path, chains):
         elif not SCAN_FLOP.search(cells[name]):
             problems.append(f"{name} is a {cells[name]}, not a scan flop")
     for name, master in sorted(cells.items()):
-        if FLOP.search(master) and name not in recorded:
+        if FLOP.search(master) and name not in recorded and name not in unused_spares:
             problems.append(f"{name} ({master}) is in no chain")
     if problems:
         raise CheckError(f"{path}: {len(problems)} flops do not match the record, first: " +
                          "; ".join(problems[:5]))
+    return len(unused_spares - recorded)
 
 
 # ======================================================================
@@ -215,7 +220,7 @@ def main():
 
     try:
         chains, clocks = read_chains(options.chains, plan)
-        check_netlist(options.netlist, chains)
+        spares = check_netlist(options.netlist, chains)
         map_file = out / "scan_map.sv"
         names = write_map(map_file, chains, options.seed)
         file_list = out / "files.f"
@@ -233,6 +238,7 @@ def main():
     for note in notes[:20]:
         print(note)
     print(f"Simulation: {seconds:.1f} s, exit status {status}, log {log}")
+    print(f"Spare flops with open outputs, off the chains: {spares}")
     if not finished or status != 0:
         print("scan shift: the simulation did not finish cleanly")
         verdicts = [(chain, False, text) for chain, _, text in verdicts]

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# change_list.py
+# Change list written by the layout ECO
+# ----------------------------------------------------------------------
+
+import os
+import re
+
+HEADER = ["kind", "name", "master", "x_um", "y_um", "note"]
+KINDS = {"used", "rerouted", "spares_all", "spares_reliability"}
+CEILING_NOTE = re.compile(r"^ceiling flop chain\[(\d+)\]")
+COUNT_NOTE = re.compile(r"^(\d+) used of (\d+)$")
+ESCAPE = re.compile(r"\\(.)")
+
+
+class ChangeError(Exception):
+    pass
+
+
+class Changes:
+    def __init__(self, path):
+        self.path = path
+        self.used = {}        # spare: master
+        self.rerouted = set()
+        self.counts = {}      # (scope, master): (used, total)
+        self.ceiling = {}     # ring bit: spare
+
+
+def read_changes(path):
+    """Spares used, nets rerouted and the stage's own spare counts.
+    Names are given without their escapes."""
+    if not os.path.isfile(path):
+        raise ChangeError(f"{path}: no change list")
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != HEADER:
+        raise ChangeError(f"{path}:1: header is not {' '.join(HEADER)}")
+    changes = Changes(path)
+    for number, line in enumerate(lines[1:], start=2):
+        if not line:
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(HEADER) or fields[0] not in KINDS:
+            raise ChangeError(f"{path}:{number}: cannot parse '{line[:120]}'")
+        kind, name, master, note = fields[0], ESCAPE.sub(r"\1", fields[1]), fields[2], fields[5]
+        if kind == "used":
+            if name in changes.used:
+                raise ChangeError(f"{path}:{number}: {name} is used twice")
+            changes.used[name] = master
+            match = CEILING_NOTE.match(note)
+            if match:
+                if int(match[1]) in changes.ceiling:
+                    raise ChangeError(f"{path}:{number}: a second ceiling flop chain[{match[1]}]")
+                changes.ceiling[int(match[1])] = name
+        elif kind == "rerouted":
+            changes.rerouted.add(name)
+        else:
+            match = COUNT_NOTE.match(note)
+            if not match:
+                raise ChangeError(f"{path}:{number}: cannot parse count '{note}'")
+            changes.counts[(kind.split("_", 1)[1], master)] = (int(match[1]), int(match[2]))
+    return changes
