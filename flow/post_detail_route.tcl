@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # post_detail_route.tcl
-# Buffers beside SRAM inputs that break the antenna rule
+# Spare pins released, and buffers beside SRAM inputs against antennas
 # ----------------------------------------------------------------------
 
 # The router's antenna check credits a driver's diffusion to a met4 run
@@ -10,6 +10,19 @@
 # gets a buffer beside its pin, so that the run into the pin is short.
 # The flow sources this file inside a procedure, so shared values are
 # global.
+# The spares' open pins were kept free of met1 for the route only. The
+# router counts its wires beside those blockages as violations and then
+# skips its antenna repair, so the route runs again without them, and the
+# antenna repair follows.
+source [file join [file dirname [info script]] spare_access.tcl]
+spare_access_clear
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+if {[repair_antennas]} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+}
+
 set ::sram_antenna_dir    [file join $::env(RESULTS_DIR) sram_antenna]
 set ::sram_antenna_script [file join [file dirname [info script]] sram_antenna_check.tcl]
 file mkdir $::sram_antenna_dir
@@ -76,7 +89,3 @@ if {[llength $flagged] > 0} {
   error "SRAM inputs still break the antenna rule: $flagged"
 }
 puts "SRAM antenna rounds: $round"
-
-# The spares' open pins were kept free of met1 for the route only.
-source [file join [file dirname [info script]] spare_access.tcl]
-spare_access_clear

@@ -8,19 +8,27 @@
 # open pin of a spare (outputs, diode pins) keeps met1 off it, 0.2 um
 # around, for the base's route. The blockages go again once the route is
 # done, so that the final layout has none.
+# The blockage stays clear of the met1 supply rails at the cell's top and
+# bottom edges (0.24 um into the cell, and met1 spacing beyond), which it
+# would otherwise short: 2,073 such shorts stopped the base's route.
 proc spare_access_boxes {} {
   set block  [ord::get_db_block]
-  set margin [expr {round(0.2 * [$block getDefUnits])}]
+  set dbu    [$block getDefUnits]
+  set margin [expr {round(0.2 * $dbu)}]
+  set rail   [expr {round(0.38 * $dbu)}]
   set boxes {}
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(kit|reliability|coarse|ring)\d+_\d+$} [$inst getName]]} {
       continue
     }
+    set cell [$inst getBBox]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm getNet] eq "NULL"} {
         set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lappend boxes [list [expr {[$box xMin] - $margin}] \
+          [expr {max([$box yMin] - $margin, [$cell yMin] + $rail)}] \
+          [expr {[$box xMax] + $margin}] \
+          [expr {min([$box yMax] + $margin, [$cell yMax] - $rail)}]]
       }
     }
   }
