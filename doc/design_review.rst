@@ -285,3 +285,65 @@ the clock gates' enable checks; the ring field bound at both grades; the
 power goals of the grade; and the reset lengths. It did not check
 whether sign-off passes ``CORE_PERIOD`` to the constraints, which the
 sign-off runs of both grades show, or the link's real port load.
+
+Review of the spare cells and the metal-only ECO
+================================================
+
+Release 1.3 puts spare cells into the base and builds the ECO revision
+from them in metal only. Findings M-1 to M-5 come from the review of the
+architecture's plan. A reviewer who had no part in the change then got
+only the requirements, the architecture and the implementation plan of
+the spares and the ECO (groups, mix, ECO steps and timing), recomputed
+its figures (753 spares and 164 tie cells in that plan, the 23-cell
+kit, the placed clamp's cost of 1.557 ns) and worked cases through it.
+The reviewer's findings are R-1 to R-5. Each finding is listed below with
+its failing case, severity, fix and cover.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+M-1     One mix of at least 18 cells on a 50 um grid  Serious   The 50 um grid covers the trellis and   Specification section 11.2
+        over about 0.44 mm2 of logic needs some 68              the reliability update only, a 100 um   and 11.3 (inventory by region
+        groups and about 1,220 spares, 6% of the                grid the other logic. The clamp kits    and type), and the spare
+        cells against a plan of 2% to 4%.                       stand at the delta registers. 851       check of the ECO
+                                                                spares, derived in the specification.
+M-2     Four ring-type flops all used by the ceiling  Serious   Eight ring-type flops at the ring's     The trial ECOs in the release
+        leave none for a later ring fix, and the                head, and drive-8 buffers in every      record, and the spare check
+        clamp's drive-8 buffers had no spare type.              kit. The clamp was timed by trial       (sdfstp_1 4 of 8 used)
+                                                                ECOs before the base was frozen.
+M-3     The base carries several hundred cells that   Serious   The spares are stated as the block's    Specification section 11.1,
+        serve no function of the base, and spare                provision for the one late change,      the README, and the scan
+        flops stay outside the scan chains.                     with count, types, area and leakage;    shift of both revisions
+                                                                their faults are untestable by design
+                                                                and they are not counted in the cell
+                                                                figure.
+M-4     Cell pins are on li1, so every spare pin      Minor     Every layer through li1 stays as in     Sign-off's frozen check (base
+        that the ECO uses needs a new mcon.                     the base; the ECO changes mcon, met1    layers) and the ECO route on
+                                                                to met4 and their vias.                 met1 to met4
+M-5     With base layers kept, sign-off's frozen      Minor     The project's count of added and        Sign-off's frozen check; the
+        check fails on any added or moved cell, so              moved cells is dropped. The release     spare table of make
+        the project's own count repeats it.                     record lists the spares used by type.   eco-check-spares
+R-1     The kit types were held at exactly twice the  Serious   Three of each general type beside the   make eco-check-spares (at
+        clamp's use and 26 general types had one                kits, the comparison node at drive 4    least half of every type
+        instance in the region, so any fix broke the            in the kit, and the ECO takes a type    unused, over the block and
+        half rule.                                              only within the half rule.              in the reliability region)
+R-2     The ring group held only flops: no load mux   Serious   The ring group holds eight mux2, eight  The ECO's slew and
+        or driver beside them, and a drive-1 flop               buffers of drive 4 and four diodes      capacitance at sign-off, and
+        would drive the ceiling 300 um or more to               beside its eight flops. Each ceiling    the ceiling class of the
+        the trellis.                                            bit runs through a buffer at the head   worst-path report
+                                                                and a drive-8 buffer of the kits.
+R-3     The plan ties the spare flops' clocks, and a  Minor     Spare flops join leaf nets of the       Sign-off's constrained check
+        trial with open clock pins failed sign-off's            built tree with data and scan tied. No  on the base; sign-off's frozen
+        constrained check on all 32 spare flops.                clock net changes in the ECO, so the    check (clock tree) and make
+                                                                frozen exception covers only the four   eco-check-held-wires on the
+                                                                ceiling flops' new names.               ECO
+R-4     The held-wire method is noted to crash when   Minor     The route was run on the database and   The ECO stage's own
+        run on the database, and a DEF streamed from            did not crash. Held nets are compared   comparison and make
+        elsewhere loses its vias.                               with the base after the route, and the  eco-check-held-wires; LVS of
+                                                                GDS is merged in the flow's folder.     sign-off
+R-5     The clamp's reserve of section 7 (its delay   Minor     The trial and the release record give   The clamp's classes at both
+        plus 0.5 ns) is not asked of release 1.3,               the clamp's classes at both periods     periods in the release record
+        so a clamp that closes narrowly on one base             against the base's, and both revisions
+        may not close on the next.                              close at both periods on the frozen
+                                                                base itself.
+======  ============================================  ========  ======================================  ==============================

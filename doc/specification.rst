@@ -835,12 +835,15 @@ reset value 15 clamps at 63, which leaves the behaviour of the base unchanged,
 because delta never exceeds 63.
 
 The change is about 130 gates inside the reliability loop (estimated) and
-four configuration flops at the input end of the ring, next to ``ring_in``. The routed base stays frozen,
-clock tree included. At most 300 cells are added or moved, and the new flops
-go on existing ``ring_clk`` leaves and into the ring's scan chain. The base
-keeps the registered delta as the insertion point, free placement sites near
-the reliability region, and room for four more sinks on the ``ring_clk``
-leaf nets.
+four configuration flops at the input end of the ring, next to ``ring_in``.
+The routed base stays frozen, clock tree included. The base keeps the
+registered delta as the insertion point and room for four more sinks on the
+``ring_clk`` leaf nets. Up to release 1.2 the ECO placed 200 new cells in
+free sites near the reliability region, within the limit of 300 cells added
+or moved. From release 1.3 the ECO uses spare cells of the base and changes
+metal only (section 11), so no cell is added or moved, and the ceiling
+flops are ring-type spares that are sinks of the ``ring_clk`` leaf at the
+ring's head already.
 
 8.2 Timing reserve
 ------------------
@@ -1073,3 +1076,169 @@ buffer) is placed between the two pins, which stand side by side under
 the notch, before legalization. Every port path that had less than
 +1.01 ns at 12.12 ns in release 1.1 must keep at least +0.3 ns at
 11.11 ns, ``soft_ready`` to the stream's read step among them.
+
+=========================================
+11 Spare cells and the metal-only ECO
+=========================================
+
+11.1 Purpose
+------------
+
+The requirements plan one late functional change, the metric difference
+clamp of section 8, whose scaling the ground segment has not approved.
+From release 1.3 the base carries spare cells, so that the base's masks
+can be made first and the clamp, once approved, costs the metal masks
+only. The spares are the block's provision for that change. They serve
+no function of the base, they are tied off, and the spare flops stay out
+of the scan chains, so the stuck-at faults inside unused spares are
+untestable by design. No spare is counted in the cell figure that the
+specification's ceiling of 51,000 cells judges, and the utilization at
+first placement (section 7.1) is measured before the spares are placed.
+
+The ECO revision is built from the spares with the same cells in the
+same places. Every layer through li1 stays as in the base, and the ECO
+changes only mcon, met1 to met4 and their vias. Cell pins are on li1, so
+a spare pin that the ECO uses gets a new mcon.
+
+11.2 Spare groups
+-----------------
+
+Spares are created by the layout flow right after global placement and
+scan stitching, and the flow's detailed placement legalizes them. Their
+places are found by query from the data flow at global placement. The
+groups are listed below.
+
+================  ============================================  ======  =======
+Region            Site                                          Groups  Spares
+================  ============================================  ======  =======
+Clamp kits        middle of each state's six ``delta``              16      384
+                  registers, two kits for each state
+Reliability       50 um square with 10 or more registers of         86      141
+                  ``u_acs_array`` and ``u_reliability_update``
+Coarse            100 um square with 40 or more other logic         77      298
+                  cells and no reliability group
+Ring head         beside ``u_config_ring.chain[187]``                1       28
+Total                                                              180      851
+================  ============================================  ======  =======
+
+Each group has one tie cell (``conb_1``). Inputs of spare gates go to its
+low output, and the asynchronous set or reset of a spare flop to its high
+output. Outputs stay open and diodes unconnected. Gates, tie cells and tie
+nets are dont_touch, so that timing repair leaves them alone. Spare flops
+are not, because the clock tree builder stops on a dont_touch flop. From
+the start of global routing the spares are fixed in place, and each open
+spare pin keeps met1 off it, 0.2 um around, during the base's route, so
+that a metal-only ECO can reach it through a new mcon. These routing
+blockages are removed once the base is routed.
+
+A register whose clock pin is tied or open has no clock in timing
+analysis, and sign-off's check of constrained endpoints fails on it (32
+register clock pins without a clock in a trial layout). The spare flops
+therefore join leaf nets of the built clock tree, the ring group's on the
+``ring_clk`` leaf of ``chain[187]`` and the others on the leaf of the
+nearest free register of ``clk``. Their data, scan data and scan enable
+stay tied low, so they never change state. They join after the tree is
+built, so that they leave its clustering unchanged.
+
+11.3 Mix
+--------
+
+The mix is derived from the clamp of one state synthesized alone on the
+general spare types, which are the two- and three-input NAND and NOR,
+a21oi, o21ai, a22oi and o22ai, XOR and XNOR, MUX2, inverters and buffers,
+each in drives 1, 2 and 4. That netlist has 23 cells. The six cells that
+drive clamped bits and the comparison node, which drives six cells of the
+clamp, are raised to drive 4, and one drive-8 buffer for the ceiling is
+added, which gives a kit of 24 cells. The kit is laid out twice for each
+state at its delta registers, so the reliability region holds at least
+twice the clamp's use of each type. A make target derives the mix again
+from the clamp and compares it with the committed mix file.
+
+The general spares are dealt over the groups in turn of type, so that a
+short run of neighbouring groups holds many types. The inventory by
+type and region is listed below.
+
+================  =====  ===========  ======  =====  =====
+Type              Kits   Reliability  Coarse  Ring   Total
+================  =====  ===========  ======  =====  =====
+inv_1                80            3       6      0     89
+inv_2                32            3       6      0     41
+inv_4                 0            3       6      0      9
+buf_1, buf_2          0            3       6      0      9
+buf_4                 0            3       6      8     17
+buf_8                16            0       0      0     16
+nand2_1              48            3       6      0     57
+nand2_2               0            3       6      0      9
+nand2_4              48            3       6      0     57
+nor2_1               16            3       6      0     25
+nor2_2                0            3       6      0      9
+nor2_4               16            3       6      0     25
+a21oi_1              32            3       6      0     41
+a21oi_2               0            3       6      0      9
+a21oi_4              16            3       6      0     25
+o21ai_1              16            3       6      0     25
+o21ai_2               0            3       6      0      9
+o21ai_4              32            3       6      0     41
+a22oi_1, o22ai_1     16            3       6      0     25
+a22oi_2, o22ai_2      0            3       6      0      9
+a22oi_4, o22ai_4      0            3       6      0      9
+nand3, nor3           0            3       6      0      9
+xor2, xnor2           0            3       6      0      9
+mux2_1                0            3       6      8     17
+mux2_2, mux2_4        0            3       6      0      9
+dlygate4sd3_1         0            8      16      0     24
+diode_2               0           16      24      4     44
+sdfxtp_1              0            0      16      0     16
+sdfrtp_1              0            0       8      0      8
+sdfstp_1              0            0       0      8      8
+conb_1 (ties)        16           86      77      1    180
+================  =====  ===========  ======  =====  =====
+
+Rows that name several types give the count of each one, and nand3, nor3,
+xor2 and xnor2 stand for each of their drives 1, 2 and 4. The ring group
+holds eight ring-type flops (``sdfstp_1``, asynchronous set, as
+``chain[187]``), four for the ceiling and four for a later ring fix. Each
+has a load mux and a buffer for the long wire to the trellis beside it,
+and each pair a diode.
+
+The 851 spares and 180 tie cells take 8,753 um2, 2.8% of the base's
+standard-cell area, and leak 3.9 nW at the typical corner by the Liberty
+tables. The spare flops draw the clock-pin power of 24 flops on ``clk``
+and 8 on ``ring_clk``.
+
+11.4 Metal-only ECO
+-------------------
+
+The ECO is a script on the base's final database. The steps are listed
+below.
+
+1. The clamp of one state is synthesized on the general spare types, as
+   for the mix. Each gate of each state takes the nearest free spare of its
+   function to the middle of that state's delta registers, at the drive of
+   the kit, and the states take turns, so that none takes every near spare
+   of a type. A type is taken only while at least half of it stays free
+   over the block and within the reliability region (kits and reliability
+   groups).
+2. The ceiling field takes four of the ring group's flops, each with a
+   spare mux2 as its load mux. They join chain 8 ahead of ``chain[187]``,
+   ``ring_in`` moves to ``chain[191]``, and each takes the name of the
+   ring register that it becomes, so that constraints, proofs and the
+   chain record know it as a ring field. Each ceiling bit reaches the
+   clamps through a buffer at the ring's head and a drive-8 buffer of the
+   kits.
+3. The readers of each ``delta`` bit move to the clamped bit, and the
+   scan successor stays on the register. A clamped bit whose net spans
+   more than 200 um (half perimeter) takes a drive-8 buffer of the kits.
+4. The used spares leave their tie nets. Only nets whose pins changed lose
+   their wires. Every other net is made special for the route, so that its
+   wires count as fixed metal, and the router works on met1 to met4 with
+   its own antenna cure left out, since that adds cells. An antenna fault
+   on a new wire takes a diode spare at the gate pin. Every held net is
+   compared with the base afterwards.
+5. Nothing is placed, moved, resized or removed, fill included.
+
+Sign-off's frozen check of the ECO configurations keeps base layers,
+pins, pin order, outline, ports and the clock tree. Its only exception is
+the four renamed ceiling flops, which keep cell, place and clock leaf.
+The project's own count of added and moved cells is dropped, because the
+frozen check fails on any such cell.

@@ -258,52 +258,49 @@ clamp. The count of the ECO on the routed base is set by its own script.
 7.1 Stage
 ---------
 
-The revision is built by ``make eco-layout`` on a copy of the base's final
-database, after the base has been rebuilt to GDS from its own commit. The
-stage script (``eco/eco_layout.tcl``) finds every object by query and
-makes the changes below.
+From release 1.3 the revision is built in metal only, on the spare cells
+of the base (Block Specification, section 11). ``make eco-layout`` works
+on a copy of the base's final database, after the base has been rebuilt
+to GDS from its own commit. The stage script (``eco/eco_layout.tcl``)
+finds every object by query and makes the changes below. It places,
+moves, resizes and removes nothing, fill included.
 
-#. Four set flops for ring bits 191 to 188, copies of chain[187]'s cell,
-   with load muxes copied from its own. They clock from chain[187]'s ring
-   clock leaf net, take its set, scan enable and shift enable nets, and
-   join the ring clock's scan chain just ahead of chain[187] (chain 8, 197
-   flops). ``ring_in`` moves to chain[191], and chain[187] loads chain[188].
-#. One clamp per state. The clamp of one state is synthesized alone from
-   the patch's expression (``eco/metric_clamp.sv``) with the ceiling
-   arriving late, for its shortest delay, and ``eco/clamp_cells.py`` turns
-   its netlist into a cell list. The stage builds it for each state at
-   double drive, and every reader of a delta register but its scan
-   successor moves to the clamped value. Scan data pins behind moved
-   repair buffers go back to the register's own output.
-#. Two buffers for each ceiling bit, one beside the flop for the long wire
-   and one at the middle of the clamps.
-#. Each new cell goes to the nearest run of sites that only fill covers,
-   beside the state's delta registers, or among its readers for a cell that
-   drives a clamped bit. The fill under it is removed, and no other cell
-   moves.
-#. The changed nets lose their wires and are routed again by incremental
-   global and detailed routing, with antenna repair, while every other
-   clock net is held. Fill then goes back into the gaps.
+#. The clamp of one state is synthesized alone from the patch's
+   expression (``eco/metric_clamp.sv``) on the general spare types, with
+   the ceiling arriving late, and ``eco/clamp_cells.py`` turns its netlist
+   into a cell list. Each gate of each state takes the nearest free spare
+   of its function to the middle of that state's delta registers, where
+   the base holds two clamp kits for each state. Gates that drive a
+   clamped bit or more than three clamp inputs take drive 4. The states
+   take turns, and a type is taken only while at least half of it stays
+   free over the block and within the reliability region.
+#. Every reader of a delta register but its scan successor moves to the
+   clamped value. A clamped bit whose net spans more than 200 um takes a
+   drive-8 buffer of the kits behind its output cell.
+#. Four ring-type spare flops at the ring's head become ring bits 191 to
+   188. They are sinks of chain[187]'s ``ring_clk`` leaf already, take its
+   set and scan enable nets, each takes a spare mux2 as its load mux, and
+   they join the ring clock's scan chain just ahead of chain[187] (chain
+   8, 197 flops). ``ring_in`` moves to chain[191], and chain[187] loads
+   chain[188]. Each takes the name of the ring register that it becomes.
+#. Each ceiling bit reaches the clamps through a buffer of the ring group
+   beside its flop and a drive-8 buffer of the kits.
+#. The used spares leave their tie nets. The nets whose pins changed lose
+   their wires and are routed again. Every other net is held.
 
-The router moves routed wires to make way for new ones. In release 1.0 it
-moved the wires of four clock leaf nets behind the trellis clock gate,
-although their cells and sinks stayed. The stage therefore holds every
-clock net that it does not touch, which is every clock net but the ring
-clock leaf of chain[187]. The held nets are made special for the detailed
-routing and the antenna repair, so that the router takes their wires as
-fixed metal, and are made regular nets again afterwards. The stage stops
-with an error if any held net's wires changed.
-
-Two measures keep the held route legal. A new cell keeps one site width
-(0.46 um) from every held wire and via on li1 and met1, because a pin under
-a held wire has no access and the router stops on it. A special net also
-loses its non-default rule in the router, so new wires would keep only the
-layer's spacing from the clock trunks, and the sizing stage's router would
-later rewrite the trunk beside them as taper. Each held wire that carries
-the rule therefore gets blockages along both sides during the route, which
-reach from the layer's spacing out to the rule's spacing less the layer's,
-and stop short of the net's own metal. The blockages for the tree's rule
-(``CTS_NDR_0``) are listed below.
+The router moves routed wires to make way for new ones, and its own
+antenna cure adds cells. The stage therefore makes every net that it does
+not touch special for the route, so that the router takes its wires as
+fixed metal, routes on met1 to met4 with the antenna cure left out, and
+makes the held nets regular again afterwards. It stops with an error if
+any held net's wires changed. An antenna fault on a new wire takes a
+diode spare at the faulty gate pin, and the net is routed again, at most
+three times. A special net loses its non-default rule in the router, so
+new wires would keep only the layer's spacing from the clock trunks. Each
+held wire that carries the rule therefore gets blockages along both sides
+during the route, which reach from the layer's spacing out to the rule's
+spacing less the layer's, and stop short of the net's own metal. The
+blockages for the tree's rule (``CTS_NDR_0``) are listed below.
 
 =====  =============  ============  ===============================
 Layer  Layer spacing  Rule spacing  Blockage, distance from the wire
@@ -315,51 +312,20 @@ met3   0.30 um        0.705 um      0.30 to 0.405 um
 met4   0.30 um        1.24 um       0.30 to 0.94 um
 =====  =============  ============  ===============================
 
-A new wire must keep the layer's spacing from a blockage, so it stays at
-least the rule's spacing from the trunk.
-
-A second stage (``eco/eco_repair.tcl``) times the result with the slow
-corner's extraction and repairs the new paths by sizing alone, with the
-clock tree left alone. The flow's final report and GDS merge then run on
-the result as a variant of the flow, and the revision's DEF, netlist, GDS
-and chain record are written to ``build/sova/eco/final``.
+The base keeps each open spare pin free of met1 during its own route, so
+that the stage can reach it through a new mcon. The flow's final report
+and GDS merge then run on the result as a variant of the flow, and the
+revision's DEF, netlist, GDS and chain record are written to
+``build/sova/eco/final``. ``make eco-picture`` draws the rerouted wires
+over the spares (``doc/images/sova_eco_wires.png``). Release 1.2's placed
+ECO, with its sizing stage, stays buildable from that release's commit.
 
 7.2 Result
 ----------
 
-The figures of the delivered revision, on the base of release 1.2, are
-listed below. The cell counts come from sign-off's frozen check and the
-stage's change list (``build/sova/eco/layout/changes.tsv``), the paths
-from ``make worst-paths`` at ss in ``func`` on each revision's sign-off
-parasitics (runs signoff-10 and signoff-eco-5), at 12.12 ns unless the
-row gives 11.11 ns. Release 1.1's figures are given beside them.
-
-================================================  ==========  ==========  ==========
-Figure                                            Base        Revision    1.1
-================================================  ==========  ==========  ==========
-Cells added                                                   200         200
-Cells moved, removed or resized                               0           0
-Fill cells removed under new cells, put back                  300, 219    273, 193
-Clock nets held as routed in the base                         640 of 641  622 of 623
-Nets rerouted (sign-off's count)                              290         272
-Worst slack, delta registers to rows              3.302 ns    1.745 ns    1.851 ns
-Same at 11.11 ns                                  2.292 ns    0.735 ns    0.841 ns
-Worst slack, ring fields into the core            20.089 ns   13.036 ns   12.567 ns
-Worst setup slack, all paths                      1.386 ns    1.386 ns    0.313 ns
-Same at 11.11 ns                                  0.376 ns    0.376 ns    -0.697 ns
-Worst hold slack, all paths (ff)                  0.138 ns    0.138 ns    0.128 ns
-================================================  ==========  ==========  ==========
-
-The clamp costs 1.56 ns on the delta-to-row paths, which kept 3.30 ns in
-the base. The 200 cells are the four flops and their muxes, eight ceiling
-buffers and 8 x 23 clamp cells. The cells that drive a clamped bit take
-the quadruple drive: they drive the delta's readers in place of its
-register, and with the double drive one of them reached 0.90 ns of slew
-at ss on the 1.2 base, over the 0.75 ns limit. The stage repairs at the
-faster grade's period, 11.11 ns, and the revision closes at both grades.
-The runs that led here, with what failed on the way, are recorded in
-``runs/eco_layout.rst``, ``runs/power_1_1.rst`` and
-``runs/grade_90mhz.rst``.
+The figures of the delivered revision are given in the release record of
+release 1.3 (``runs/release_1_3.rst``), with the spares used and left by
+type and the clamp's timing classes against the placed clamp of 1.2.
 
 7.3 Sign-off
 ------------
@@ -412,7 +378,7 @@ Target                      Check
 ==========================  ===================================================
 
 A spare is a cell named ``spare_<group><n>_<k>``, where the group is
-``reliability``, ``coarse`` or ``ring``. The tie cell of each group
+``kit``, ``reliability``, ``coarse`` or ``ring``. The tie cell of each group
 (``spare_<group><n>_tie``) is not counted. A spare is used when any of its
 signal pins is on another net than in the base, for example an input cut
 from the group's tie net or an output that now drives a net. Supply pins
