@@ -353,7 +353,8 @@ read the final DEFs of both revisions and the stage's change list
 Target                      Check
 ==========================  ===================================================
 ``eco-check-spares``        The spares whose pins changed are exactly those that
-                            the change list names as used, and at least half of
+                            the change list names as used, each renamed spare
+                            keeps its master and place, and at least half of
                             each spare type stays unused over the block and in
                             the reliability groups
 ``eco-check-leaves``        The four ceiling flops that the change list names
@@ -378,8 +379,9 @@ Target                      Check
 ==========================  ===================================================
 
 A spare is a cell named ``spare_<group><n>_<k>``, where the group is
-``kit``, ``reliability``, ``coarse`` or ``ring``. The tie cell of each group
-(``spare_<group><n>_tie``) is not counted. A spare is used when any of its
+``kit``, ``reliability``, ``coarse`` or ``ring``. The kits count with the
+reliability groups. The tie cell of each group (``spare_<group><n>_tie``)
+is not counted. A spare is used when any of its
 signal pins is on another net than in the base, for example an input cut
 from the group's tie net or an output that now drives a net. Supply pins
 are not compared. ``eco-check-spares`` fails unless the used spares are
@@ -388,27 +390,42 @@ type agree. It prints the spares by type, total, used and left, over the
 block and in the reliability groups, and fails on a type of which fewer
 than half are left (2 x left < total) in either. A spare found in one
 revision only, or of another type in each, fails as an input error. On the
-1.3 base the ECO uses 200 of 847 spares. The tightest types are
+1.3 base the ECO uses 200 of 851 spares. The tightest types are
 ``sdfstp_1`` over the block (4 of 8 used) and ``nand2_1`` in the
 reliability groups (24 of 51 used).
 
+The ECO gives the four ceiling flops the names of the ring registers that
+they become (``u_config_ring.chain[191]$_DFFE_PP1P_`` down to ``[188]``), so
+that the constraints, the proofs and the chain record treat them as ring
+fields. The change list has a ``renamed`` row for each, with the new name
+and the note ``spare <base name>``, beside the spare's ``used`` row. Every
+check that matches instances between the two revisions first gives a
+renamed cell its base name, so it counts as the same spare and keeps its
+clock leaf. ``eco-check-spares`` fails unless each renamed cell has the
+master and place of its spare and no cell of the base already has the new
+name. A cell that the base lacks and that no ``renamed`` row lists still
+fails, because its spare is then missing from the ECO. A ``renamed`` row
+whose note cannot be read, or whose spare is not a ``used`` row or is
+renamed twice, fails as an input error with its line.
+
 ``eco-check-leaves`` takes the ceiling flops from the change list (notes
-``ceiling flop chain[N]``). They are ring-type spares of the base, which
+``ceiling flop chain[N]``), each under the name of ring bit N that its
+``renamed`` row gives it. They are ring-type spares of the base, which
 joined the ring clock leaf of chain[187] when the base's clock tree was
 built, so the ECO changes no clock net. The check traces both clock trees
 from ``clk`` and ``ring_clk`` and fails on a clock net that gains or loses
 a load, on a sink that changes, and on a clock cell that is added, moved or
-resized. On the 1.3 ECO the 560 clock nets keep their 3,967 sinks.
+resized. On the 1.3 ECO the 716 clock nets keep their 3,967 sinks.
 
 ``eco-check-clock-wires`` finds the clock nets in the design. They are the
 nets marked as clock, and the nets traced from ``clk`` and ``ring_clk``
 through buffers, inverters and clock gates down to the clock pins of
 flip-flops, latches and SRAMs. The check fails unless both sets agree in
 each revision, and also on a clock net that appears or disappears and on a
-DEF that it cannot read. Wires are compared as sets of segments and vias,
+DEF that it cannot read. The ring clock leaf fails if it loses a sink. Wires are compared as sets of segments and vias,
 each with its layer, taper rule and mask, together with the net's
 non-default rule and the definitions of its rule and vias. On the 1.3 ECO
-all 560 clock nets keep their 12,192 wire segments and 12,977 vias, and the
+all 716 clock nets keep their 12,663 wire segments and 13,481 vias, and the
 ring clock leaf at the ring's head takes no new sinks.
 
 ``eco-check-held-wires`` reads both DEFs as a stream and compares, net by
@@ -417,15 +434,15 @@ points, vias, rules and masks) of the regular and the special nets. Only the
 regular nets that the change list names as rerouted are left out. A held
 net that appears or disappears fails, and so does a rerouted net that the
 ECO lacks. Connections are left to sign-off's frozen check and LVS, and the
-spares' pins to ``eco-check-spares``. On the 1.3 ECO it compares 35,208 nets
-(2 of them special) and leaves out the 309 rerouted nets, 200 of them new.
+spares' pins to ``eco-check-spares``. On the 1.3 ECO it compares 36,073 nets
+(2 of them special) and leaves out the 274 rerouted nets, 200 of them new.
 
 Spare flops whose output is open stay off the scan chains by design.
 ``eco-scan-shift`` and the floorplan check leave them out and give their
 count (28 in the ECO, 32 in the base). A spare flop that drives a net must
 be on a chain. The floorplan check also leaves every spare and tie cell out
 of the utilization, whose target holds at the first placement before the
-spares are placed, and reports their area apart (1,011 cells, 8,602 um2).
+spares are placed, and reports their area apart (1,031 cells, 8,672 um2).
 
 The bad inputs of ``make eco-checks-negative`` are listed below. Each must
 fail on the named item, and the unchanged inputs must pass.
@@ -437,21 +454,29 @@ Check                      Bad inputs
                            the reliability groups, with a matching change
                            list. A used spare left off the change list, an
                            unused one put on it, a wrong count note, a garbled
-                           line, a spare in one revision only, a missing DEF
+                           line, a spare in one revision only, a missing DEF.
+                           A rename from an unused spare or with a garbled
+                           note, a renamed cell moved by a site or of another
+                           size, a rename left off the list
 ``eco-check-leaves``       A ceiling flop behind a new clock buffer, or on a
                            leaf of ``clk``. The leaf's buffer moved or resized,
                            a base flop taken off the leaf, a core spare named as
-                           ceiling flop, a ceiling flop missing from the list
+                           ceiling flop, a ceiling flop missing from the list,
+                           a ceiling flop's rename left off the list, two
+                           ceiling flops given each other's ring names
 ``eco-check-clock-wires``  A clock segment moved by a site, a rule wire drawn
                            as taper, a rule taken away, a clock net removed or
-                           added, a new unwired sink on the ring leaf, a DEF
-                           cut short, a missing DEF
+                           added, a new unwired sink on the ring leaf, a
+                           ceiling flop's rename left off the change list, a
+                           DEF cut short, a missing DEF
 ``eco-check-held-wires``   A signal segment moved by a site, a supply stripe via
                            moved, a held net removed, a rerouted net left off
                            the change list, a missing DEF
 ``eco-scan-shift``         The base's order changed, a ceiling flop missing,
                            behind chain[187], out of order or replaced by a
-                           core spare, another chain changed
+                           core spare, another chain changed, a ceiling flop's
+                           rename left off the change list, two ceiling flops
+                           given each other's ring names
 ``eco-ceiling-gates``      Ceiling bit 3 tied high at its far buffer, also
                            given to ``eco-equivalence``
 =========================  ====================================================

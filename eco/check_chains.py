@@ -13,6 +13,7 @@ from change_list import ChangeError, read_changes
 
 HEADER = ["chain", "position", "clock", "scan_in", "scan_out", "instance"]
 HEAD = "u_config_ring.chain[187]$"
+RING_FIELD = "u_config_ring.chain[{}]$"
 SPARE = re.compile(r"^spare_ring\d+_\d+$")
 CEILING_BITS = [191, 190, 189, 188]
 
@@ -77,9 +78,10 @@ def main():
                      "every chain on another clock is the base's" if not changed else
                      "changed: " + ", ".join(f"chain {chain}" for chain in changed)))
 
-    # The ring chain is the base's with the four ceiling flops, which
-    # the change list names, directly ahead of chain[187], chain[191]
-    # first. They are ring-type spares that no base chain holds.
+    # The ring chain is the base's with the four ceiling flops directly
+    # ahead of chain[187], chain[191] first. They are the ring-type spares
+    # that the change list names, under the ring fields' names that it
+    # renames them to, and no base chain holds them.
     ring = [chain for chain, clock in base_clocks.items() if clock == options.ring_clock]
     if len(ring) != 1 or ring[0] not in eco:
         verdicts.append(("ring_chain", False, f"{len(ring)} chains on {options.ring_clock} in the base"))
@@ -88,16 +90,21 @@ def main():
         recorded = {name for members in base.values() for name in members}
         added = [name for name in eco[chain] if name not in recorded]
         kept = [name for name in eco[chain] if name in recorded]
-        named = [changes.ceiling.get(bit) for bit in CEILING_BITS]
+        spares = [changes.ceiling.get(bit) for bit in CEILING_BITS]
+        named = [changes.eco_name(spare) for spare in spares]
         heads = [index for index, name in enumerate(eco[chain]) if name.startswith(HEAD)]
         faults = []
-        if None in named:
+        if None in spares:
             faults.append("the change list names " + ", ".join(f"chain[{bit}] {name}" for bit, name in
-                                                               zip(CEILING_BITS, named)))
+                                                               zip(CEILING_BITS, spares)))
+        faults += [f"chain[{bit}] {spare} is not renamed in the change list"
+                   for bit, spare, name in zip(CEILING_BITS, spares, named) if spare is not None and name == spare]
+        faults += [f"chain[{bit}] {spare} is renamed to {name}" for bit, spare, name in zip(CEILING_BITS, spares, named)
+                   if name != spare and not name.startswith(RING_FIELD.format(bit))]
         if added != named:
             faults.append(f"{len(added)} flops added ({', '.join(added) or 'none'}), "
                           f"the change list names {', '.join(str(name) for name in named)}")
-        faults += [f"{name} is no ring-type spare" for name in added if not SPARE.match(name)]
+        faults += [f"{name} is no ring-type spare" for name in added if not SPARE.match(changes.base_name(name))]
         if len(heads) != 1:
             faults.append(f"{HEAD} found {len(heads)} times")
         elif eco[chain][heads[0] - len(added):heads[0]] != added:
@@ -107,8 +114,8 @@ def main():
                          min(len(kept), len(base[chain])))
             faults.append(f"the base's flops differ from position {first} on")
         text = (f"chain {chain} is {len(base[chain])} + {len(added)} = {len(eco[chain])} long, "
-                f"{', '.join(added)} at positions {heads[0] - len(added)} to {heads[0] - 1}, "
-                f"ahead of {HEAD[:-1]}" if not faults else "; ".join(faults))
+                f"{', '.join(f'{name} ({changes.base_name(name)})' for name in added)} at positions "
+                f"{heads[0] - len(added)} to {heads[0] - 1}, ahead of {HEAD[:-1]}" if not faults else "; ".join(faults))
         verdicts.append(("ring_chain", not faults, text))
 
     for name, passed, text in verdicts:

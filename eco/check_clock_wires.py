@@ -9,7 +9,8 @@ import os
 import sys
 from collections import Counter
 
-from def_reader import DefError, plain, section_statements as statements
+from change_list import ChangeError, read_changes
+from def_reader import DefError, plain, rename_instances, section_statements as statements
 
 WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 PROPERTIES = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP",
@@ -22,6 +23,7 @@ def arguments():
     parser.add_argument("--base", required=True, help="final DEF of the base")
     parser.add_argument("--eco", required=True, help="final DEF of the ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--changes", required=True, help="change list of the layout ECO")
     parser.add_argument("--clocks", default="clk,ring_clk", help="clock ports")
     parser.add_argument("--ring-clock", default="ring_clk", help="clock whose leaf may take new sinks")
     parser.add_argument("--ring-head", default="u_config_ring.chain[187]", help="flop on that leaf")
@@ -442,9 +444,11 @@ def compare(options):
     def report(name, passed, text):
         verdicts.append((name, passed, text))
 
+    changes = read_changes(options.changes)
     macros = read_lef(options.lef)
     base = read_def(options.base)
     eco = read_def(options.eco)
+    rename_instances(eco, changes.renamed, base.components, lambda net: net.connections)
     if base.units != eco.units:
         raise DefError(f"{options.eco}: {eco.units} units a micron, the base has {base.units}")
     traced = {"base": trace(base, macros, ports), "eco": trace(eco, macros, ports)}
@@ -505,7 +509,7 @@ def compare(options):
 
     # The ring clock leaf at the ring's head may gain sinks, each reached
     # by its new wires, and keeps its base sinks. It alone may be routed
-    # again.
+    # again. Renamed spares carry their base names here.
     heads = [name for name in eco.components if plain(name).startswith(options.ring_head + "$")]
     leaf = eco.pin_net.get((heads[0], "CLK")) if len(heads) == 1 else None
     leaves = {}
@@ -515,7 +519,10 @@ def compare(options):
     else:
         before = set(base.nets[leaf].connections)
         after = set(eco.nets[leaf].connections)
-        if after - before and not before - after:
+        if before - after:
+            lost = (f"{plain(instance)}/{pin}" for instance, pin in before - after)
+            faults.append(f"{plain(leaf)} loses {first_items(lost)}")
+        elif after - before:
             leaves[leaf] = sorted(after - before)
     for net, added in leaves.items():
         unreached = [f"{plain(instance)}/{pin}" for instance, pin in added
@@ -546,7 +553,7 @@ def main():
     options = arguments()
     try:
         return compare(options)
-    except (DefError, OSError, ValueError, IndexError, KeyError) as error:
+    except (ChangeError, DefError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"eco clock wires: {error}")
         print("FAIL  read: the layouts could not be compared")
         print("0 passed, 1 failed")

@@ -9,10 +9,11 @@ import re
 import sys
 
 from change_list import ChangeError, read_changes
-from def_reader import DefError, plain, read_def, read_lef_pins
+from def_reader import DefError, plain, read_def, read_lef_pins, rename_instances
 
 SPARE = re.compile(r"^spare_ring\d+_\d+$")
 HEAD = "u_config_ring.chain[187]"
+RING_FIELD = "u_config_ring.chain[{}]$"
 CEILING_BITS = [188, 189, 190, 191]
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)")
 CLOCK_MASTER = re.compile(r"__clk(buf|inv|dlybuf|dlyinv)")
@@ -122,6 +123,7 @@ def main():
         masters = read_lef_pins(options.lef)
         base = read_def(options.base)
         eco = read_def(options.eco)
+        renamed = rename_instances(eco, changes.renamed, base.components)
         base_trees = {port: clock_tree(base, masters, port) for port in clocks}
         eco_trees = {port: clock_tree(eco, masters, port) for port in clocks}
     except (ChangeError, DefError, OSError) as error:
@@ -135,18 +137,30 @@ def main():
         print(f"  {port}: base {len(base_trees[port].cells)} tree cells, {len(base_trees[port].sinks)} sinks; "
               f"ECO {len(eco_trees[port].cells)} tree cells, {len(eco_trees[port].sinks)} sinks")
 
-    # the ceiling flops: the spares that the change list names
+    # The ceiling flops are the spares that the change list names, renamed
+    # to their ring fields. From here on the ECO's instances carry their
+    # base names.
     names = {plain(name): name for name in eco.components}
-    flops = [names.get(changes.ceiling.get(bit)) for bit in CEILING_BITS]
-    faults = [f"no ceiling flop chain[{bit}] in the change list" for bit in CEILING_BITS
-              if bit not in changes.ceiling]
-    faults += [f"chain[{bit}] is {changes.ceiling[bit]}, not in the ECO" for bit, flop in zip(CEILING_BITS, flops)
-               if bit in changes.ceiling and flop is None]
-    faults += [f"chain[{bit}] is {plain(flop)}, not a spare of the base" for bit, flop in zip(CEILING_BITS, flops)
-               if flop is not None and (flop not in base.components or not SPARE.match(plain(flop))
-                                        or base.components[flop][0] != eco.components[flop][0])]
+    mapped = {plain(new): plain(old) for old, new in renamed.items()}
+    spares = [changes.ceiling.get(bit) for bit in CEILING_BITS]
+    flops = [names.get(spare) for spare in spares]
+    fields = [changes.eco_name(spare) for spare in spares]
+    faults = []
+    for bit, spare, field, flop in zip(CEILING_BITS, spares, fields, flops):
+        if spare is None:
+            faults.append(f"no ceiling flop chain[{bit}] in the change list")
+        elif field == spare:
+            faults.append(f"chain[{bit}] {spare} is not renamed in the change list")
+        elif not field.startswith(RING_FIELD.format(bit)):
+            faults.append(f"chain[{bit}] {spare} is renamed to {field}")
+        elif flop is None or mapped.get(plain(flop)) != field:
+            faults.append(f"chain[{bit}] {field} is not in the ECO in place of {spare}")
+        elif flop not in base.components or not SPARE.match(plain(flop)) \
+                or base.components[flop][0] != eco.components[flop][0]:
+            faults.append(f"chain[{bit}] is {plain(flop)}, not a ring-type spare of the base")
     report("ceiling_flops", not faults,
-           "chain[191..188] are " + ", ".join(plain(flop) for flop in reversed(flops)) + ", spares of the base"
+           "chain[191..188] are " + ", ".join(f"{field} ({plain(flop)})" for field, flop
+                                              in reversed(list(zip(fields, flops)))) + ", spares of the base"
            if not faults else first_items(faults))
     if faults:
         return verdict(verdicts)

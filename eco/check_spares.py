@@ -13,7 +13,7 @@ from collections import Counter
 from change_list import ChangeError, read_changes
 from def_reader import DefError, plain, section_statements, wiring_start
 
-SPARE = re.compile(r"^spare_(reliability|coarse|ring)(\d+)_\d+$")
+SPARE = re.compile(r"^spare_(kit|reliability|coarse|ring)(\d+)_\d+$")
 PREFIX = "sky130_fd_sc_hd__"
 SCOPES = ["all", "reliability"]
 
@@ -32,16 +32,28 @@ def arguments():
 
 class Spares:
     def __init__(self):
-        self.masters = {}   # spare: master
-        self.pins = {}      # spare: {pin: net}, supplies left out
+        self.cells = {}     # every component: (master, x, y, orientation)
+        self.masters = {}   # spare or renamed spare: master
+        self.pins = {}      # spare or renamed spare: {pin: net}, supplies left out
 
 
-def read_spares(path):
+def read_component(tokens):
+    place = (None, None, None)
+    for index, token in enumerate(tokens):
+        if token in ("PLACED", "FIXED", "COVER") and index + 5 < len(tokens) and tokens[index + 1] == "(":
+            place = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
+    return (tokens[2],) + place
+
+
+def read_spares(path, renamed=()):
+    """Spares of a layout, and the instances that renamed names, each
+    under its own name."""
     if not os.path.isfile(path):
         raise DefError(f"{path}: no DEF")
     spares = Spares()
     supplies = set()
     connections = []
+    wanted = set()
     seen = set()
     line = ""
     with open(path) as stream:
@@ -49,8 +61,11 @@ def read_spares(path):
             keyword = line.split(None, 1)[0] if line.strip() else ""
             if keyword == "COMPONENTS":
                 for tokens in section_statements(stream, path, keyword):
-                    if SPARE.match(plain(tokens[1])):
-                        spares.masters[plain(tokens[1])] = tokens[2]
+                    name = plain(tokens[1])
+                    spares.cells[name] = read_component(tokens)
+                    if SPARE.match(name) or name in renamed:
+                        spares.masters[name] = tokens[2]
+                        wanted.add(tokens[1])
             elif keyword in ("NETS", "SPECIALNETS"):
                 for tokens in section_statements(stream, path, keyword):
                     end = wiring_start(tokens, path)
@@ -60,7 +75,7 @@ def read_spares(path):
                         supplies.add(tokens[1])
                     elif keyword == "NETS":
                         connections.extend((plain(tokens[index + 1]), tokens[index + 2], plain(tokens[1]))
-                                           for index in range(2, end, 4) if tokens[index + 1].startswith("spare_"))
+                                           for index in range(2, end, 4) if tokens[index + 1] in wanted)
             else:
                 continue
             seen.add(keyword)
@@ -80,8 +95,10 @@ def read_spares(path):
     return spares
 
 
+# Each state's clamp kit stands among the reliability groups and counts
+# with them.
 def scope_of(name):
-    return "reliability" if SPARE.match(name)[1] == "reliability" else "other"
+    return "reliability" if SPARE.match(name)[1] in ("kit", "reliability") else "other"
 
 
 # ======================================================================
@@ -147,22 +164,59 @@ def main():
     try:
         changes = read_changes(options.changes)
         base = read_spares(options.base)
-        eco = read_spares(options.eco)
-    except (ChangeError, DefError, OSError, IndexError, UnicodeDecodeError) as error:
+        eco = read_spares(options.eco, changes.renamed)
+    except (ChangeError, DefError, OSError, IndexError, ValueError, UnicodeDecodeError) as error:
         print(f"eco spares: {error}")
         return verdict([("read", False, "the spares could not be compared")])
 
+    # Each renamed spare keeps its master and place under its new name,
+    # which no cell of the base has.
+    faults = []
+    for name, spare in sorted(changes.renamed.items()):
+        if name not in eco.cells:
+            faults.append(f"{name} (renamed from {spare}) is not in the ECO")
+        elif spare not in base.masters:
+            faults.append(f"{name} is renamed from {spare}, which is no spare of the base")
+        elif spare in eco.cells:
+            faults.append(f"{spare} stays in the ECO beside its new name {name}")
+        elif name in base.cells:
+            faults.append(f"{name} is already a cell of the base")
+        else:
+            master, x, y, orientation = eco.cells[name]
+            base_master, base_x, base_y, base_orientation = base.cells[spare]
+            if master != base_master:
+                faults.append(f"{name} is {master} in the ECO, {spare} is {base_master} in the base")
+            if (x, y, orientation) != (base_x, base_y, base_orientation):
+                faults.append(f"{name} stands at ({x} {y}) {orientation} in the ECO, {spare} at "
+                              f"({base_x} {base_y}) {base_orientation} in the base")
+    report("renamed", not faults,
+           (f"{len(changes.renamed)} renamed spares keep master and place: " +
+            ", ".join(f"{spare} as {name}" for name, spare in sorted(changes.renamed.items(),
+                                                                     key=lambda item: item[1]))
+            if changes.renamed else "no spare renamed") if not faults else first_items(faults, 3))
+    mapped = {name: changes.renamed[name] for name in changes.renamed
+              if name in eco.masters and changes.renamed[name] not in eco.cells}
+    eco.masters = {mapped.get(name, name): master for name, master in eco.masters.items()}
+    eco.pins = {mapped.get(name, name): pins for name, pins in eco.pins.items()}
+
     # the same spares, of the same masters, in both layouts
     faults = [f"{name} only in the ECO" for name in eco.masters if name not in base.masters]
-    faults += [f"{name} only in the base" for name in base.masters if name not in eco.masters]
+    lost = [name for name in base.masters if name not in eco.masters]
+    if lost:
+        added = {cell: name for name, cell in eco.cells.items() if name not in base.cells}
+        faults += [f"{name} only in the base" + (f", {added[base.cells[name]]} stands in its place"
+                                                  if base.cells[name] in added else "") for name in lost]
     faults += [f"{name} is {base.masters[name]} in the base, {eco.masters[name]} in the ECO"
                for name in base.masters if name in eco.masters and base.masters[name] != eco.masters[name]]
     if not base.masters or faults:
-        report("spares", False, first_items(faults) if faults else f"no spare cells in {options.base}")
+        report("spares", False, first_items(faults, 3) if faults else f"no spare cells in {options.base}")
         return verdict(verdicts)
     groups = Counter(region for region, _ in {SPARE.match(name).group(1, 2) for name in base.masters})
-    report("spares", True, f"the same {len(base.masters)} spares in both layouts ({groups['reliability']} "
-                           f"reliability, {groups['coarse']} coarse and {groups['ring']} ring groups, ties left out)")
+    report("spares", True, f"the same {len(base.masters)} spares in both layouts, {len(mapped)} of them renamed "
+                           f"({groups['kit']} kits, {groups['reliability']} reliability, {groups['coarse']} coarse and "
+                           f"{groups['ring']} ring groups, ties left out)")
+    if not all(passed for _, passed, _ in verdicts):
+        return verdict(verdicts)
 
     # used: any signal pin on another net than in the base
     used = {name for name in base.masters if base.pins[name] != eco.pins[name]}

@@ -36,8 +36,9 @@ eco-check-leaves: eco/check_leaves.py eco/change_list.py eco/def_reader.py $(SRA
 
 # Every clock net wired as in the base, but the ring clock leaf at the
 # ring's head, which may gain sinks.
-eco-check-clock-wires: eco/check_clock_wires.py eco/def_reader.py $(SRAM_LEFS)
-	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS)
+eco-check-clock-wires: eco/check_clock_wires.py eco/change_list.py eco/def_reader.py $(SRAM_LEFS)
+	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
+		--changes $(ECO_CHANGES)
 
 # Every net, supplies included, wired as in the base, but those that the
 # change list names as rerouted.

@@ -109,6 +109,36 @@ def read_def(path):
 
 
 # ======================================================================
+# Renamed instances
+# ======================================================================
+
+def rename_instances(design, renamed, base_names, connections=lambda net: net):
+    """Gives the instances that renamed lists (ECO name: base name, both
+    without escapes) their DEF names of the base, in components, nets and
+    pins. base_names holds the base's DEF names. An instance is left as it
+    is where its base name is missing from the base or already taken.
+    Returns the DEF names that were mapped, old: new."""
+    targets = set(renamed.values())
+    base_raw = {plain(name): name for name in base_names if plain(name) in targets}
+    mapping = {}
+    for name in design.components:
+        target = base_raw.get(renamed.get(plain(name)))
+        if target is not None and target not in design.components:
+            mapping[name] = target
+    for old, new in mapping.items():
+        design.components[new] = design.components.pop(old)
+    touched = set()
+    for (instance, pin), net in list(design.pin_net.items()):
+        if instance in mapping:
+            design.pin_net[(mapping[instance], pin)] = design.pin_net.pop((instance, pin))
+            touched.add(net)
+    for net in touched:
+        items = connections(design.nets[net])
+        items[:] = [(mapping.get(instance, instance), pin) for instance, pin in items]
+    return mapping
+
+
+# ======================================================================
 # Statements and wiring
 # ======================================================================
 

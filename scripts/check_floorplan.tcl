@@ -243,7 +243,7 @@ report_item notch [expr {[llength $intruders] == 0}] \
 # at the first placement, before the spare cells and their ties are
 # placed, so they are counted apart.
 proc is_spare {inst} {
-  return [regexp {^spare_(reliability|coarse|ring)\d+_(\d+|tie)$} [$inst getName]]
+  return [regexp {^spare_(kit|reliability|coarse|ring)\d+_(\d+|tie)$} [$inst getName]]
 }
 
 set cell_area  0.0

@@ -199,6 +199,12 @@ def change_copy(source, target, drop=(), add=(), rename=None):
     return str(target)
 
 
+def ceiling_flop(changes, design, bit):
+    """DEF name in the ECO of the ceiling flop of a ring bit, after its rename."""
+    wanted = changes.eco_name(changes.ceiling.get(bit))
+    return next((name for name in design.components if plain(name) == wanted), None)
+
+
 def clean(work):
     for copy in list(work.glob("*.def")) + list(work.glob("*.tsv")):
         copy.unlink()
@@ -296,6 +302,92 @@ def spare_cases(options, runner):
 
 
 # ======================================================================
+# Renamed spares
+# ======================================================================
+
+def rename_cases(options, runner):
+    work = runner.work / "renamed"
+    work.mkdir(parents=True, exist_ok=True)
+    changes = read_changes(options.changes)
+    base = read_spares(options.base_def)
+    spare, other = changes.ceiling.get(191), changes.ceiling.get(190)
+    name = changes.eco_name(spare)
+    free = [item for item in sorted(base.masters) if item not in changes.used
+            and base.masters[item] == base.masters.get(spare)]
+    if name == spare or changes.eco_name(other) == other or not free:
+        runner.broken("renamed", f"ceiling flops chain[191] {spare} and chain[190] {other} not both renamed, "
+                                 f"{len(free)} free spares of their master")
+        return
+
+    def spares(eco_def=options.eco_def, change_list=options.changes):
+        return ["python3", "eco/check_spares.py", "--base", options.base_def, "--eco", str(eco_def),
+                "--changes", str(change_list)]
+
+    def leaves(change_list):
+        return ["python3", "eco/check_leaves.py", "--base", options.base_def, "--eco", options.eco_def,
+                "--lef", *options.lef, "--changes", str(change_list)]
+
+    def clock_wires(change_list):
+        return ["python3", "eco/check_clock_wires.py", "--base", options.base_def, "--eco", options.eco_def,
+                "--lef", *options.lef, "--changes", str(change_list)]
+
+    def chains(change_list):
+        return ["python3", "eco/check_chains.py", "--base", options.base_chains, "--eco", options.eco_chains,
+                "--changes", str(change_list)]
+
+    def renamed_from(source, note):
+        def edited(fields):
+            return fields[:5] + [note] if fields[0] == "renamed" and fields[5] == f"spare {source}" else fields
+        return edited
+
+    # the rename of chain[191] from a free spare of its master, or with a
+    # note that cannot be read
+    listed = change_copy(options.changes, work / "unused.tsv", rename=renamed_from(spare, f"spare {free[0]}"))
+    runner.run("renamed_unused_spare", spares(change_list=listed), failing={"read"},
+               says=r"^eco spares: \S+\.tsv:\d+: .* which is not a used spare$")
+    listed = change_copy(options.changes, work / "bad_note.tsv", rename=renamed_from(spare, f"from {spare}"))
+    runner.run("renamed_bad_note", spares(change_list=listed), failing={"read"},
+               says=r"^eco spares: \S+\.tsv:\d+: cannot parse rename note")
+
+    # the renamed flop moved by one site, or of another master
+    def component(edit):
+        def edited(section, line):
+            fields = line.split()
+            return edit(line) if section == "COMPONENTS" and len(fields) > 1 and plain(fields[1]) == name else line
+        return edited
+    moved = work / "moved.def"
+    rewrite(options.eco_def, moved, edit=component(
+        lambda line: re.sub(r"\( (\d+) (\d+) \)", lambda match: f"( {int(match[1]) + 460} {match[2]} )", line)))
+    runner.run("renamed_moved", spares(moved), failing={"renamed"})
+    master = base.masters[spare]
+    larger = re.sub(r"_\d+$", "_2" if not master.endswith("_2") else "_4", master)
+    resized = work / "resized.def"
+    rewrite(options.eco_def, resized, edit=component(lambda line: line.replace(f" {master} ", f" {larger} ")))
+    runner.run("renamed_other_master", spares(resized), failing={"renamed"})
+    clean(work)
+
+    # The ECO holds the new name of chain[191], which the change list no
+    # longer gives. Every check that matches instances must fail.
+    listed = change_copy(options.changes, work / "unlisted.tsv",
+                         drop=[lambda fields: fields[0] == "renamed" and fields[5] == f"spare {spare}"])
+    runner.run("renamed_unlisted_spares", spares(change_list=listed), failing={"spares"},
+               says=rf"{re.escape(spare)} only in the base, {re.escape(name)} stands in its place")
+    runner.run("renamed_unlisted_leaves", leaves(listed), failing={"ceiling_flops"})
+    runner.run("renamed_unlisted_clock_wires", clock_wires(listed), failing={"ring_leaf"})
+    runner.run("renamed_unlisted_chains", chains(listed), failing={"ring_chain"})
+
+    # chain[191] and chain[190] each given the other's ring field
+    def swapped(fields):
+        if fields[0] == "renamed" and fields[5] in (f"spare {spare}", f"spare {other}"):
+            return fields[:5] + [f"spare {other if fields[5] == f'spare {spare}' else spare}"]
+        return fields
+    listed = change_copy(options.changes, work / "swapped.tsv", rename=swapped)
+    runner.run("renamed_swapped_leaves", leaves(listed), failing={"ceiling_flops"})
+    runner.run("renamed_swapped_chains", chains(listed), failing={"ring_chain"})
+    clean(work)
+
+
+# ======================================================================
 # Clock leaves
 # ======================================================================
 
@@ -310,14 +402,15 @@ def leaf_cases(options, runner):
 
     # the ceiling flop chain[190], its leaf net, the leaf's buffer and one base flop on it
     eco = read_def(options.eco_def)
-    flop = changes.ceiling.get(190)
+    flop = ceiling_flop(changes, eco, 190)
     leaf = eco.pin_net.get((flop, "CLK"))
     if leaf is None:
         runner.broken("leaves", f"no ceiling flop chain[190] on a clock net in {options.eco_def}")
         return
     _, _, x, y, _ = eco.components[flop]
     buffers = [instance for instance, pin in eco.nets[leaf] if pin in ("X", "Y")]
-    victims = [instance for instance, pin in eco.nets[leaf] if pin == "CLK" and not instance.startswith("spare_")]
+    victims = [instance for instance, pin in eco.nets[leaf] if pin == "CLK" and not instance.startswith("spare_")
+               and plain(instance) not in changes.renamed]
     others = sorted(name for name in eco.nets if re.match(r"^clknet_leaf_\d+_clk$", name))
     core_spares = sorted(name for name in eco.components if name.startswith("spare_coarse")
                          and eco.pin_net.get((name, "CLK")) and name not in changes.used)
@@ -372,13 +465,19 @@ def leaf_cases(options, runner):
     runner.run("leaves_lost_sink", check(eco_def), failing={"clock_loads"})
     clean(work)
 
-    # the change list naming a core spare flop as chain[190], or no chain[188]
-    listed = change_copy(options.changes, work / "core_spare.tsv",
-                         rename=lambda fields: [fields[0], core_spares[0]] + fields[2:]
-                         if fields[0] == "used" and fields[5].startswith("ceiling flop chain[190]") else fields)
+    # The change list names a core spare flop as chain[190], renamed as
+    # before, or lists no chain[188] and no rename of it.
+    def core_spare_named(fields):
+        if fields[0] == "used" and fields[5].startswith("ceiling flop chain[190]"):
+            return [fields[0], core_spares[0]] + fields[2:]
+        if fields[0] == "renamed" and fields[5] == f"spare {changes.ceiling[190]}":
+            return fields[:5] + [f"spare {core_spares[0]}"]
+        return fields
+    listed = change_copy(options.changes, work / "core_spare.tsv", rename=core_spare_named)
     runner.run("leaves_core_spare_named", check(change_list=listed), failing={"ceiling_flops"})
     listed = change_copy(options.changes, work / "no_188.tsv",
-                         drop=[lambda fields: fields[5].startswith("ceiling flop chain[188]")])
+                         drop=[lambda fields: fields[5].startswith("ceiling flop chain[188]"),
+                               lambda fields: fields[0] == "renamed" and fields[5] == f"spare {changes.ceiling[188]}"])
     runner.run("leaves_ceiling_unlisted", check(change_list=listed), failing={"ceiling_flops"})
     clean(work)
 
@@ -392,9 +491,9 @@ def clock_wire_cases(options, runner):
     work.mkdir(parents=True, exist_ok=True)
     changes = read_changes(options.changes)
 
-    def check(eco_def):
+    def check(eco_def, change_list=options.changes):
         return ["python3", "eco/check_clock_wires.py", "--base", options.base_def, "--eco", str(eco_def),
-                "--lef", *options.lef]
+                "--lef", *options.lef, "--changes", str(change_list)]
 
     # clock nets of both layouts and the ring leaf at the ring's head
     base = read_clock_def(options.base_def)
@@ -471,7 +570,7 @@ def clock_wire_cases(options, runner):
     replace_nets(options.eco_def, eco_def, {victim: []})
     runner.run("clock_wires_lost_net", check(eco_def), failing={"clock_nets"})
 
-    flop = changes.ceiling[191]
+    flop = ceiling_flop(changes, eco, 191)
     _, x, y, _ = eco.components[flop]
     pin = f"( {flop} CLK )"
     eco_def = work / "new_net.def"
@@ -579,9 +678,9 @@ def chain_cases(options, runner):
         fields = line.split("\t")
         rows.setdefault(int(fields[0]), []).append(fields)
     ring = max(rows)
-    names = [fields[5] for fields in rows[ring]]
-    ceiling = [names.index(changes.ceiling[bit]) for bit in (191, 190, 189, 188)
-               if changes.ceiling.get(bit) in names]
+    names = [plain(fields[5]) for fields in rows[ring]]
+    ceiling = [names.index(changes.eco_name(changes.ceiling[bit])) for bit in (191, 190, 189, 188)
+               if changes.eco_name(changes.ceiling.get(bit)) in names]
     head = next((index for index, name in enumerate(names) if plain(name).startswith(HEAD)), None)
     core_spare = next((line.split()[1] for line in open(options.netlist)
                        if re.match(r"^\s*sky130_fd_sc_hd__sdfxtp_\d+ spare_coarse", line)), None)
@@ -677,7 +776,8 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     runner = Runner(work)
-    for cases in (spare_cases, leaf_cases, clock_wire_cases, held_wire_cases, chain_cases, ceiling_cases):
+    for cases in (spare_cases, rename_cases, leaf_cases, clock_wire_cases, held_wire_cases, chain_cases,
+                  ceiling_cases):
         try:
             cases(options, runner)
         except (OSError, ValueError, IndexError, KeyError, StopIteration) as error:
