@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco.mk
-# Command line of the unit synthesis for the ECO count
+# Synthesis and proof command lines of the ECO
 # ----------------------------------------------------------------------
 
 # $(call synthesize_unit,FOLDER,MODULE,FILES): one module alone and without
@@ -9,11 +9,11 @@
 synthesize_unit = mkdir -p $(1) && $(SYNTHESIS_TOOL) tools/synth.tcl top $(2) out $(1) \
 	libs "$(SLOW_LIB)" tech_lef $(TECH_LEF) lefs "$(CELL_LEF)" files "$(3)" > $(1)/synth.log 2>&1
 
-# $(call synthesize_clamp,FOLDER): the clamp of one state alone, timed for
-# its shortest delay, as the gate-level change of the layout ECO.
-synthesize_clamp = mkdir -p $(1) && $(SYNTHESIS_TOOL) --top metric_clamp --lib $(SLOW_LIB) --lef $(TECH_LEF) \
-	--sdc eco/metric_clamp.sdc --same-polarity --threads 4 \
-	--dont-use sky130_fd_sc_hd__probe_p_8 --dont-use sky130_fd_sc_hd__probec_p_8 --dont-use 'sky130_fd_sc_hd__lpflow_*' \
+# $(call synthesize_clamp_spares,FOLDER): the clamp of one state on the
+# general spare types alone, from which the spare mix is derived.
+synthesize_clamp_spares = mkdir -p $(1) && barred=$$(python3 eco/spare_mix.py barred --lib $(SLOW_LIB)) \
+	&& $(SYNTHESIS_TOOL) --top metric_clamp --lib $(SLOW_LIB) --lef $(TECH_LEF) \
+	--sdc eco/metric_clamp.sdc --same-polarity --threads 4 $$(printf -- '--dont-use %s ' $$barred) \
 	-o $(1)/metric_clamp.v eco/metric_clamp.sv > $(1)/synth.log 2>&1
 
 # ======================================================================
@@ -53,10 +53,3 @@ define prove_revision
 		|| { tail -20 $(4)/equiv.log; exit 1; }
 	grep -m1 'Verdict' $(4)/equiv.log
 endef
-
-# $(call synthesize_clamp_spares,FOLDER): the clamp of one state on the
-# general spare types alone, from which the spare mix is derived.
-synthesize_clamp_spares = mkdir -p $(1) && barred=$$(python3 eco/spare_mix.py barred --lib $(SLOW_LIB)) \
-	&& $(SYNTHESIS_TOOL) --top metric_clamp --lib $(SLOW_LIB) --lef $(TECH_LEF) \
-	--sdc eco/metric_clamp.sdc --same-polarity --threads 4 $$(printf -- '--dont-use %s ' $$barred) \
-	-o $(1)/metric_clamp.v eco/metric_clamp.sv > $(1)/synth.log 2>&1
