@@ -14,11 +14,13 @@ Pascoite-SOVA Integration Notes
 
 The block ``sova`` is delivered as one flat sky130hd hard macro with eight
 SRAMs inside, in two revisions. The base revision is the routed layout of the
-frozen RTL. The ECO revision adds the clamp of the metric difference as a
-script on the routed base database. The outline, pins, power grid and clock
-tree of the base stay frozen in it, so both revisions are integrated the same
-way and differ at the boundary only in the configuration ring and in the
-length of scan chain 8. Behaviour at the ports is specified in the
+frozen RTL, with 851 spare cells for a late change. The ECO revision adds the
+clamp of the metric difference as a script on the routed base database, built
+from those spares in metal only: every cell, fill included, and every layer
+through li1 are those of the base, and only mcon, met1 to met4 and their vias
+change. The outline, pins, power grid and clock tree of the base stay frozen
+in it, so both revisions are integrated the same way and differ at the
+boundary only in the configuration ring and in the length of scan chain 8. Behaviour at the ports is specified in the
 Pascoite-SOVA Interface Specification, and the arithmetic, timing targets and
 reset lengths in the Pascoite-SOVA Block Specification.
 
@@ -28,7 +30,8 @@ The two revisions are compared below.
 Revision    Ring         Chain 8     Layout
 ==========  ===========  ==========  ==========================================
 Base        188 bits     193 flops   Routed layout of the frozen RTL
-ECO         192 bits     197 flops   The base with 200 cells added, none moved
+ECO         192 bits     197 flops   The base's cells in their places, 200 spares
+                                     used; metal and vias changed
 ==========  ===========  ==========  ==========================================
 
 The figures in these notes were read from the current layouts of both
@@ -482,18 +485,21 @@ flow's chain record (``scan_chains.tsv``), one row per flop with its chain,
 position, clock and instance. Positions count from 0 at the scan input.
 
 The ECO revision's four ceiling flops, ``u_config_ring.chain[188]`` to
-``chain[191]``, join chain 8 just ahead of ``chain[187]``, as listed below. Chains 0 to 7 and the rest of chain 8 keep
-the base's order, and every flop after the ceiling flops moves four positions
-towards the scan output.
+``chain[191]``, are ring-type spares of the base renamed to those registers.
+They join chain 8 just ahead of ``chain[187]``, as listed below. Chains 0 to 7
+and the rest of chain 8 keep the base's order, and every flop after the
+ceiling flops moves four positions towards the scan output. The other spare
+flops (28 in the ECO revision, 32 in the base) are in no chain, and their
+faults are untestable by design.
 
 ================  ===============  ==============
 Flop              Base position    ECO position
 ================  ===============  ==============
-``chain[191]``    none             118
-``chain[190]``    none             119
-``chain[189]``    none             120
-``chain[188]``    none             121
-``chain[187]``    118              122
+``chain[191]``    none             159
+``chain[190]``    none             160
+``chain[189]``    none             161
+``chain[188]``    none             162
+``chain[187]``    159              163
 ================  ===============  ==============
 
 ``make scan-shift`` shifts patterns through all nine chains of the base's

@@ -1134,11 +1134,13 @@ blockages are removed once the base is routed.
 A register whose clock pin is tied or open has no clock in timing
 analysis, and sign-off's check of constrained endpoints fails on it (32
 register clock pins without a clock in a trial layout). The spare flops
-therefore join leaf nets of the built clock tree, the ring group's on the
-``ring_clk`` leaf of ``chain[187]`` and the others on the leaf of the
-nearest free register of ``clk``. Their data, scan data and scan enable
-stay tied low, so they never change state. They join after the tree is
-built, so that they leave its clustering unchanged.
+are therefore clocked: the ring group's by ``ring_clk`` and the others by
+``clk``. Their data, scan data and scan enable stay tied low, so they
+never change state. They sit on the clock nets from their placement on,
+leave them for the tree's own step, so that the tree is clustered on the
+registers alone, and then join its leaves: the ring group the ``ring_clk``
+leaf of ``chain[187]``, the others the leaf of the nearest free register
+of ``clk``.
 
 11.3 Mix
 --------

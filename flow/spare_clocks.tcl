@@ -3,12 +3,10 @@
 # Spare flops joined to clock leaves after the tree
 # ----------------------------------------------------------------------
 
-# A register whose clock pin is tied or open has no clock in timing
-# analysis, which the sign-off check of constrained endpoints fails.
-# Spare flops therefore take the clock of the registers around them. They
-# join leaf nets of the built tree, so that they leave its clustering as
-# it was: the ring group the leaf of chain[187], and the other spare
-# flops a leaf of the free core clock. Their data and scan
+# The spare flops left the clock for the tree's own step (pre_cts.tcl)
+# and join leaf nets of the built tree here, so that they leave its
+# clustering as it was: the ring group the leaf of chain[187], and the
+# other spare flops a leaf of the free core clock. Their data and scan
 # inputs stay tied, so they never change state.
 set spare_clock_block [ord::get_db_block]
 

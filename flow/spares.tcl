@@ -182,7 +182,10 @@ set regions [list \
 
 # Inputs go to the group's tie cell, the low side but for asynchronous
 # set and reset, which are held inactive. Outputs stay open and diodes
-# unconnected. Flop clocks join the tree once it is built. Gates are dont_touch so that repair leaves them; flops are
+# unconnected. Spare flops take the ring's clock at the ring's head and the
+# core clock elsewhere, since a register with an open clock pin has no
+# clock in timing analysis, and sign-off's check of constrained endpoints
+# fails on it. Gates are dont_touch so that repair leaves them; flops are
 # not, because the clock tree builder stops on a dont_touch flop.
 set ::spare_power  [$spare_block findNet VPWR]
 set ::spare_ground [$spare_block findNet VGND]
@@ -201,6 +204,9 @@ proc place_at {inst x y} {
   $inst setLocation [expr {round($x * $::spare_dbu)}] [expr {round($y * $::spare_dbu)}]
   $inst setPlacementStatus PLACED
 }
+
+set ring_clock [[$head_inst findITerm CLK] getNet]
+set core_clock [[$spare_block findBTerm clk] getNet]
 
 set inventory [dict create]
 set spare_count 0
@@ -235,7 +241,7 @@ foreach {region groups} $regions {
           continue
         }
         if {[$mterm getSigType] eq "CLOCK"} {
-          continue
+          $iterm connect [expr {$region eq "ring" ? $ring_clock : $core_clock}]
         } elseif {[$mterm getName] in {RESET_B SET_B}} {
           $iterm connect $high
         } elseif {![string match *diode* $master_name]} {
@@ -263,7 +269,7 @@ foreach {region groups} $regions {
   }
 }
 
-puts "Spares: $spare_count cells and $tie_count tie cells in [llength $fine_sites] reliability, [llength $coarse_sites] coarse and 1 ring group"
+puts "Spares: $spare_count cells and $tie_count tie cells in [llength $kit_groups] kit, [llength $fine_sites] reliability, [llength $coarse_sites] coarse and 1 ring group"
 foreach key [lsort [dict keys $inventory]] {
   puts [format "Spares: %-12s %-16s %4d" {*}$key [dict get $inventory $key]]
 }

@@ -376,3 +376,18 @@ Mutant  Draw     Change                                                Answer
 The check set aside without proof five mutants that change only a macro's
 idle pins (11 and 18 over all modules, 91, 105 and 107 of the control
 draw), as in release 1.1.
+
+Mutant 31 and the sign-off bench in release 1.3
+-----------------------------------------------
+
+Sign-off's bench takes at most twelve runs (``signoff help function``, under
+design: "The bench has twelve runs at most, and doesn't override
+parameters, reach inside dut, use DPI or write files."), and the twelve
+locked runs fill it, so the reliability_merge case cannot join the bench
+list of the design description. A configuration can add it as an extra
+bench (``[[extra_bench]]``), which the help describes as counting for the
+coverage and mutant checks "but not at a release". A trial configuration
+with the case as an extra bench caught 27 of 30 and 18 of 20, as without
+it, because mutant 31 of the release 1.1 draw has not been drawn since
+release 1.2. The case therefore stays outside sign-off and is run by
+``make mutant-31-negative`` in CI (``carried_1_3.rst``, section 2).
