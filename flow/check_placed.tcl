@@ -41,42 +41,14 @@ foreach line [complaints $read_messages] {
   problem "constraints: $line"
 }
 
-# Spare flops join the clock tree once it is built, so until then their
-# open clock pins are the only unclocked register pins that may be listed.
 utl::teeStringBegin
 check_setup -verbose
 set setup_messages [utl::teeStringEnd]
-set unclocked_header {There are [0-9]+ unclocked register/latch pins}
-set in_unclocked 0
-set spare_clocks 0
-set unclocked_lines {}
 foreach line [split [string trim $setup_messages] "\n"] {
-  set text [string trim $line]
-  if {$text eq ""} {
-    continue
+  if {[string trim $line] ne ""} {
+    problem "timing setup: [string trim $line]"
   }
-  if {[regexp $unclocked_header $text]} {
-    set in_unclocked 1
-    lappend unclocked_lines $text
-    continue
-  }
-  if {$in_unclocked && [string match "  *" $line] && ![regexp {^(Warning|Error)} $text]} {
-    set inst [$block findInst [file dirname $text]]
-    if {$inst ne "NULL" && [string match spare_* [$inst getName]] && [file tail $text] eq "CLK"
-        && [[$inst findITerm CLK] getNet] eq "NULL"} {
-      incr spare_clocks
-      continue
-    }
-    problem "timing setup: unclocked $text"
-    continue
-  }
-  set in_unclocked 0
-  problem "timing setup: $text"
 }
-if {[llength $unclocked_lines] > 0 && ![regexp {There are ([0-9]+) } [lindex $unclocked_lines 0] -> listed]} {
-  problem "timing setup: [lindex $unclocked_lines 0]"
-}
-puts "Spare flops with open clock pins before the tree: $spare_clocks"
 
 # ======================================================================
 # Placement
