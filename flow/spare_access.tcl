@@ -5,16 +5,19 @@
 
 # A metal-only ECO reaches a spare's output through a new contact on its
 # li1 pin. The router would run met1 over pins that no net uses, so each
-# open pin of a spare (outputs, diode pins) keeps met1 off it, 0.2 um
-# around, for the base's route. The blockages go again once the route is
-# done, so that the final layout has none.
+# open pin of a spare (outputs, diode pins) keeps met1 off it, 0.1 um
+# around, for the base's route: enough for the contact's met1 to keep its
+# spacing. With 0.2 um the router entered a ring spare's set pin beside
+# the cell's own contact and drew an mcon twice too long (ct.1_b). The
+# blockages go again once the route is done, so that the final layout has
+# none.
 # The blockage stays clear of the met1 supply rails at the cell's top and
 # bottom edges (0.24 um into the cell, and met1 spacing beyond), which it
 # would otherwise short: 2,073 such shorts stopped the base's route.
 proc spare_access_boxes {} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
-  set margin [expr {round(0.2 * $dbu)}]
+  set margin [expr {round(0.1 * $dbu)}]
   set rail   [expr {round(0.38 * $dbu)}]
   set boxes {}
   foreach inst [$block getInsts] {
