@@ -126,11 +126,9 @@ set survivor    [registers u_survivor_store.write_word*]
 
 # the ceiling field, in the ECO revision only
 set ceiling {}
-foreach bit {188 189 190 191} {
-  foreach cell [get_cells -quiet "u_config_ring.chain\\\[$bit\\\]*"] {
-    if {[dict exists $flop_names [get_full_name $cell]]} {
-      lappend ceiling $cell
-    }
+foreach cell $ring_fields {
+  if {[regexp {chain\\?\[(188|189|190|191)\\?\]} [get_full_name $cell]]} {
+    lappend ceiling $cell
   }
 }
 set chan_inputs [matched chan_*                 [get_ports -quiet {chan_valid chan_first chan_i[*] chan_q[*]}]]
