@@ -341,9 +341,9 @@ R-4     The held-wire method is noted to crash when   Minor     The route was ru
         run on the database, and a DEF streamed from            did not crash. Held nets are compared   comparison and make
         elsewhere loses its vias.                               with the base after the route, and the  eco-check-held-wires; LVS of
                                                                 GDS is merged in the flow's folder.     sign-off
-R-5     The clamp's reserve of section 7 (its delay   Minor     The trial and the release record give   The clamp's classes at both
-        plus 0.5 ns) is not asked of release 1.3,               the clamp's classes at both periods     periods in the release record
-        so a clamp that closes narrowly on one base             against the base's, and both revisions
-        may not close on the next.                              close at both periods on the frozen
-                                                                base itself.
+R-5     The clamp's reserve (its delay plus 0.5 ns,   Minor     The release record gives the clamp's    The clamp's classes at both
+        Block Specification, section 8.2) is not                classes at both periods against the     periods in the release
+        asked of release 1.3, so a clamp that closes            base's, and both revisions close on     record: the reserve holds at
+        narrowly on one base may not close on the               the frozen base itself. The reserve is  12.12 ns and misses by
+        next.                                                   stated as measured, not made a limit.   0.001 ns at 11.11 ns
 ======  ============================================  ========  ======================================  ==============================

@@ -877,11 +877,14 @@ The routed figures were measured once on the routed base, with extracted
 parasitics and propagated clocks. The exit path keeps 1.93 ns with the clamp
 in the trial run, so the reserve holds there as well.
 
-In the delivered revisions the delta-to-row paths keep 3.781 ns in the
-base and 2.243 ns after the layout ECO, so the clamp costs 1.54 ns on the
-routed layout, with sign-off's extracted parasitics. The ECO adds 200
-cells: the four ceiling flops and their load muxes, two buffers for each
-ceiling bit and 23 clamp cells for each state.
+In release 1.0 the delta-to-row paths kept 3.781 ns in the base and
+2.243 ns after the layout ECO, so the clamp cost 1.54 ns on the routed
+layout, with sign-off's extracted parasitics. That ECO added 200 cells:
+the four ceiling flops and their load muxes, two buffers for each ceiling
+bit and 23 clamp cells for each state. From release 1.3 the same 200
+cells, with one more buffer and a diode, are spares of the base (section 11),
+and at 12.12 ns the paths keep 3.262 ns in the base and 1.509 ns in the
+ECO revision, so the clamp costs 1.753 ns.
 
 8.3 Verification of the revision
 --------------------------------
@@ -901,10 +904,10 @@ The throughput figure and its spans are given in section 4.3, the outline
 and the utilization on the L in section 7.1, and the clamp's delay in
 section 8.2. The other figures are listed below against their targets.
 
-The figures are those of release 1.2, measured by the whole sign-off runs
-of both revisions at both grades (runs signoff-10, grade90-1,
-signoff-eco-5 and grade90-eco-1, and again in the release runs), with
-release 1.1's beside them where the grade moved them. Paths through the
+The figures are those of release 1.3, measured by the whole sign-off runs
+of both revisions at both grades (runs signoff-12, grade90-3,
+signoff-eco-7 and grade90-eco-3, and again in the release runs), with
+release 1.2's beside them where the release moved them. Paths through the
 SRAMs rest on typical-only timing views, so their slack at the slow and
 fast corners is an estimate. Power and IR drop are estimates for the same
 reason, because the SRAM power is only what their Liberty views state
@@ -916,27 +919,26 @@ given once.
 ==========================================  ======================  ======================  ======================
 Figure                                      Target or plan          Base                    ECO revision
 ==========================================  ======================  ======================  ======================
-Standard cells, flat netlist                about 25,300 planned,   27,209 (buffers and     26,266 (patched
-                                            ceiling 51,000          ties aside; 1.1:        netlist)
-                                                                    25,494)
+Standard cells, flat netlist                about 25,300 planned,   27,209 (buffers, ties   26,266 (patched
+                                            ceiling 51,000          and spares aside)       netlist)
+Spare cells and their tie cells             section 11              851 and 180             202 of them used
 Registers                                                           3,919                   3,923
-Standard cell area, final layout                                    0.316 mm2               0.318 mm2
-Worst setup slack, ``func``, ss, 12.12 ns   0 ns or more            +1.386 ns, 1.1 +0.331    +1.386 ns, 1.1 +0.313
-Worst setup slack, ``func``, ss, 11.11 ns   0 ns or more            +0.376 ns               +0.376 ns
-Worst hold slack, ff                        0 ns or more            +0.138 ns               +0.138 ns
-Worst setup slack, ``shift``, ss            0 ns or more            +2.938 ns               +2.938 ns
-``chan_first`` to ``chan_ready``, 11.11 ns  +0.3 ns or more         +0.448 ns               +0.448 ns
-``clk`` mean latency at its sinks, ss                               2.935 ns                2.935 ns
-Gated less free latency of ``clk``, ss      0.05 ns or less         -0.015 ns               -0.015 ns
-Static IR drop, worst rail, 90 MHz          3% or less              0.24% (estimate)        0.24% (estimate)
-Power, workload run, ``func``, tt, 82.5     75 mW or less           69.3 mW (1.1: 68.8)     69.3 mW (1.1: 68.8)
-Standard cells in it                        25.0 mW or less         22.7 mW (1.1: 22.2)     22.8 mW (1.1: 22.3)
-Power, workload run, ``func``, tt, 90       78.2 mW or less         71.8 mW                 71.8 mW
-Standard cells in it                        27.3 mW or less         24.7 mW                 24.7 mW
-SRAM views at 82.5 and 90 MHz (estimate)                            6.6 and 7.1 mW          6.6 and 7.1 mW
+Standard cell area, final layout                                    0.325 mm2 (1.2: 0.316)  0.325 mm2, the base's
+Worst setup slack, ``func``, ss, 12.12 ns   0 ns or more            +1.497 ns, 1.2 +1.386    +1.497 ns, 1.2 +1.386
+Worst setup slack, ``func``, ss, 11.11 ns   0 ns or more            +0.487 ns, 1.2 +0.376    +0.487 ns, 1.2 +0.376
+Worst hold slack, ff                        0 ns or more            +0.135 ns               +0.134 ns
+Worst setup slack, ``shift``, ss            0 ns or more            +2.977 ns               +2.977 ns
+``chan_first`` to ``chan_ready``, 11.11 ns  +0.3 ns or more         +0.487 ns               +0.487 ns
+Delta to rows, 11.11 ns                                             +2.252 ns               +0.499 ns (clamp)
+Gated less free latency of ``clk``, ss      0.05 ns or less         +0.014 ns               +0.014 ns
+Static IR drop, worst rail, 90 MHz          3% or less              0.25% (estimate)        0.25% (estimate)
+Power, workload run, ``func``, tt, 82.5     75 mW or less           69.2 mW (1.2: 69.3)     69.2 mW (1.2: 69.3)
+Standard cells in it                        25.0 mW or less         22.6 mW (1.2: 22.7)     22.6 mW (1.2: 22.8)
+Power, workload run, ``func``, tt, 90       78.2 mW or less         71.7 mW                 71.7 mW
+Standard cells in it                        27.3 mW or less         24.6 mW                 24.6 mW
 DRC violations                              0                       0                       0
 LVS                                         clean                   clean                   clean
-ECO cells added or moved                    300 or fewer                                    200 added, 0 moved
+ECO cells added, moved, removed, resized    none (metal only)                               0 (four spares renamed)
 ==========================================  ======================  ======================  ======================
 
 DRC and LVS treat the SRAMs as black boxes, and density was not checked. The
@@ -1061,11 +1063,13 @@ clock slew at the registers is unchanged. Timing repair, hold included,
 follows with the buffers in place, and the clock report checks that
 every such buffer clocks free registers alone.
 
-The functional ECO keeps room for the clamp in the grade too. The clamp
-cost 1.54 ns on the routed paths from the metric difference into the
-rows, so the base keeps at least 1.54 + 0.5 = 2.04 ns of slack at
-11.11 ns on every path from ``delta`` into the rows and into the exit
-value.
+The functional ECO keeps room for the clamp in the grade too. The placed
+clamp of release 1.2 cost 1.54 ns on the routed paths from the metric
+difference into the rows, so the base keeps at least 1.54 + 0.5 =
+2.04 ns of slack at 11.11 ns on every path from ``delta`` into the rows
+and into the exit value. The clamp built from spares in release 1.3
+costs 1.753 ns there; the base keeps 2.252 ns, 0.001 ns short of that
+clamp's delay plus 0.5 ns, and the ECO revision closes with +0.499 ns.
 
 10.5 Port paths
 ---------------

@@ -55,6 +55,17 @@ whole sign-off runs of the four configurations that renewed
 runs 46 to 49 are ``make signoff`` and ``signoff run --release`` of all
 four in a fresh clone of the release commit.
 
+Runs 50 to 71 belong to release 1.3, the spare cells and the metal-only
+ECO (``release_1_3.rst``). Runs t1 to t9 are base layouts and e1 to e5
+ECO layouts on the base before them, judged by sign-off's timing,
+frozen, antenna or DRC checks alone at 11.11 ns, on working trees that
+led to the commit shown; their TNS is sign-off's sum of the misses. Runs
+64 to 67 are the whole sign-off runs of the four configurations on the
+working tree of the commit shown, which renewed ``runs/signoff.csv`` (the
+area includes the 851 spares), and runs 68 to 71 are ``make signoff`` and
+``signoff run --release`` of all four in a fresh clone of the release
+commit.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -115,10 +126,37 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 47   grade90-2        4f11921  release PASS        +0.376    0         +0.138     1         0 (35)    315,626     release_1_2.rst
 48   signoff-eco-6    4f11921  release PASS        +1.386    0         +0.138     not read  0 (35)    317,498     release_1_2.rst
 49   grade90-eco-2    4f11921  release PASS        +0.376    0         +0.138     not read  0 (35)    317,498     release_1_2.rst
+50   t1               ee1a7cd  GDS, timing FAIL    +0.412    0         +0.112     not read  not read  not read    release_1_3.rst
+51   t2               ee1a7cd  GDS, timing FAIL    -0.471    7.628     not read   not read  not read  not read    release_1_3.rst
+52   t3               ee1a7cd  GDS, clocks FAIL    +0.231    0         +0.133     not read  not read  not read    release_1_3.rst
+53   t4               ee1a7cd  GDS, timing PASS    +0.330    0         +0.126     not read  not read  not read    release_1_3.rst
+54   e1               aa00257  ECO, timing FAIL    -5.494    2480      -0.086     not read  not read  not read    release_1_3.rst
+55   t5               bd722fd  GDS, timing FAIL    -0.675    16.51     +0.117     not read  not read  not read    release_1_3.rst
+56   e2               aa00257  ECO, frozen FAIL    -0.675    18.69     +0.117     not read  not read  not read    release_1_3.rst
+57   t6               bd722fd  GDS, timing PASS    +0.482    0         +0.124     not read  not read  not read    release_1_3.rst
+58   e3               aa00257  ECO, timing FAIL    -0.112    0.4528    +0.125     not read  not read  not read    release_1_3.rst
+59   t7               7a360f8  GDS, timing PASS    +0.480    0         +0.125     not read  not read  not read    release_1_3.rst
+60   e4               7a360f8  ECO, timing PASS    +0.386    0         +0.125     not read  not read  not read    release_1_3.rst
+61   t8               7a360f8  GDS, antenna FAIL   not read  not read  not read   not read  2 (2231)  325,027     release_1_3.rst
+62   t9               3b3b7c1  GDS, timing PASS    +0.480    0         +0.124     not read  not read  not read    release_1_3.rst
+63   e5               3b3b7c1  ECO, timing PASS    +0.365    0         +0.124     not read  not read  not read    release_1_3.rst
+64   signoff-12       dd40105  GDS, sign-off PASS  +1.497    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
+65   grade90-3        dd40105  GDS, sign-off PASS  +0.487    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
+66   signoff-eco-7    dd40105  ECO, sign-off PASS  +1.497    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
+67   grade90-eco-3    dd40105  ECO, sign-off PASS  +0.487    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
+@RELROWS@
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
+
+Release 1.3 was signed off in runs @RELRUNS@ (``release_1_3.rst``): both
+revisions at both grades, the ECO revision built from the base's spares
+in metal only and passing sign-off's frozen check with base layers kept.
+Every project check passed, and ``signoff/pending`` is empty. Open
+weaknesses are listed in that record, section 8: the clamp's reserve
+misses by 0.001 ns at 11.11 ns, and the utilization at first placement
+reads 44.55% against 44.89% in release 1.2.
 
 Release 1.2 was signed off in runs signoff-11, grade90-2, signoff-eco-6
 and grade90-eco-2 (``release_1_2.rst``): both revisions at both grades,
