@@ -381,7 +381,10 @@ Load (fF)   Added (ns)   Left at 11.11 ns    Left at 12.12 ns    Rise time (ns)
 ==========  ===========  ==================  ==================  ==============
 
 At 90 MHz the margin of release 1.2 is used up at a load of about 160 fF,
-eight times the constrained load. At 82.5 MHz the link keeps slack beyond
+eight times the constrained load. Release 1.3 keeps +0.487 ns at 11.11 ns
+and +1.497 ns at 12.12 ns on this path (runs grade90-3 and signoff-12),
+0.039 ns more, which moves that load to about 175 fF, beyond the 173 fF
+at which the 0.75 ns transition limit binds first. At 82.5 MHz the link keeps slack beyond
 the cell's own limit of 353 fF, and the constraints' transition limit of
 0.75 ns, reached at 173 fF, binds first. A channelizer whose input and
 wiring load ``chan_ready`` with more than 20 fF must be timed with its own
