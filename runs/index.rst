@@ -144,13 +144,17 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 65   grade90-3        dd40105  GDS, sign-off PASS  +0.487    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
 66   signoff-eco-7    dd40105  ECO, sign-off PASS  +1.497    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
 67   grade90-eco-3    dd40105  ECO, sign-off PASS  +0.487    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
-@RELROWS@
+68   signoff-13       dd40105  release PASS        +1.497    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
+69   grade90-4        dd40105  release PASS        +0.487    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
+70   signoff-eco-8    dd40105  release PASS        +1.497    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
+71   grade90-eco-4    dd40105  release PASS        +0.487    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
-Release 1.3 was signed off in runs @RELRUNS@ (``release_1_3.rst``): both
+Release 1.3 was signed off in runs signoff-13, grade90-4,
+signoff-eco-8 and grade90-eco-4 (``release_1_3.rst``): both
 revisions at both grades, the ECO revision built from the base's spares
 in metal only and passing sign-off's frozen check with base layers kept.
 Every project check passed, and ``signoff/pending`` is empty. Open

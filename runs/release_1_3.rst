@@ -239,7 +239,68 @@ eight ring-type flops stay free for a later ring fix.
 7 Sign-off
 ==========
 
-@SIGNOFF@
+The release commit is dd40105. Its code equals that of the working-tree
+runs signoff-12, grade90-3, signoff-eco-7 and grade90-eco-3, which renewed
+``runs/signoff.csv`` (the base's run at 82.5 MHz had its routing check
+stopped by the machine's memory limit while four sign-off runs shared the
+machine, and was run again alone on the same layout). In a fresh clone of
+dd40105, ``make signoff`` took 57 minutes, rebuilt the base to GDS with
+its spares and the ECO revision in metal only, and ended with status 0.
+The layouts are byte for byte those of the working-tree runs (the DEFs
+agree but for their header). The verdicts are listed below.
+
+==================  =======================  ===================  ===================
+Configuration       ``make signoff``         Run                  ``--release``
+==================  =======================  ===================  ===================
+Base, 82.5 MHz      SIGNOFF PASS, 29 passed  signoff-13           PASS
+Base, 90 MHz        SIGNOFF PASS, 29 passed  grade90-4            PASS
+ECO, 82.5 MHz       SIGNOFF PASS, 30 passed  signoff-eco-8        PASS
+ECO, 90 MHz         SIGNOFF PASS, 30 passed  grade90-eco-4        PASS
+==================  =======================  ===================  ===================
+
+Not applicable in the fresh clone: lock (no locked copy beside it; it
+passed in the working-tree runs), rebuilt, levels and faults, and frozen
+for the base. Every project check passed: the final-netlist proof, scan
+shift through all nine chains, the four-state run, the floorplan check,
+the power feed points, the clock report at every corner, mode and
+period, the worst paths equal to sign-off's, the gate, soft-write, port
+and window proofs, the proof of the branch metrics against release 1.1,
+and the ECO's ten checks (spares, leaves, clock wires, held wires,
+chains and scan shift, equivalence, four-state run, feed points,
+floorplan, ceiling runs). ``signoff run --release`` then ran on each
+configuration with its own output folder, the two base runs while
+``make signoff`` was still running its later checks.
+
+``make views`` in the same clone wrote both revisions' views into
+``build/handoff/base`` and ``build/handoff/eco``, 15 files each with a
+manifest, from a clean tree of commit dd40105, in 12 minutes. Each
+hand-off SDC read cleanly into a fresh timer at every corner, and its port
+slacks agreed with the original constraints within 5.06 ps at worst,
+inside the allowance of each check (82 ports, 18 checks, all passed). The
+first lines of the base manifest are listed below (hashes cut short).
+
+.. code-block:: text
+
+   file      bytes      sha256            revision  commit
+   sova.def  85130441   728efe464ee07669  base      dd40105
+   sova.gds  113257058  183d0c967fd73230  base      dd40105
+   sova.lef  50237      b7fe6a0561be21bc  base      dd40105
+   sova.odb  190392213  5e6154542d0d9943  base      dd40105
+
+
+The release run of the ECO revision at 90 MHz (grade90-eco-4, with
+``--release``) read as below (excerpt).
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 95 s
+   PASS  frozen       7 of 7 items passed, 180 s
+   PASS  slack        45 of 45 items passed, 206 s
+   PASS  lvs          12 of 12 items passed, 645 s
+   PASS  drc          3 of 3 items passed, 1009 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sova_eco_90mhz: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The frozen check of the ECO configurations, with base layers kept, read
 as below (run signoff-eco-7). Its figures count the four renamed ceiling
