@@ -37,6 +37,19 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl \
 route_script = $(ROUTER_TOOL) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 
 # ======================================================================
+# Clock tree
+# ======================================================================
+
+# The tree builder of laypnr spends skew on purpose where a path gains by
+# it, and its timing repair then moves registers between leaves. A limit
+# of zero builds every branch level and keeps repair off the tree. With
+# rules on every level above the leaves, rather than on the upper half,
+# the routed skew of clk at ss fell from 0.319 to 0.300 ns in an
+# otherwise equal build. The builder's other flags of the stock flow are
+# its defaults.
+export CTS_ARGS := -max_skew 0 -apply_ndr full
+
+# ======================================================================
 # Equivalence
 # ======================================================================
 
