@@ -88,16 +88,15 @@ export PRE_CTS_TCL            = $(PROJECT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
-# The routed tree can put one gated bank's registers 0.45 ns after
-# another's where the estimate after the tree saw them level (NCO to
-# derotator, 10.85 ns of logic), so repair aims that far above zero.
+# Routed, single paths lose up to 0.31 ns against the estimate after the
+# tree on which repair works (survivor write word, CIC integrators), so
+# repair aims 0.4 ns above zero. Without the margin the block closed at
+# 11.11 ns with 0.08 ns less slack.
 export SETUP_SLACK_MARGIN     = 0.4
 
-# One tree per clock. The trellis registers sit behind u_trellis_gate and
-# exchange data with free registers every cycle, so the gated branch is
-# balanced against the free ones. The SRAM clock pins are sinks of the
-# same tree, at the insertion delay of the registers beside them.
-export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets
+# One tree per clock, balanced over every sink behind the clock gates and
+# at the SRAM clock pins, spare flops included. The tree builder's own
+# settings are kept with the router's command lines (tools/tools.mk).
 
 # ======================================================================
 # Routing

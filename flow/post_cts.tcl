@@ -6,15 +6,35 @@
 # Port delays count from the mean arrival of the built tree, which the
 # constraints measure only once this is set.
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] spare_clocks.tcl]
 read_sdc $::env(SOVA_SDC_FILE)
 
-# A gate that clocks an SRAM port alone hangs from a leaf buffer, so its
-# pin lands one cell later than the registers on that leaf. Such a gate
-# takes the strongest size, and where its pin still comes more than
-# 0.1 ns after the SRAM's read-data registers, its clock input moves one
-# buffer up the tree, as long as that brings the pin nearer to them.
-# Inverting stages are never skipped.
+# Ring spares at the ring's head
+# The ECO turns four ring-type spares into ceiling flops just ahead of
+# chain[187], on that flop's own clock leaf, so the tree's clustering of
+# the ring spares is undone for that leaf. The ring's leaves lie within
+# 0.02 ns of each other.
+set block [ord::get_db_block]
+set ring_head [[[$block findNet {u_config_ring.chain[187]}] getFirstOutput] getInst]
+set ring_leaf [[$ring_head findITerm CLK] getNet]
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {[string match spare_ring* [$inst getName]] && [[$inst getMaster] isSequential]
+      && [[$inst findITerm CLK] getNet] ne $ring_leaf} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $ring_leaf
+    incr rejoined
+  }
+}
+puts "Ring spares joined to the leaf of chain\[187\]: $rejoined"
+
+# A gate that clocks an SRAM port alone stands beside that pin and hangs
+# from a leaf buffer, so its pin lands one cell later than the registers
+# on that leaf. Routed, two such pins came 0.22 and 0.25 ns after their
+# read-data registers. Such a gate takes the strongest size, and where
+# its pin still comes more than 0.1 ns after those registers by the
+# estimate, its clock input moves above the leaf buffer and the gate
+# moves beside that buffer's driver, so that the net above takes no long
+# wire and the gate drives the way to the pin itself.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -22,30 +42,23 @@ proc late_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-proc single_sram_pin {gate} {
-  set net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    return [lindex $loads 0]
-  }
-  return ""
-}
-
 set hops 0
 foreach gate [$block getInsts] {
-  if {[$gate findITerm GCLK] eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
-  set pin [single_sram_pin $gate]
-  if {$pin eq ""} {
+  set loads [lmap iterm [[$output getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
     continue
   }
-  replace_cell [$gate getName] sky130_fd_sc_hd__sdlclkp_4
+  set pin [lindex $loads 0]
+  if {[[$gate getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
+    replace_cell [$gate getName] sky130_fd_sc_hd__sdlclkp_4
+    estimate_parasitics -placement
+  }
 
   set wrapper [regsub {\.u_macro$} [[$pin getInst] getName] {}]
   set readers [lmap register [get_cells -quiet "${wrapper}.rd_data*"] {
@@ -55,45 +68,37 @@ foreach gate [$block getInsts] {
     continue
   }
   set target [expr {[tcl::mathop::+ {*}$readers] / double([llength $readers])}]
+  set before [expr {[late_arrival $pin] - $target}]
+  if {$before <= 0.1} {
+    continue
+  }
 
   set clock_input [$gate findITerm CLK]
-  while {[late_arrival $pin] - $target > 0.1} {
-    set driver [[$clock_input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set stage [$driver getInst]
-    set cell [lindex [get_lib_cells [[$stage getMaster] getName]] 0]
-    if {![get_property $cell is_buffer]} {
-      break
-    }
-    set lower [$clock_input getNet]
-    set upper ""
-    foreach iterm [$stage getITerms] {
-      if {[$iterm isInputSignal]} {
-        set upper [$iterm getNet]
-        break
-      }
-    }
-    set before [expr {abs([late_arrival $pin] - $target)}]
-    $clock_input disconnect
-    $clock_input connect $upper
-    estimate_parasitics -placement
-    if {abs([late_arrival $pin] - $target) >= $before} {
-      # a longer wire up the tree can cost more than the buffer saves
-      $clock_input disconnect
-      $clock_input connect $lower
-      estimate_parasitics -placement
-      break
-    }
-    incr hops
-    puts [format "%s: clock input moved above %s, pin %.3f ns against registers %.3f ns" \
-      [$gate getName] [$stage getName] [late_arrival $pin] $target]
+  set stage [[[$clock_input getNet] getFirstOutput] getInst]
+  set cell [lindex [get_lib_cells [[$stage getMaster] getName]] 0]
+  if {![get_property $cell is_buffer]} {
+    continue
   }
+  set lower [$clock_input getNet]
+  set upper [[$stage findITerm A] getNet]
+  set upper_driver [[$upper getFirstOutput] getInst]
+  lassign [$gate getLocation] x y
+  $clock_input disconnect
+  $clock_input connect $upper
+  $gate setLocation [[$upper_driver getBBox] xMax] [[$upper_driver getBBox] yMin]
+  estimate_parasitics -placement
+  if {abs([late_arrival $pin] - $target) >= abs($before)} {
+    $clock_input disconnect
+    $clock_input connect $lower
+    $gate setLocation $x $y
+    estimate_parasitics -placement
+    continue
+  }
+  incr hops
+  puts [format "%s: clock input moved above %s, pin %+.3f ns against its registers, %+.3f before" \
+    [$gate getName] [$stage getName] [expr {[late_arrival $pin] - $target}] $before]
 }
-puts "SRAM port gates moved up the tree: $hops stages"
-
-estimate_parasitics -placement
+puts "SRAM port gates moved up the tree: $hops"
 
 # ======================================================================
 # Gated and free branches of clk
@@ -101,15 +106,16 @@ estimate_parasitics -placement
 
 # The clock plan keeps the mean latency of the gated registers of clk
 # within 0.05 ns of the free ones. The tree builds them level by its own
-# wire estimate, but the routed gated branches, most of them in the
-# crowded trellis region, came out 0.079 ns later against the free ones
-# at the slow corner (0.045 ns at the fast one). So the free leaves that
-# the tree clocks earliest each take one buffer, one leaf at a time,
+# wire estimate (+0.016 ns), but routed, the free registers came out
+# 0.08 ns before the gated ones at the slow corner. So the free leaves
+# that the tree clocks earliest each take one buffer, one leaf at a time,
 # until the gated mean lies branch_target below the free mean by the
 # estimate. The new buffer takes the size of the leaf's own driver and
 # drives the leaf's wire in its place, so the clock slew at the registers
-# stays as it was. A clkbuf_2 there left 58 pins at 330 ps at typical.
-set branch_target -0.04
+# stays as it was. Each buffer adds about 0.2 ns to its leaf, so a target
+# of -0.04 ns made the delayed leaves the latest of the tree at the fast
+# corner; the routed tree is trimmed again after detailed routing.
+set branch_target -0.02
 
 proc is_repeater_cell {inst} {
   set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
@@ -182,51 +188,6 @@ while {[llength $pending] > 0} {
 if {![llength $free_sinks] || ![llength $gated_sinks]} {
   error "clk has no free or no gated registers: [llength $free_sinks] free, [llength $gated_sinks] gated"
 }
-
-# A bank gate stands where the tree builder put a sink, often below a
-# leaf buffer, so its registers come one or two stages after the others.
-# Between two gated banks that exchange data (NCO to derotator) such a
-# late launch cost 0.45 ns at the slow corner in one build. A gate whose
-# registers lie more than 0.15 ns after the mean of all gated registers
-# moves its clock input one buffer up the tree, as long as that brings
-# its registers nearer to the mean.
-set gated_mean [mean_arrival $gated_sinks]
-set gate_hops 0
-foreach gate [$block getInsts] {
-  set output [$gate findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [single_sram_pin $gate] ne ""} {
-    continue
-  }
-  set sinks [register_sinks [$output getNet]]
-  if {![llength $sinks]} {
-    continue
-  }
-  set clock_input [$gate findITerm CLK]
-  while {[mean_arrival $sinks] - $gated_mean > 0.15} {
-    set driver [[$clock_input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater_cell [$driver getInst]]
-        || [get_property [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0] is_inverter]} {
-      break
-    }
-    set stage [$driver getInst]
-    set lower [$clock_input getNet]
-    set upper [[$stage findITerm A] getNet]
-    set before [expr {abs([mean_arrival $sinks] - $gated_mean)}]
-    $clock_input disconnect
-    $clock_input connect $upper
-    estimate_parasitics -placement
-    if {abs([mean_arrival $sinks] - $gated_mean) >= $before} {
-      $clock_input disconnect
-      $clock_input connect $lower
-      estimate_parasitics -placement
-      break
-    }
-    incr gate_hops
-    puts [format "%s: clock input moved above %s, registers %.3f ns against gated mean %.3f ns" \
-      [$gate getName] [$stage getName] [mean_arrival $sinks] $gated_mean]
-  }
-}
-puts "Bank gates moved up the tree: $gate_hops stages"
 
 # Free leaf nets, earliest first
 set leaves {}

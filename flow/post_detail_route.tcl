@@ -23,6 +23,8 @@ if {[repair_antennas]} {
     -verbose 1
 }
 
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 set ::sram_antenna_dir    [file join $::env(RESULTS_DIR) sram_antenna]
 set ::sram_antenna_script [file join [file dirname [info script]] sram_antenna_check.tcl]
 file mkdir $::sram_antenna_dir
@@ -89,3 +91,4 @@ if {[llength $flagged] > 0} {
   error "SRAM inputs still break the antenna rule: $flagged"
 }
 puts "SRAM antenna rounds: $round"
+spare_contact_clear

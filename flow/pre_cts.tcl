@@ -5,16 +5,6 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# Spare flops sit on the clock nets from their placement on, so that the
-# placed layout has no unclocked register. They leave the clock for the
-# tree's own step and join its leaves afterwards (spare_clocks.tcl), so
-# that the tree is clustered on the registers alone.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    [$inst findITerm CLK] disconnect
-  }
-}
-
 # The tree builder grows each gated branch from wherever the gate stands,
 # so a gate left beside its enable logic adds a long first wire to every
 # sink. A gate that clocks an SRAM port stands beside that clock pin, and

@@ -75,3 +75,68 @@ proc spare_access_clear {} {
   }
   puts "Spare access: $removed blockages removed"
 }
+
+# Set pins of spare flops
+# The router reached the set pin of two ring spares through a contact on
+# its left li1 port, beside the contact that the cell has there already,
+# and sign-off read the pair as one contact longer than 0.17 um (ct.1_b).
+# A contact blockage over that port keeps the router on the pin's met1
+# strap for every route of the flow.
+proc spare_contact_boxes {} {
+  set block  [ord::get_db_block]
+  set margin [expr {round(0.05 * [$block getDefUnits])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(kit|reliability|coarse|ring)\d+_\d+$} [$inst getName]]
+        || [set pin [$inst findITerm SET_B]] eq "NULL"} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mpin [[$pin getMTerm] getMPins] {
+      set shapes [$mpin getGeometry]
+      set layers [lsort -unique [lmap shape $shapes {[$shape getTechLayer] getName}]]
+      if {$layers ne "li1"} {
+        continue
+      }
+      foreach shape $shapes {
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc spare_contact_block {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer mcon]
+  set boxes [spare_contact_boxes]
+  foreach box $boxes {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+  puts "Spare access: [llength $boxes] set pin ports of spare flops kept free of contacts"
+}
+
+proc spare_contact_clear {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer mcon]
+  set wanted [dict create]
+  foreach box [spare_contact_boxes] {
+    dict set wanted $box 1
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [dict exists $wanted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [dict size $wanted]} {
+    error "spare access: $removed contact blockages removed of [dict size $wanted]"
+  }
+  puts "Spare access: $removed contact blockages removed"
+}
