@@ -1071,7 +1071,68 @@ and into the exit value. The clamp built from spares in release 1.3
 costs 1.753 ns there; the base keeps 2.252 ns, 0.001 ns short of that
 clamp's delay plus 0.5 ns, and the ECO revision closes with +0.499 ns.
 
-10.5 Port paths
+10.5 Clock-tree bounds
+----------------------
+
+The clock report measures the latency at every clock pin of both trees, at
+each corner, in both modes and at both core periods, on sign-off's
+extraction. It sorts the sinks of each clock into branches: the free
+leaves (registers behind no clock gate), the registers behind each clock
+gate, the SRAM clock pins, the spare flops (``spare_*``) and, on
+``ring_clk``, the ring (``u_config_ring.*`` and the ring's spare flops,
+``spare_ring*``). Latency is the rising arrival at the clock pin. The
+global skew of a clock is the latest less the earliest latency over all
+of its registers, spare flops included and SRAM pins left out, which are
+the sinks that sign-off counts. It is judged on the arrival midway between
+early and late, which with the 5% derates on both sides is the arrival
+without derates and gives sign-off's clock skew figure. The other bounds
+are judged on the late arrival, as before.
+
+The tree is built once for 11.11 ns and serves both grades. A register
+pair at the two ends of the spread loses the skew from its setup budget,
+on top of the 0.3 ns uncertainty, so ``clk`` keeps 3% of the faster
+period, 0.333 ns, taken as 0.33 ns. That is the spread that the release
+1.2 tree reached at ss, and it is 2.7% of 12.12 ns. The faster corners
+scale the bound by the tree's mean register latency against ss, which
+every cell and wire of the tree follows alike (0.56 at tt and 0.37 at ff
+in release 1.3). ``ring_clk`` runs at 100 ns (40 ns in ``shift``) and
+meets ``clk`` only on bounded crossings, so its bound is 1% of its
+functional period, scaled in the same way. The bounds are listed below.
+
+================================================  =========  =========  =========  ========
+Bound                                             ss         tt         ff         Arrival
+================================================  =========  =========  =========  ========
+Global skew of ``clk`` over its registers         0.33 ns    0.18 ns    0.12 ns    midway
+Global skew of ``ring_clk`` over its registers    1.00 ns    0.56 ns    0.37 ns    midway
+SRAM clock pin against its read-data registers    2% of T    2% of T    2% of T    late
+Gated against free mean latency of ``clk``        0.05 ns    0.05 ns    0.05 ns    late
+================================================  =========  =========  =========  ========
+
+The skew bounds hold in both modes and at both periods, because the tree
+and its latencies are the same in each. The SRAM and branch bounds are
+judged in ``func``, where the gates work. Spare flops exchange no data, so
+the gated and free means leave them out, as they leave out the SRAM pins.
+
+Spare flops are real clock sinks, so each joins a leaf net that clocks
+registers near it, never a net that drives a clock gate or a tree buffer,
+and no leaf is delayed for spare flops alone. In release 1.3 the spare
+flops ``spare_coarse31_2`` and ``_3`` hang behind ``clock_leaf_delay_1``
+on ``clknet_leaf_1_clk``, which drives the matched filter's and the
+sequencer's clock gates and a tree buffer, and ``spare_coarse9_1`` and
+``_2`` behind ``clock_leaf_delay_2`` on ``clknet_leaf_9_clk``, which
+drives the read gate of ring bank 0. They arrive at 2.03 and 2.22 ns at
+ss, about 0.7 ns before the registers, so both revisions of release 1.3
+read a global skew of 0.94 ns against 0.33 ns. The registers alone read
+0.253 ns.
+
+The report also gives, without a bound of its own, the worst local skew of
+timed register pairs (the capture latency less the launch latency over the
+worst setup and the worst hold path into every timed pin of a register of
+the same clock) and the worst clock-pin slew of each branch. The global
+bound limits the first, and the constraints' slew limit and sign-off's
+150 ps at tt limit the second.
+
+10.6 Port paths
 ---------------
 
 Every port keeps a buffer at its pin. The link's feedthrough (the input

@@ -8,18 +8,30 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(REPORT_DB)
 
+# A negative run on a changed layout has no extraction of its own, so it
+# estimates every net from the placement, and so does its control.
+set estimated [expr {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) eq "estimate"}]
+
 set spef $::env(REPORT_SPEF)
-read_spef $spef
+if {!$estimated} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 
 # The port budgets ask for clock arrivals while the constraints are read,
 # and the timer then keeps nets reduced without the port loads that follow.
 # Reading the parasitics again brings those loads in.
-read_spef $spef
+if {$estimated} {
+  source $::env(REPORT_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
-set block [ord::get_db_block]
-set plan [expr {$::env(REPORT_MODE) eq "func"}]
+set block  [ord::get_db_block]
+set plan   [expr {$::env(REPORT_MODE) eq "func"}]
+set corner $::env(REPORT_CORNER)
 set failures 0
 
 proc fail {text} {
@@ -28,8 +40,16 @@ proc fail {text} {
   puts "FAIL: $text"
 }
 
+# Latency at a clock pin. The late arrival, derated, is what the plan's
+# bounds have always been judged on. Sign-off's skew figure takes the
+# arrival midway between early and late, which is the arrival without
+# derates.
 proc latency {pin} {
   return [get_property $pin arrival_max_rise]
+}
+
+proc midway {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 proc mean {values} {
@@ -158,38 +178,42 @@ proc tree_pins {net} {
 
 # Every net with a load must carry extracted parasitics. A SPEF of an
 # older layout leaves the nets of new or renamed cells without them.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+if {$estimated} {
+  puts "Parasitics estimated from the placement, not extracted"
+} else {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
 
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts "FAIL: parasitic annotation report not understood"
-  exit 1
-}
-set loaded {}
-foreach line [split $annotation "\n"] {
-  if {![string match " *" $line]} {
-    continue
-  }
-  set name [string trim $line]
-  if {[llength [get_pins -quiet $name]]} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-  } else {
-    puts "FAIL: unannotated driver $name not found in the layout"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL: parasitic annotation report not understood"
     exit 1
   }
-  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
-    lappend loaded [get_full_name $net]
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      puts "FAIL: unannotated driver $name not found in the layout"
+      exit 1
+    }
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                           || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+      lappend loaded [get_full_name $net]
+    }
   }
-}
-if {$partial > 0 || [llength $loaded] > 0} {
-  puts [format "FAIL: %s does not match the layout: %d loaded nets without parasitics (%s), %d partly annotated" \
-    $spef [llength $loaded] [lrange $loaded 0 4] $partial]
-  exit 1
+  if {$partial > 0 || [llength $loaded] > 0} {
+    puts [format "FAIL: %s does not match the layout: %d loaded nets without parasitics (%s), %d partly annotated" \
+      $spef [llength $loaded] [lrange $loaded 0 4] $partial]
+    exit 1
+  }
 }
 
 # ======================================================================
@@ -200,27 +224,234 @@ report_clock_latency -digits 3
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 
-# Latency at every register and SRAM clock pin of each clock, with the
-# spread between the earliest and the latest.
-puts "Clocks (sinks, least, mean and most latency in ns)"
+# ======================================================================
+# Sinks by branch
+# ======================================================================
+
+# Every clock pin that a clock reaches belongs to one branch: the SRAM
+# clock pins, the spare flops (spare_*), the configuration ring on
+# ring_clk (u_config_ring.* and the ring's spare flops, spare_ring*), the
+# registers behind each clock gate, and the free leaves, which hold the
+# other registers.
+proc branch_of {clock iterm gate} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    return "SRAM clock pins"
+  }
+  if {$clock eq "ring_clk" && ([string match u_config_ring.* $name] || [string match spare_ring* $name])} {
+    return "ring"
+  }
+  if {[string match spare_* $name]} {
+    return "spare flops"
+  }
+  if {$gate ne ""} {
+    return "gated [string map {\\ ""} [$gate getName]]"
+  }
+  return "free leaves"
+}
+
+# Each sink as {clock branch late midway slew iterm}, by pin name
+set sinks {}
 foreach port {clk ring_clk} {
-  set times {}
-  set gates {}
+  set pending {}
   foreach iterm [sinks_below [[$block findBTerm $port] getNet]] {
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      lappend gates [$iterm getInst]
-    } else {
-      lappend times [latency [sta_pin $iterm]]
+    lappend pending [list $iterm ""]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry iterm gate
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
+        foreach below [sinks_below [[$inst findITerm GCLK] getNet]] {
+          lappend pending [list $below $inst]
+        }
+      }
+      continue
+    }
+    set pin [sta_pin $iterm]
+    dict set sinks [get_full_name $pin] [list $port [branch_of $port $iterm $gate] \
+      [latency $pin] [midway $pin] [get_property $pin slew_max] $iterm]
+  }
+}
+
+# A branch name, or a prefix of branch names that ends in *
+proc in_branch {branch pattern} {
+  if {[string index $pattern end] eq "*"} {
+    return [string equal -length [expr {[string length $pattern] - 1}] $branch $pattern]
+  }
+  return [string equal $branch $pattern]
+}
+
+# Values of one field of the sinks of a clock and branch
+proc sink_values {field clock pattern} {
+  global sinks
+  set index [lsearch -exact {clock branch late midway slew iterm} $field]
+  set values {}
+  dict for {name sink} $sinks {
+    if {[lindex $sink 0] eq $clock && [in_branch [lindex $sink 1] $pattern]} {
+      lappend values [lindex $sink $index]
     }
   }
-  foreach gate $gates {
-    foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
-      lappend times [latency [sta_pin $iterm]]
+  return $values
+}
+
+proc branch_row {label clock pattern} {
+  global sinks
+  set late [sink_values late $clock $pattern]
+  if {![llength $late]} {
+    return
+  }
+  set worst 0.0
+  set worst_pin ""
+  dict for {name sink} $sinks {
+    if {[lindex $sink 0] eq $clock && [in_branch [lindex $sink 1] $pattern] && [lindex $sink 4] >= $worst} {
+      set worst [lindex $sink 4]
+      set worst_pin $name
     }
   }
-  summary $port $times
-  puts [format "  %-44s %5s  %7.3f" "$port spread" "" \
-    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  set sorted [lsort -real $late]
+  puts [format "  %-58s %5d  %7.3f %7.3f %7.3f  %7.3f  %6.3f  %s" $label [llength $late] \
+    [lindex $sorted 0] [mean $late] [lindex $sorted end] [mean [sink_values midway $clock $pattern]] $worst $worst_pin]
+}
+
+foreach clock {clk ring_clk} {
+  puts "Sinks of $clock by branch (ns: late arrival least, mean and most, midway mean, worst slew at a clock pin)"
+  branch_row "free leaves" $clock "free leaves"
+  set gated [lsort -unique [lsearch -all -inline -glob [lmap {name sink} $sinks {lindex $sink 1}] "gated *"]]
+  foreach branch $gated {
+    branch_row $branch $clock $branch
+  }
+  branch_row "gated banks together" $clock "gated *"
+  branch_row "spare flops" $clock "spare flops"
+  branch_row "ring" $clock "ring"
+  branch_row "SRAM clock pins" $clock "SRAM clock pins"
+}
+
+# ======================================================================
+# Global skew
+# ======================================================================
+
+# Global skew is the spread of latency over all registers of a clock,
+# spare flops included and SRAM pins left out, as sign-off counts its
+# sinks. The bound is judged on the midway arrival, so that the figure
+# is sign-off's clock_skew_ns. At ss, clk keeps 3% of the faster grade's
+# period, and the ring 1% of its own. The faster corners scale these by
+# the tree's mean latency against ss. A negative run can tighten the
+# bound of clk.
+set skew_bounds {
+  clk      {ss_100C_1v60 0.33 tt_025C_1v80 0.18 ff_n40C_1v95 0.12}
+  ring_clk {ss_100C_1v60 1.00 tt_025C_1v80 0.56 ff_n40C_1v95 0.37}
+}
+
+proc tightened {name bound} {
+  if {[info exists ::env($name)] && $::env($name) ne "" && $::env($name) < $bound} {
+    return $::env($name)
+  }
+  return $bound
+}
+
+# Registers of a clock as {name midway late branch}, earliest first,
+# with or without the spare flops
+proc extremes {clock spares} {
+  global sinks
+  set order {}
+  dict for {name sink} $sinks {
+    lassign $sink sink_clock branch late middle
+    if {$sink_clock ne $clock || $branch eq "SRAM clock pins" || (!$spares && $branch eq "spare flops")} {
+      continue
+    }
+    lappend order [list $name $middle $late $branch]
+  }
+  return [lsort -real -index 1 $order]
+}
+
+proc net_label {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [string map {\\ ""} [$net getName]]
+  }
+  return [string map {\\ ""} "[$net getName] from [[$driver getInst] getName]"]
+}
+
+puts "Global skew over registers (ns: earliest, latest, skew and bound)"
+foreach clock {clk ring_clk} {
+  if {![dict exists $skew_bounds $clock $corner]} {
+    fail "no skew bound for $clock at $corner"
+    continue
+  }
+  set bound [dict get $skew_bounds $clock $corner]
+  if {$clock eq "clk"} {
+    set bound [tightened REPORT_SKEW_BOUND $bound]
+  }
+
+  set order [extremes $clock 1]
+  set late [lsort -real [lmap entry $order {lindex $entry 2}]]
+  puts [format "  %-8s %-34s %5d  %7.3f %7.3f  %6.3f" $clock "late arrival" [llength $order] \
+    [lindex $late 0] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
+  set skew [expr {[lindex $order end 1] - [lindex $order 0 1]}]
+  puts [format "  %-8s %-34s %5d  %7.3f %7.3f  %6.3f  %6.3f" $clock "midway (sign-off's clock_skew_ns)" [llength $order] \
+    [lindex $order 0 1] [lindex $order end 1] $skew $bound]
+  set registers [extremes $clock 0]
+  if {[llength $registers] != [llength $order]} {
+    puts [format "  %-8s %-34s %5d  %7.3f %7.3f  %6.3f" $clock "midway, spare flops left out" [llength $registers] \
+      [lindex $registers 0 1] [lindex $registers end 1] [expr {[lindex $registers end 1] - [lindex $registers 0 1]}]]
+  }
+  foreach {label entries} [list earliest [lrange $order 0 2] latest [lreverse [lrange $order end-2 end]]] {
+    foreach entry $entries {
+      lassign $entry name middle late branch
+      puts [format "    %-8s %-50s %7.3f  %-24s %s" $label $name $middle [string range $branch 0 23] \
+        [net_label [lindex [dict get $sinks $name] 5]]]
+    }
+  }
+  if {$skew > $bound} {
+    fail [format "%s global skew %.3f ns over its bound of %.3f ns at %s (%s at %.3f, %s at %.3f)" \
+      $clock $skew $bound $corner [lindex $order 0 0] [lindex $order 0 1] [lindex $order end 0] [lindex $order end 1]]
+  }
+}
+
+# A spare flop outside the range of the real registers marks a leaf that
+# the tree did not balance. Its net and the other loads of the net above
+# it show where it hangs.
+proc other_loads {net except} {
+  set loads {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && $inst ne $except && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads [string map {\\ ""} [$inst getName]]
+    }
+  }
+  return $loads
+}
+
+set registers [extremes clk 0]
+set low  [lindex $registers 0 1]
+set high [lindex $registers end 1]
+set outside 0
+dict for {name sink} $sinks {
+  lassign $sink clock branch late middle slew iterm
+  if {$branch ne "spare flops" || ($middle >= $low && $middle <= $high)} {
+    continue
+  }
+  if {!$outside} {
+    puts [format "Spare flops of clk outside its registers' range, %.3f to %.3f ns midway" $low $high]
+  }
+  incr outside
+  set net [$iterm getNet]
+  set above ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [input_terms [$driver getInst]]] == 1} {
+    set upper [[lindex [input_terms [$driver getInst]] 0] getNet]
+    set above "; above it [string map {\\ ""} [$upper getName]] drives [join [other_loads $upper [$driver getInst]] {, }]"
+  }
+  set own [other_loads $net [$iterm getInst]]
+  set label [net_label $iterm]
+  if {[llength $own]} {
+    append label " with [join $own {, }]"
+  }
+  puts [format "  %-24s %7.3f  %s%s" $name $middle $label $above]
 }
 
 # Bounds of the plan, in ns. Gated and free registers exchange data every
@@ -229,13 +460,6 @@ foreach port {clk ring_clk} {
 # sign-off keeps a port register to the mean arrival, 2% of the period.
 # The plan is judged in functional mode, where the clock gates work. A
 # negative run can tighten each bound, never loosen it.
-proc tightened {name bound} {
-  if {[info exists ::env($name)] && $::env($name) ne "" && $::env($name) < $bound} {
-    return $::env($name)
-  }
-  return $bound
-}
-
 set branch_bound [tightened REPORT_BRANCH_BOUND 0.05]
 set sram_bound   [tightened REPORT_SRAM_BOUND [expr {0.02 * [get_property [get_clocks clk] period]}]]
 
@@ -243,31 +467,11 @@ set sram_bound   [tightened REPORT_SRAM_BOUND [expr {0.02 * [get_property [get_c
 # Gated and free branches
 # ======================================================================
 
+# Spare flops exchange no data, so neither mean counts them.
 if {$plan} {
   puts "Branches of clk (registers, least, mean and most latency in ns)"
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      lappend gates $inst
-    }
-  }
-  set gated {}
-  foreach gate $gates {
-    set branch {}
-    foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
-      lappend branch [latency [sta_pin $iterm]]
-    }
-    summary "behind [$gate getName]" $branch
-    lappend gated {*}$branch
-    puts [format "  %-44s %5s  %7.3f" "[$gate getName]/CLK" "" [latency [sta_pin [$gate findITerm CLK]]]]
-  }
-
-  set free {}
-  foreach iterm [sinks_below [[$block findBTerm clk] getNet]] {
-    if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      lappend free [latency [sta_pin $iterm]]
-    }
-  }
+  set gated [sink_values late clk "gated *"]
+  set free  [sink_values late clk "free leaves"]
   summary "free registers" $free
   summary "gated registers" $gated
   puts [format "  %-44s %5s  %+7.3f  (bound %.3f)" "gated less free, mean" "" [expr {[mean $gated] - [mean $free]}] $branch_bound]
@@ -327,6 +531,65 @@ if {$plan} {
       }
     }
   }
+}
+
+# ======================================================================
+# Local skew of timed register pairs
+# ======================================================================
+
+# The worst setup path and the worst hold path into every timed pin of a
+# register give one launch and capture pair each. The skew of a pair is
+# the capture latency less the launch latency, both midway, so that the
+# common part of the two clock paths cancels. Negative skew takes time
+# from setup and positive skew from hold. Pairs of the two clocks are
+# left out (their paths are bounded without latency), and so are clock
+# gate enables, ports and SRAM pins, which have checks of their own.
+proc register_clock {pin} {
+  global sinks
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  if {[dict exists $sinks $name]} {
+    set clock_pin $name
+  } else {
+    set clock_pin "[get_full_name [get_cells -of_objects $pin]]/CLK"
+  }
+  if {![dict exists $sinks $clock_pin] || [lindex [dict get $sinks $clock_pin] 1] eq "SRAM clock pins"} {
+    return ""
+  }
+  return $clock_pin
+}
+
+puts "Local skew of timed register pairs (capture less launch latency, midway, ns)"
+foreach {check delay} {setup max hold min} {
+  set pairs {}
+  set left_out 0
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set launch  [register_clock [get_property $end startpoint]]
+    set capture [register_clock [get_property $end endpoint]]
+    if {$launch eq "" || $capture eq ""
+        || [lindex [dict get $sinks $launch] 0] ne [lindex [dict get $sinks $capture] 0]} {
+      incr left_out
+      continue
+    }
+    set skew [expr {[lindex [dict get $sinks $capture] 3] - [lindex [dict get $sinks $launch] 3]}]
+    dict lappend pairs [lindex [dict get $sinks $launch] 0] \
+      [list $skew $launch $capture [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+  foreach clock {clk ring_clk} {
+    if {![dict exists $pairs $clock]} {
+      puts [format "  %-8s %-5s no timed register paths" $clock $check]
+      continue
+    }
+    set sorted [lsort -real -index 0 [dict get $pairs $clock]]
+    foreach {label entry} [list "most negative" [lindex $sorted 0] "most positive" [lindex $sorted end]] {
+      lassign $entry skew launch capture slack endpoint
+      puts [format "  %-8s %-5s %5d paths  %-13s %+7.3f  %s -> %s (slack %.3f)" $clock $check \
+        [llength $sorted] $label $skew $launch $endpoint $slack]
+    }
+  }
+  puts [format "  %-14s %5d paths left out (between clocks, gate enables, ports, SRAM pins)" $check $left_out]
 }
 
 # ======================================================================

@@ -41,31 +41,38 @@ REPORT_PERIODS := 12.12 11.11
 REPORT_MODES   := $(foreach period,$(REPORT_PERIODS),func:$(FUNC_SDC):$(period)) shift:$(SHIFT_SDC):-
 REPORT_SPEFS    = $(foreach corner,$(REPORT_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 
-.PHONY: worst-paths reports-negative
+.PHONY: worst-paths reports-negative clock-report-negative
 
 # ======================================================================
 # Clock report
 # ======================================================================
 
-# Latency, skew and clock tree slew at each corner and mode, on the routed
-# database with the parasitics that sign-off extracted from it, and the
-# plan of the trees in functional mode: the trellis branch level with the
+# Latency by branch, global and local skew and clock tree slew at each
+# corner and mode, on the routed database with the parasitics that
+# sign-off extracted from it, with the global skew held to the
+# specification's bound of each corner, and the plan of the trees in
+# functional mode: the trellis branch level with the
 # free registers, each SRAM with its read-data registers, and room for
 # four more flops on every leaf that clocks the configuration ring at the
 # corner where sign-off judges clock slew (150 ps at typical). The ring's
 # spare flops are sinks of those leaves already, so the room is kept for
 # a change beyond them. The ECO revision is judged as it stands.
 
-# Tighter limits for a negative run: clock tree slew, the offset between
-# gated and free branches, the offset of SRAM clock pins and the slew on
-# ring leaves with spare flops, and the least slack of a clock gate's
-# enable, all in ns.
+# Tighter limits for a negative run: clock tree slew, the global skew of
+# clk, the offset between gated and free branches, the offset of SRAM
+# clock pins and the slew on ring leaves with spare flops, and the least
+# slack of a clock gate's enable, all in ns.
 CLOCK_SLEW_LIMIT ?=
+SKEW_BOUND       ?=
 BRANCH_BOUND     ?=
 SRAM_BOUND       ?=
 RING_SLEW_LIMIT  ?=
 GATE_MARGIN      ?=
 LEAF_PATTERN     ?=
+
+# Parasitics are sign-off's extraction. A negative run on a changed layout
+# estimates them from the placement instead, for its control as well.
+REPORT_PARASITICS ?= extracted
 
 clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SDC) flow/clock_report.tcl
 	mkdir -p $(REPORT_DIR)
@@ -77,18 +84,56 @@ clock-report: $(REVISION_DB) $(REPORT_SPEFS) $(SRAM_LIBS) $(FUNC_SDC) $(SHIFT_SD
 			case $$period in -) name=$$mode; period=$(CORE_PERIOD) ;; *) name=$${mode}_$$period ;; esac; \
 			log=$(REPORT_DIR)/clock_$${corner}_$$name.log; \
 			CORE_PERIOD=$$period REPORT_DB=$(REVISION_DB) REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+			REPORT_CORNER=$$corner REPORT_PARASITICS=$(REPORT_PARASITICS) \
 			REPORT_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			REPORT_SDC=$$sdc REPORT_MODE=$$mode REPORT_SDC_COPY=$(REPORT_DIR)/clock_$${corner}_$$name.sdc \
 			REPORT_RING_SPARE=$(revision_spares.$(REPORT_REVISION)) REPORT_RING_SLEW=$$ring_slew \
-			REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+			REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) REPORT_SKEW_BOUND=$(SKEW_BOUND) \
 			REPORT_BRANCH_BOUND=$(BRANCH_BOUND) REPORT_SRAM_BOUND=$(SRAM_BOUND) REPORT_RING_LIMIT=$(RING_SLEW_LIMIT) \
 			REPORT_GATE_MARGIN=$(GATE_MARGIN) REPORT_LEAF_PATTERN='$(LEAF_PATTERN)' \
 				$(call route_script,flow/clock_report.tcl,$$log,4) || status=1; \
 			echo "== $$corner $$name"; \
-			grep -q '^Clocks' $$log && sed -n '/^Clocks/,$$p' $$log || tail -5 $$log; \
+			grep -q '^Sinks of clk' $$log && sed -n '/^Sinks of clk/,$$p' $$log || tail -5 $$log; \
 		done; \
 	done; \
 	exit $$status
+
+# ======================================================================
+# Negative run of the skew bound
+# ======================================================================
+
+# One leaf of clk is moved a level up: the registers of the leaf buffer
+# that clocks the earliest registers alone join the net that drives that
+# buffer. Sign-off's extraction does not know the changed net, so the
+# changed layout and its control, the layout as it is, are both reported
+# on parasitics estimated from the placement, at ss in functional mode.
+# The run passes when the changed layout fails the global skew bound of
+# clk and the control does not.
+SKEW_NEGATIVE_DIR = $(REPORT_DIR)/skew_negative
+
+clock-report-negative: $(REVISION_DB) $(SRAM_LIBS) $(FUNC_SDC) tests/reports/move_leaf.tcl flow/clock_report.tcl
+	rm -rf $(SKEW_NEGATIVE_DIR)
+	mkdir -p $(SKEW_NEGATIVE_DIR)
+	CORE_PERIOD=12.12 MOVE_DB=$(REVISION_DB) MOVE_OUT=$(SKEW_NEGATIVE_DIR)/moved.odb MOVE_SDC=$(FUNC_SDC) \
+	MOVE_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" MOVE_RC=$(PLATFORM)/setRC.tcl \
+		$(call route_script,tests/reports/move_leaf.tcl,$(SKEW_NEGATIVE_DIR)/move_leaf.log,4) \
+		|| { tail -5 $(SKEW_NEGATIVE_DIR)/move_leaf.log; exit 1; }
+	grep '^Moved' $(SKEW_NEGATIVE_DIR)/move_leaf.log
+	for layout in control moved; do \
+		case $$layout in control) db=$(REVISION_DB) ;; moved) db=$(SKEW_NEGATIVE_DIR)/moved.odb ;; esac; \
+		$(MAKE) --no-print-directory clock-report REVISION_DB=$$db REPORT_PARASITICS=estimate \
+			REPORT_CORNERS=ss_100C_1v60 REPORT_MODES=func:$(FUNC_SDC):12.12 REPORT_DIR=$(SKEW_NEGATIVE_DIR)/$$layout \
+			> $(SKEW_NEGATIVE_DIR)/$$layout.log 2>&1; \
+		echo "$$layout: $$(grep -m1 -E '^  clk +midway \(' $(SKEW_NEGATIVE_DIR)/$$layout.log | tr -s ' ')"; \
+	done
+	if grep -E '^FAIL: clk global skew' $(SKEW_NEGATIVE_DIR)/control.log; then \
+		echo "FAIL  negative test: the control fails the skew bound already, so the moved leaf is not judged"; exit 1; \
+	fi; \
+	if line=$$(grep -m1 -E '^FAIL: clk global skew' $(SKEW_NEGATIVE_DIR)/moved.log); then \
+		echo "PASS  negative test: moved leaf rejected: $$line"; \
+	else \
+		echo "FAIL  negative test: moved leaf passed the skew bound (log $(SKEW_NEGATIVE_DIR)/moved.log)"; exit 1; \
+	fi
 
 # ======================================================================
 # Worst paths by class

@@ -27,10 +27,11 @@ done
 # Bad inputs
 # ======================================================================
 
-# Limits that the routed trees exceed, in ns: clock tree slew, gated to
-# free branch offset, SRAM clock offset, ring leaf slew with spares and
-# the margin on clock gate enables.
+# Limits that the routed trees exceed, in ns: clock tree slew, global
+# skew of clk, gated to free branch offset, SRAM clock offset, ring leaf
+# slew with spares and the margin on clock gate enables.
 tight_slew=0.050
+tight_skew=0.001
 tight_branch=0.001
 tight_sram=0.001
 tight_ring=0.010
@@ -108,9 +109,10 @@ expect_line() {
 }
 
 run_failing clock_limits clock-report "$@" REPORT_CORNERS=tt_025C_1v80 REPORT_DIR=$work/clock_limits \
-  CLOCK_SLEW_LIMIT=$tight_slew BRANCH_BOUND=$tight_branch SRAM_BOUND=$tight_sram RING_SLEW_LIMIT=$tight_ring \
+  CLOCK_SLEW_LIMIT=$tight_slew SKEW_BOUND=$tight_skew BRANCH_BOUND=$tight_branch SRAM_BOUND=$tight_sram RING_SLEW_LIMIT=$tight_ring \
   GATE_MARGIN=$tight_gate LEAF_PATTERN='clkbuf_leaf_*'
 expect_line clock_slew "^FAIL: .* slew [0-9.]+ ns at .*, over $tight_slew"
+expect_line global_skew "^FAIL: clk global skew [0-9.]+ ns over its bound of $tight_skew ns"
 expect_line branch_offset "^FAIL: gated and free branches of clk differ"
 expect_line sram_offset "^FAIL: .*/clk[01] is [-+][0-9.]+ ns off its read-data registers"
 expect_line ring_spare "^FAIL: ring_clk leaves with [0-9]+ more sinks"
