@@ -12,7 +12,7 @@ KIT   := $(PDK_ROOT)/sky130A/libs.ref
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds views picture signoff ci clean
+.PHONY: all synth floorplan place cts route gds views picture clock-picture signoff ci clean
 .PHONY: check-placed equivalence equivalence-final early check-floorplan bench trace-compare loop-equivalence FORCE
 .PHONY: bench-90mhz clock-report power-sources scan-shift scan-shift-placed scan-shift-negative four-state four-state-negative
 
@@ -184,6 +184,17 @@ picture: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.tcl
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# Leaf buffers and gates of clk coloured by the insertion delay of their
+# registers at ss, from the parasitics of the base's sign-off run.
+clock-picture: $(FINAL_DIR)/$(TOP).def scripts/clock_tree_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen CORE_PERIOD=$(FAST_PERIOD) PICTURE_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_SPEF=build/signoff/$(TOP)/parasitics/ss_100C_1v60.spef \
+	PICTURE_SDC=$(FUNC_SDC) PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/$(TOP)_clock_tree.png \
+		openroad -gui -no_splash scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/clock_picture.log; exit 1; }
+	grep '^group' $(FINAL_DIR)/clock_picture.log
+
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DB) flow/write_views.tcl
 	mkdir -p $(FINAL_DIR)
 	VIEW_DB=$(FINAL_DB) VIEW_DEF=$(FINAL_DIR)/$(TOP).def VIEW_NETLIST=$(FINAL_DIR)/$(TOP).v \
@@ -305,7 +316,8 @@ four-state-negative:
 # the base's routed database. The sign-off command and the project's own
 # checks all run, so that every verdict is seen, and any failure fails the
 # target. A run that renews runs/signoff.csv takes SIGNOFF_FLAGS=--record.
-SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report worst-paths \
+SIGNOFF_CHECKS     := equivalence-final scan-shift four-state check-floorplan power-sources clock-report clock-report-negative \
+                      worst-paths \
                       gate-equivalence soft-write-proof port-proofs window-proofs front-equivalence
 ECO_SIGNOFF_CHECKS := eco-own-checks eco-clock-report eco-worst-paths
 
