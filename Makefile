@@ -371,14 +371,15 @@ signoff: gds eco-layout eco-sources $(FAST_DESIGNS)
 # failed placement is not run again by each of them.
 CI_STEPS  := bench bench-90mhz four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence \
              gate-equivalence gate-equivalence-negative soft-write-proof soft-write-proof-negative port-proofs port-proofs-negative \
-             window-proofs window-proofs-negative front-equivalence front-equivalence-negative mutant-31-negative bench-cut-drop-negative
+             window-proofs window-proofs-negative front-equivalence front-equivalence-negative mutant-31-negative bench-cut-drop-negative \
+             bench-cut-drop-hold bench-cut-drop-hold-negative
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "==== $$step"; \
-		case $$step in synth|place|bench|bench-90mhz|four-state|assertions-negative|mutant-31-negative|bench-cut-drop-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		case $$step in synth|place|bench|bench-90mhz|four-state|assertions-negative|mutant-31-negative|bench-cut-drop-negative|bench-cut-drop-hold|bench-cut-drop-hold-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
 		if $(MAKE) --no-print-directory $$options $$step; then \
 			passed=$$((passed + 1)); \
 		else \

@@ -25,6 +25,7 @@ module sova_tb;
   localparam int  IGNORED_SHIFTS     = 2;
   localparam int  START_GUARD        = 4;
   localparam int  HOLD_SETTLE        = 5;
+  localparam int  HELD_RING_CYCLES   = 4;
   localparam int  HEADER_MARGIN      = 64;
   localparam int  MAX_BURST_BEATS    = 1 + MAX_SYMBOLS / 2;
   localparam int  MIN_BURST_BEATS    = 1 + MIN_SYMBOLS / 2;
@@ -193,6 +194,7 @@ module sova_tb;
   // sampled before each core edge
   bit          reset_sampled          = 1'b0;
   bit          in_fire                = 1'b0;
+  bit          cut_fire               = 1'b0;
   bit          out_fire               = 1'b0;
   logic [15:0] sampled_data           = '0;
   logic        sampled_last           = 1'b0;
@@ -236,6 +238,7 @@ module sova_tb;
   bit                     ring_reset_owned          = 1'b0;
   int                     ring_low_posedges         = 0;
   int                     ring_cycles_since_release = 0;
+  real                    ring_release_time         = 0.0;
   logic                   ring_sample               = 1'b0;
   logic                   ring_en_seen              = 1'b0;
   bit                     ring_x_checks             = 1'b0;
@@ -256,9 +259,11 @@ module sova_tb;
   bit                     toggle_planned            = 1'b0;
 
   // held checks
-  bit held_deadline_active = 1'b0;
-  int held_deadline        = 0;
-  int held_target          = -1;
+  bit  held_deadline_active = 1'b0;
+  int  held_deadline        = 0;
+  int  held_target          = -1;
+  bit  hold_due             = 1'b0;
+  real hold_due_time        = 0.0;
 
   // scenario
   int scenario_step         = 0;
@@ -479,7 +484,7 @@ module sova_tb;
       end
     end
 
-    // A cut burst only ends at the next start, which a hold would block.
+    // A cut burst and the burst that cuts it share one configuration.
     for (int burst = 0; burst + 1 < burst_count; burst++) begin
       if (burst_cut[burst] && hold_writes
           && config_image[burst_config[burst]] !== config_image[burst_config[burst + 1]]) begin
@@ -732,6 +737,9 @@ module sova_tb;
       reset_edge_for_account = 1'b0;
       discard_all();
     end else begin
+      if (cut_fire) begin
+        writing_burst = -1;
+      end
       if (in_fire) begin
         accept_sample();
       end
@@ -991,6 +999,15 @@ module sova_tb;
   // Sampling before each core edge
   // ====================================================================
 
+  function automatic bit all_headers_seen();
+    for (int position = order_head; position < order_tail; position++) begin
+      if (!burst_header_seen[order[position]]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic sample_core();
     bit reset_now;
     bit edge_seen;
@@ -1053,6 +1070,11 @@ module sova_tb;
     out_fire = !reset_now && soft_valid === 1'b1 && soft_ready;
     sampled_data = soft_data;
     sampled_last = soft_last;
+
+    // A first sample presented while a burst is open cuts that burst at
+    // this edge, whether or not it is accepted.
+    cut_fire = !reset_now && chan_valid && chan_first && writing_burst >= 0;
+
     if (in_fire && chan_first && hold_samples >= HOLD_SETTLE) begin
       report_error($sformatf("burst start taken %0d cycles after ring_hold was asserted", hold_samples));
     end
@@ -1074,6 +1096,20 @@ module sova_tb;
       if (!burst_header_seen[held_target]) begin
         report_error($sformatf("held was reported before burst %0d was searched", held_target));
       end
+    end
+
+    // The hold is due once ring_hold and both reset releases have passed
+    // their synchronizers, no burst is open and every burst taken has been
+    // searched, which its header shows.
+    if (!reset_now && release_samples >= HOLD_SETTLE && hold_samples >= HOLD_SETTLE
+        && $realtime >= ring_release_time + IGNORED_SHIFTS * RING_PERIOD_NS
+        && writing_burst < 0 && all_headers_seen()) begin
+      if (!hold_due) begin
+        hold_due_time = $realtime;
+      end
+      hold_due = 1'b1;
+    end else begin
+      hold_due = 1'b0;
     end
 
     // watchdogs
@@ -1343,6 +1379,8 @@ module sova_tb;
         end
       end
 
+      // Held returns through two ring_clk flops and the output register,
+      // so it must show within HELD_RING_CYCLES once the hold is due.
       HOST_HOLD_WAIT: begin
         if (!ring_en_seen && ring_sample === 1'b1) begin
           held_seen();
@@ -1351,6 +1389,8 @@ module sova_tb;
           end else begin
             plan_toggle(1'b0);
           end
+        end else if (hold_due && $realtime - hold_due_time > HELD_RING_CYCLES * RING_PERIOD_NS + clock_period_ns) begin
+          stop_run($sformatf("held was not reported %0d ring cycles after the hold was due", HELD_RING_CYCLES));
         end
       end
 
@@ -1410,6 +1450,7 @@ module sova_tb;
         ring_rst_n       = 1'b1;
         ring_reset_owned = 1'b0;
         ring_cycles_since_release = 0;
+        ring_release_time         = $realtime;
       end else if (ring_reset_request && ring_rst_n) begin
         ring_reset_request  = 1'b0;
         ring_rst_n          = 1'b0;

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: bench-cut-drop bench-cut-drop-negative cut-drop-program
+.PHONY: bench-cut-drop-hold bench-cut-drop-hold-negative
 
 CUT_DROP_DIR     := build/cut_drop
 CUT_DROP_PROGRAM := $(CUT_DROP_DIR)/program/bench
@@ -31,3 +32,26 @@ bench-cut-drop-negative: bench-cut-drop
 		status=$$?; \
 		if [ $$status -eq 2 ]; then echo "PASS  the check rejects the locked run at $(CUT_DROP_MISS_PERIOD) ns"; \
 		else echo "FAIL  the check did not report the miss (exit $$status)"; exit 1; fi
+
+# ======================================================================
+# Dropping cut under the hold
+# ======================================================================
+
+# The case's ring_hold run cuts a burst at 20 symbols while the hold of
+# the run's repeated ring write is up, so the branch is taken in checked
+# traffic whatever the period.
+CUT_HOLD_RUN := +cases=tests/cases/cut_drop_hold +test=ring_hold
+
+bench-cut-drop-hold: cut-drop-program
+	tests/cut_drop/run_cut_drop.sh $(CUT_DROP_PROGRAM) $(CUT_DROP_DIR)/hold "$(CUT_HOLD_RUN)" $(CUT_DROP_PERIODS)
+
+# A block that grants the hold before the cut, and one that takes the cut
+# only when the waiting sample is accepted, must each fail the case on the
+# bench's hold rule.
+bench-cut-drop-hold-negative: bench-cut-drop-hold
+	status=0; \
+	tests/cut_drop/run_rejected.sh tests/cut_drop/hold_before_cut.patch $(CUT_DROP_DIR)/hold_before_cut \
+		"$(CUT_HOLD_RUN)" "held was reported while burst [0-9]* was being written" $(CUT_DROP_PERIODS) || status=1; \
+	tests/cut_drop/run_rejected.sh tests/cut_drop/cut_at_acceptance.patch $(CUT_DROP_DIR)/cut_at_acceptance \
+		"$(CUT_HOLD_RUN)" "held was not reported" $(CUT_DROP_PERIODS) || status=1; \
+	exit $$status

@@ -154,11 +154,10 @@ What sign-off does not cover, or covers with reservations:
   mutant-31 case and the dropping-cut case stay outside it
   (`runs/mutants.rst`, `runs/carried_1_3.rst`).
 - At 90 MHz sign-off's bench reaches 718 of 720 RTL lines. The two lines
-  (a cut burst that drops its slot) are reached at both grades by a new
-  case (`make bench-cut-drop`), but only in the unchecked random start of
-  a run: the locked bench counts a cut burst as open until the next start,
-  while the block grants a hold once the cut has happened, so no checked
-  traffic reaches the branch (`runs/carried_1_3.rst`).
+  (a cut burst that drops its slot) are reached at both grades, in checked
+  traffic, by the case `cut_drop_hold` (`make bench-cut-drop-hold`), which
+  sign-off's bench list of twelve runs cannot take. The testbench ends a
+  cut burst at the cut (Interface Specification, section 5.3).
 - The SRAM port assertions run in the project's RTL bench builds only.
 
 The reliability depth is 28, the largest that the architecture allows. The
