@@ -1299,10 +1299,15 @@ below.
 4. The used spares leave their tie nets. Only nets whose pins changed lose
    their wires. Every other net is made special for the route, so that its
    wires count as fixed metal, and the router works on met1 to met4 with
-   its own antenna cure left out, since that adds cells. An antenna fault
-   on a new wire takes a diode spare at the gate pin. Every held net is
+   its own antenna cure left out, since that adds cells. Every held net is
    compared with the base afterwards.
-5. Nothing is placed, moved, resized or removed, fill included.
+5. An antenna fault on a new wire is cured by a layer change: the faulty
+   run is broken on the gate's side and bridged on the next metal up, so
+   that the lower metal joined to the gate is short. A net that the bridge
+   does not cure takes the nearest free diode spare at the faulty pin and
+   is routed again. The cure runs in at most four rounds, and the stage
+   fails if a fault remains. Its log names each faulty net and its cure.
+6. Nothing is placed, moved, resized or removed, fill included.
 
 Sign-off's frozen check of the ECO configurations keeps base layers,
 pins, pin order, outline, ports and the clock tree. Its only exception is

@@ -293,14 +293,13 @@ antenna cure adds cells. The stage therefore makes every net that it does
 not touch special for the route, so that the router takes its wires as
 fixed metal, routes on met1 to met4 with the antenna cure left out, and
 makes the held nets regular again afterwards. It stops with an error if
-any held net's wires changed. An antenna fault on a new wire takes a
-diode spare at the faulty gate pin, and the net is routed again, at most
-three times. A special net loses its non-default rule in the router, so
-new wires would keep only the layer's spacing from the clock trunks. Each
-held wire that carries the rule therefore gets blockages along both sides
-during the route, which reach from the layer's spacing out to the rule's
-spacing less the layer's, and stop short of the net's own metal. The
-blockages for the tree's rule (``CTS_NDR_0``) are listed below.
+any held net's wires changed. A special net loses its non-default rule in
+the router, so new wires would keep only the layer's spacing from the
+clock trunks. Each held wire that carries the rule therefore gets
+blockages along both sides during the route, which reach from the layer's
+spacing out to the rule's spacing less the layer's, and stop short of the
+net's own metal. The blockages for the tree's rule (``CTS_NDR_0``) are
+listed below.
 
 =====  =============  ============  ===============================
 Layer  Layer spacing  Rule spacing  Blockage, distance from the wire
@@ -311,6 +310,40 @@ met2   0.14 um        0.64 um       0.14 to 0.50 um
 met3   0.30 um        0.705 um      0.30 to 0.405 um
 met4   0.30 um        1.24 um       0.30 to 0.94 um
 =====  =============  ============  ===============================
+
+Antenna faults on the new wires are cured by the stage itself, because
+the router's own cure adds cells. The router's antenna check runs after
+the route, and each faulty net is first cured by a layer change:
+``repair_antennas -jumper_only`` breaks the faulty run on the gate's side
+and bridges the gap on the next metal up, so that the lower metal joined
+to the gate while it is etched is short. The bridge adds no cell. A net
+that still fails takes the nearest free diode spare at each faulty pin
+and is routed again. The cure repeats in rounds until no fault is left,
+at most four. The stage stops with an error if faults remain after the
+last round, if a fault lies on a held net, or if a round leaves more
+routing violations than the first route. At the end it compares every
+cell's master, place and orientation with the base and stops on any cell
+that is added, removed, moved or resized.
+
+The log gives one line for each faulty net with its pins and its cure,
+and the change list has an ``antenna`` row with the same note. The one
+fault of the 1.3 base's ECO, on a clamped bit whose met3 run breaks the
+side-area ratio (421 against 400), reads as follows::
+
+    ECO: antenna eco_clamp0_delta4 at rebuffer5771/A: layer change, met4 bridge at (1030.8, 1214.1), 69.2 um from the pin
+
+A diode cure reads ``diode spare_coarse73_2, 104.9 um from
+rebuffer5771/A`` in its place. Diode spares stand only in the
+reliability, coarse and ring groups, so the nearest free one can lie
+100 um or more from the pin, and the diode is the second choice.
+
+Two settings change the cure for its negative runs.
+``ECO_ANTENNA_CURE=diode`` leaves the bridge out, and
+``ECO_ANTENNA_ROUNDS`` sets the bound on rounds (4 by default). ``make
+eco-antenna-negative`` runs the stage with each. With the bridge left
+out, every net that the ECO bridged must be cured by a diode, and with no
+rounds the stage must stop on the faults. The target fails if the ECO's
+own run has no antenna fault, because neither path is then shown.
 
 The base keeps each open spare pin free of met1 during its own route, so
 that the stage can reach it through a new mcon. The flow's final report
@@ -407,6 +440,10 @@ name. A cell that the base lacks and that no ``renamed`` row lists still
 fails, because its spare is then missing from the ECO. A ``renamed`` row
 whose note cannot be read, or whose spare is not a ``used`` row or is
 renamed twice, fails as an input error with its line.
+
+An ``antenna`` row names a net whose antenna fault the stage cured, with
+the faulty pins and the cure as its note. A row whose net is not listed
+as rerouted fails as an input error.
 
 ``eco-check-leaves`` takes the ceiling flops from the change list (notes
 ``ceiling flop chain[N]``), each under the name of ring bit N that its

@@ -7,7 +7,7 @@ import os
 import re
 
 HEADER = ["kind", "name", "master", "x_um", "y_um", "note"]
-KINDS = {"used", "renamed", "rerouted", "spares_all", "spares_reliability"}
+KINDS = {"used", "renamed", "rerouted", "antenna", "spares_all", "spares_reliability"}
 CEILING_NOTE = re.compile(r"^ceiling flop chain\[(\d+)\]")
 RENAMED_NOTE = re.compile(r"^spare (\S+)$")
 COUNT_NOTE = re.compile(r"^(\d+) used of (\d+)$")
@@ -24,6 +24,7 @@ class Changes:
         self.used = {}        # spare: master
         self.renamed = {}     # ECO name: spare
         self.rerouted = set()
+        self.antenna = {}     # net: pins and cure
         self.counts = {}      # (scope, master): (used, total)
         self.ceiling = {}     # ring bit: spare
 
@@ -37,8 +38,8 @@ class Changes:
 
 
 def read_changes(path):
-    """Spares used and renamed, nets rerouted and the stage's own spare
-    counts. Names are given without their escapes."""
+    """Spares used and renamed, nets rerouted, antenna cures and the
+    stage's own spare counts. Names are given without their escapes."""
     if not os.path.isfile(path):
         raise ChangeError(f"{path}: no change list")
     lines = open(path).read().splitlines()
@@ -70,6 +71,10 @@ def read_changes(path):
             renames.append((number, name, ESCAPE.sub(r"\1", match[1])))
         elif kind == "rerouted":
             changes.rerouted.add(name)
+        elif kind == "antenna":
+            if name not in changes.rerouted:
+                raise ChangeError(f"{path}:{number}: antenna cure on {name}, which is not a rerouted net")
+            changes.antenna[name] = note
         else:
             match = COUNT_NOTE.match(note)
             if not match:

@@ -5,7 +5,7 @@
 
 .PHONY: eco-own-checks eco-checks-negative eco-check-spares eco-check-leaves eco-check-clock-wires
 .PHONY: eco-check-held-wires eco-scan-shift eco-equivalence
-.PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
+.PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates eco-antenna-negative
 
 # The checks read what eco-layout and eco-sources built and never build
 # it themselves, so a missing input fails the check that reads it.
@@ -133,6 +133,31 @@ eco-own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The stage again with the bridge left out, which must cure every net
+# that the ECO bridged with a diode spare instead, and with no round of
+# cure, which must stop on the same faults. Both need an antenna fault in
+# the ECO's own run, so a run without one fails here.
+ECO_ANTENNA_RUNS = $(ECO_CHECKS)/antenna_cure
+
+eco-antenna-negative:
+	test -f $(ECO_LAYOUT)/eco.log
+	test -f $(ECO_CLAMP)/clamp_cells.tcl
+	@bridged=$$(grep -c '^ECO: antenna .*: layer change' $(ECO_LAYOUT)/eco.log); \
+	echo "Antenna cure: $$bridged nets cured by a layer change in $(ECO_LAYOUT)/eco.log"; \
+	test $$bridged -gt 0 || { echo "FAIL  no antenna fault in the ECO's run, so neither path is shown"; exit 1; }; \
+	$(call eco_stage,$(ECO_ANTENNA_RUNS)/diode,$(ECO_ANTENNA_RUNS)/diode/$(TOP).odb,ECO_ANTENNA_CURE=diode) \
+		|| { grep 'ECO-ERROR' $(ECO_ANTENNA_RUNS)/diode/eco.log; echo "FAIL  the diode path did not cure"; exit 1; }; \
+	grep '^ECO: antenna ' $(ECO_ANTENNA_RUNS)/diode/eco.log; \
+	diodes=$$(grep -c '^ECO: antenna .*: diode spare_' $(ECO_ANTENNA_RUNS)/diode/eco.log); \
+	test $$diodes -eq $$bridged || { echo "FAIL  $$diodes nets cured by diodes, $$bridged expected"; exit 1; }; \
+	echo "PASS  ECO_ANTENNA_CURE=diode: $$diodes nets cured by diode spares"; \
+	if $(call eco_stage,$(ECO_ANTENNA_RUNS)/stop,$(ECO_ANTENNA_RUNS)/stop/$(TOP).odb,ECO_ANTENNA_ROUNDS=0); then \
+		echo "FAIL  ECO_ANTENNA_ROUNDS=0 passed with antenna faults"; exit 1; \
+	fi; \
+	grep 'ECO-ERROR: antenna faults remain after 0 rounds' $(ECO_ANTENNA_RUNS)/stop/eco.log \
+		|| { tail -5 $(ECO_ANTENNA_RUNS)/stop/eco.log; echo "FAIL  ECO_ANTENNA_ROUNDS=0 stopped for another reason"; exit 1; }; \
+	echo "PASS  ECO_ANTENNA_ROUNDS=0: the stage stops on the faults"
 
 eco-checks-negative:
 	python3 tests/eco/check_negative.py --work $(ECO_CHECKS)/negative \

@@ -142,13 +142,16 @@ $(ECO_CLAMP)/clamp_cells.tcl: eco/metric_clamp.sv eco/metric_clamp.sdc eco/clamp
 	$(call synthesize_clamp_spares,$(ECO_CLAMP)) || { tail -20 $(ECO_CLAMP)/synth.log; exit 1; }
 	python3 eco/clamp_cells.py $(ECO_CLAMP)/metric_clamp.v $@
 
-# The edit on the base's spares and the route of the changed nets, with
-# every other wire held, on a copy of the base's final database.
+# $(call eco_stage,FOLDER,DATABASE,SETTINGS): the edit on the base's
+# spares and the route of the changed nets, with every other wire held,
+# on the base's final database, which it only reads.
+eco_stage = rm -rf $(1) && mkdir -p $(1) && $(3) \
+	ECO_START_DB=$(FINAL_DB) ECO_CLAMP_CELLS=$(ECO_CLAMP)/clamp_cells.tcl ECO_OUT_DB=$(2) \
+	ECO_REPORT=$(1)/changes.tsv ECO_DRC_REPORT=$(1)/route_drc.rpt \
+	$(call route_script,eco/eco_layout.tcl,$(1)/eco.log,8)
+
 $(ECO_DB): $(FINAL_DB) $(ECO_CLAMP)/clamp_cells.tcl eco/eco_layout.tcl
-	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
-	ECO_START_DB=$(FINAL_DB) ECO_CLAMP_CELLS=$(ECO_CLAMP)/clamp_cells.tcl ECO_OUT_DB=$@.partial \
-	ECO_REPORT=$(ECO_LAYOUT)/changes.tsv ECO_DRC_REPORT=$(ECO_LAYOUT)/route_drc.rpt \
-		$(call route_script,eco/eco_layout.tcl,$(ECO_LAYOUT)/eco.log,8) \
+	$(call eco_stage,$(ECO_LAYOUT),$@.partial,) \
 		|| { grep -E 'ECO|ERROR' $(ECO_LAYOUT)/eco.log | tail -20; exit 1; }
 	grep '^ECO' $(ECO_LAYOUT)/eco.log
 	mv $@.partial $@

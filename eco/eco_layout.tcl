@@ -6,6 +6,17 @@
 read_db $::env(ECO_START_DB)
 source $::env(ECO_CLAMP_CELLS)
 
+# Every cell of the base by its id, to show at the end that none was
+# added, removed, moved or resized. Renamed spares keep their id.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set base_places [cell_places]
+
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental
@@ -815,62 +826,194 @@ puts "ECO: [llength $blockages] blockages keep the spacing of held clock wires w
 proc route {} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
     -skip_antennas -output_drc $::env(ECO_DRC_REPORT)
-}
-route
-
-# The router's own antenna cure adds cells, so it is left out. Antenna
-# faults on the new wires take a diode spare at the gate pin that the
-# long wire reaches, and the net is routed again. The base's own
-# faults by this check, which sign-off's antenna check passed on the base,
-# are listed at the start and stay as they are.
-proc antenna_nets {report} {
-  if {[check_antennas -report_file $report] == 0} {
-    return {}
+  set count 0
+  set handle [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
   }
-  set faults [antenna_faults $report]
-  if {[llength $faults] == 0} {
+  close $handle
+  return $count
+}
+set route_violations [route]
+puts "ECO: $route_violations routing violations left after the route"
+
+# ======================================================================
+# Antenna cure
+# ======================================================================
+
+# The router's own antenna cure adds cells, so the route leaves it out
+# and faults on the new wires are cured here. A faulty net first gets a
+# bridge up to a higher metal beside the gate, drawn on its routed wire
+# by repair_antennas -jumper_only, which adds no cell. A net that the
+# bridge does not cure takes the nearest free diode spare at each faulty
+# pin and is routed again. The base's own faults by this check, which
+# sign-off's antenna check passed on the base, are listed at the start
+# and stay as they are. ECO_ANTENNA_CURE=diode leaves the bridge out and
+# ECO_ANTENNA_ROUNDS sets the bound on rounds, so that the diode path and
+# the stop can be shown.
+set antenna_cure layer
+if {[info exists ::env(ECO_ANTENNA_CURE)] && $::env(ECO_ANTENNA_CURE) ne ""} {
+  set antenna_cure $::env(ECO_ANTENNA_CURE)
+}
+if {$antenna_cure ni {layer diode}} {
+  fail "ECO_ANTENNA_CURE is $antenna_cure, not layer or diode"
+}
+set antenna_round_limit 4
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set antenna_round_limit $::env(ECO_ANTENNA_ROUNDS)
+}
+if {![string is digit -strict $antenna_round_limit]} {
+  fail "ECO_ANTENNA_ROUNDS is $antenna_round_limit, not a count"
+}
+
+# The report gives names without their escapes.
+proc antenna_object {kind name} {
+  global block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL" && $object ne ""} {
+      return $object
+    }
+  }
+  fail "antenna fault on an unknown [string tolower $kind] $name"
+}
+
+# Faults on the ECO's own nets as a dict of net name and faulty pins.
+# Held nets are special during the route and are not checked, so a fault
+# on one means that it lost that state.
+proc eco_antenna_faults {report} {
+  global base_antenna_nets touched_nets
+  set faults [dict create]
+  if {[check_antennas -report_file $report] == 0} {
+    return $faults
+  }
+  set found [antenna_faults $report]
+  if {[llength $found] == 0} {
     fail "antenna faults without a violation in $report"
+  }
+  foreach fault $found {
+    lassign $fault name pin
+    if {$name in $base_antenna_nets} {
+      continue
+    }
+    set net [antenna_object Net $name]
+    if {![dict exists $touched_nets [$net getName]]} {
+      fail "antenna fault on held net $name at $pin"
+    }
+    dict lappend faults [$net getName] $pin
   }
   return $faults
 }
 
-set antenna_report $::env(ECO_DRC_REPORT).antenna
-set antenna_rounds 0
-while {1} {
-  set faults {}
-  foreach fault [antenna_nets $antenna_report] {
-    if {[lindex $fault 0] ni $base_antenna_nets} {
-      lappend faults $fault
-    }
+proc pin_location {pin} {
+  set inst [antenna_object Inst [file dirname $pin]]
+  set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return [location $inst]
   }
-  if {[llength $faults] == 0} {
-    break
-  }
-  if {[incr antenna_rounds] > 3} {
-    fail "antenna faults remain after three rounds of diode spares: [lrange $faults 0 4]"
-  }
-  set mended [dict create]
-  foreach fault $faults {
-    lassign $fault name pin
-    set net [find_net $name]
-    if {![dict exists $touched_nets [$net getName]]} {
-      fail "antenna fault on held net $name"
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      fail "antenna fault at an unknown pin $pin"
-    }
-    set diode [take_spare {sky130_fd_sc_hd__diode_2} [location $inst] "antenna diode of $name at $pin"]
-    connect $diode DIODE $net
-    dict set mended [$net getName] $net
-  }
-  dict for {name net} $mended {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -start_incremental
-  global_route -end_incremental
-  route
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# The bridge as the routing layer and place of the highest new metal on
+# the net, against the first faulty pin.
+proc bridge_text {name before pin} {
+  global dbu
+  set top ""
+  foreach shape [wire_shapes [find_net $name]] {
+    if {$shape in $before} {
+      continue
+    }
+    set layer [lindex $shape 0]
+    if {$top eq "" || [$layer getRoutingLevel] > [[lindex $top 0] getRoutingLevel]} {
+      set top $shape
+    }
+  }
+  if {$top eq ""} {
+    return "layer change, no new wire"
+  }
+  lassign $top layer x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  lassign [pin_location $pin] pin_x pin_y
+  return [format "layer change, %s bridge at (%.1f, %.1f), %.1f um from the pin" [$layer getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
+}
+
+set antenna_report $::env(ECO_DRC_REPORT).antenna
+set antenna_pins  [dict create]
+set antenna_step  [dict create]
+set antenna_round 0
+set faults [eco_antenna_faults $antenna_report.0]
+while {[dict size $faults] > 0} {
+  if {[incr antenna_round] > $antenna_round_limit} {
+    fail "antenna faults remain after $antenna_round_limit rounds of cure: [dict keys $faults]"
+  }
+  set bridged {}
+  set diodes  {}
+  dict for {name pins} $faults {
+    if {![dict exists $antenna_pins $name]} {
+      dict set antenna_pins $name $pins
+    }
+    if {$antenna_cure eq "layer" && ![dict exists $antenna_step $name]} {
+      lappend bridged $name
+    } else {
+      lappend diodes $name
+    }
+  }
+
+  # bridges on the routed wires
+  if {[llength $bridged] > 0} {
+    set before [dict create]
+    foreach name $bridged {
+      dict set before $name [wire_shapes [find_net $name]]
+    }
+    repair_antennas -jumper_only
+    foreach name $bridged {
+      dict set antenna_step $name [bridge_text $name [dict get $before $name] [lindex [dict get $faults $name] 0]]
+    }
+  }
+
+  # diodes at the pins, and the nets routed again
+  if {[llength $diodes] > 0} {
+    global_route -start_incremental
+    foreach name $diodes {
+      set net [find_net $name]
+      set taken {}
+      foreach pin [dict get $faults $name] {
+        set target [pin_location $pin]
+        set diode [take_spare {sky130_fd_sc_hd__diode_2} $target "antenna diode of $name at $pin"]
+        connect $diode DIODE $net
+        lassign [location $diode] x y
+        lassign $target target_x target_y
+        lappend taken [format "diode %s, %.1f um from %s" [$diode getName] \
+          [expr {double(abs($x - $target_x) + abs($y - $target_y)) / $dbu}] $pin]
+      }
+      dict set antenna_step $name [join $taken ", "]
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
+  set violations [route]
+  if {$violations > $route_violations} {
+    fail "the antenna cure of round $antenna_round left $violations routing violations, against $route_violations"
+  }
+
+  set remaining [eco_antenna_faults $antenna_report.$antenna_round]
+  foreach name [concat $bridged $diodes] {
+    if {![dict exists $remaining $name]} {
+      set pins [dict get $antenna_pins $name]
+      lassign [pin_location [lindex $pins 0]] x y
+      note antenna $name - $x $y "[join $pins {, }]: [dict get $antenna_step $name]"
+      puts "ECO: antenna $name at [join $pins {, }]: [dict get $antenna_step $name]"
+    }
+  }
+  set faults $remaining
+}
+puts "ECO: [dict size $antenna_pins] nets with antenna faults, cured in $antenna_round rounds"
 
 # held nets back to regular nets
 foreach blockage $blockages {
@@ -907,6 +1050,28 @@ foreach key [lsort [dict keys $spare_total]] {
   note spares_$scope - $master 0 0 "[expr {$total - $free}] used of $total"
 }
 puts "ECO: [dict size $used_spares] spares used"
+
+# cells against the base
+set eco_places [cell_places]
+set added   0
+set removed 0
+set changed 0
+foreach id [dict keys $eco_places] {
+  if {![dict exists $base_places $id]} {
+    incr added
+  }
+}
+dict for {id place} $base_places {
+  if {![dict exists $eco_places $id]} {
+    incr removed
+  } elseif {[dict get $eco_places $id] ne $place} {
+    incr changed
+  }
+}
+puts "ECO: [dict size $eco_places] cells, $added added, $removed removed, $changed moved or resized"
+if {$added + $removed + $changed > 0} {
+  fail "the ECO added, removed, moved or resized cells"
+}
 
 check_placement -verbose
 
