@@ -385,6 +385,8 @@ def trace(design, macros, ports):
                         clocks.sinks["clock pins of cells"] += 1
                     elif master.block and "clk" in pin.lower():
                         clocks.sinks["clock pins of macros"] += 1
+                    elif pin == "DIODE" and all(item.direction != "OUTPUT" for item in master.pins.values()):
+                        clocks.sinks["antenna diodes"] += 1
                     else:
                         clocks.others.append(f"{plain(instance)}/{pin}")
                     continue

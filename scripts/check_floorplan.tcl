@@ -390,12 +390,14 @@ proc driver_of {net} {
   return NULL
 }
 
+# The router's antenna load gates are buffers with an open output, and no
+# repeaters.
 proc is_repeater {inst} {
   set inputs 0
   set outputs 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { incr inputs }
-    if {[$iterm isOutputSignal]} { incr outputs }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr outputs }
   }
   set name [[$inst getMaster] getName]
   return [expr {$inputs == 1 && $outputs == 1 && [regexp {buf|dly|inv} $name]}]
