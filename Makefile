@@ -190,7 +190,7 @@ clock-picture: $(FINAL_DIR)/$(TOP).def scripts/clock_tree_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen CORE_PERIOD=$(FAST_PERIOD) PICTURE_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_SPEF=build/signoff/$(TOP)/parasitics/ss_100C_1v60.spef \
-	PICTURE_SDC=$(FUNC_SDC) PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/$(TOP)_clock_tree.png \
+	PICTURE_SDC=$(FUNC_SDC) PICTURE_RESOLUTION=0.8 PICTURE_PNG=doc/images/$(TOP)_clock_tree.png \
 		openroad -gui -no_splash scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/clock_picture.log; exit 1; }
 	grep '^group' $(FINAL_DIR)/clock_picture.log

@@ -99,11 +99,23 @@ foreach control {{Instances/StdCells/*} {Instances/Physical/*} {Instances/Std ce
         puts "display control $control: $message"
     }
 }
-set die [$block getDieArea]
+# area of the coloured cells, with a margin
 set dbu [$block getDefUnits]
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach name [concat [dict keys $means] [dict keys $gates]] {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+set margin [expr {20.0 * $dbu}]
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-    -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-                [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -area [list [expr {($x0 - $margin) / $dbu}] [expr {($y0 - $margin) / $dbu}] \
+                [expr {($x1 + $margin) / $dbu}] [expr {($y1 + $margin) / $dbu}]] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE_PNG)
