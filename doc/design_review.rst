@@ -347,3 +347,49 @@ R-5     The clamp's reserve (its delay plus 0.5 ns,   Minor     The release reco
         narrowly on one base may not close on the               the frozen base itself. The reserve is  12.12 ns and misses by
         next.                                                   stated as measured, not made a limit.   0.001 ns at 11.11 ns
 ======  ============================================  ========  ======================================  ==============================
+
+Release 1.4: clock tree at its cause
+====================================
+
+Release 1.4 mends the clock tree of release 1.3 at its cause and closes
+the other findings of that release's review. The review read the 1.3
+records and layouts, and its findings are C-1 to C-6. Each finding is
+listed below with its failing case, severity, fix and cover. The function
+does not change.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+C-1     Sign-off's clock skew figure grew from        Serious   The clock report gives latency by       make clock-report at every
+        0.33 ns (1.2) to 0.94 ns (1.3) untraced, and            branch, global and local skew and       corner, mode and period, in
+        the project's own report measured only the              slew, with bounds from the period       make signoff; make
+        gated-less-free mean, so no figure of the               budget (Block Specification, section    clock-report-negative (a leaf
+        project caught a wide spread.                           10.5). The trace of 1.3: five spare     moved a level up); the release
+                                                                flops on nets that feed clock gates.    record, section 2
+C-2     The NCO bank came 0.45 ns after the           Serious   The tree builder spends no skew on      The global skew bound at every
+        derotator bank in trial t5, and a 0.4 ns                purpose and repair keeps the tree;      corner; the margin decision in
+        setup margin in repair covered it, which                the global skew bound would reject      the release record, section 4
+        also moved utilization.                                 such a bank. The margin stays on its
+                                                                own measured reason, post-route
+                                                                degradation of single paths.
+C-3     Spare flops left the clock for the tree's     Moderate  Spare flops stay on the clock through   The spare-flop branch of the
+        step and joined leaves after it, outside the            the tree's step and are clustered and   clock report, and its global
+        balancing; a trial failed clock slew at                 balanced like registers. Only the       skew, which counts them
+        157.6 ps at one of them.                                ring spares move to the leaf of
+                                                                chain[187] for the ECO.
+C-4     The ECO cured its one antenna fault with a    Moderate  A metal bridge to the next layer up     The ECO stage's log and change
+        diode spare 105 um from the pin.                        where the gate's wire starts its long   list; make eco-antenna-negative;
+                                                                run; a diode spare only where that      sign-off's antenna check on the
+                                                                fails, then the nearest free one.       ECO
+C-5     The clamp's reserve (delay plus 0.5 ns)       Minor     Open. The rebuilt base misses it by     The clamp's classes at both
+        missed by 0.001 ns at 11.11 ns in the 1.3               0.269 ns at 11.11 ns. A trial with the  periods in the release record,
+        base.                                                   reserve as a bound for repair on the    section 6, beside the trial
+                                                                delta paths held it by 1.4 ns but was
+                                                                not signed off in this release.
+C-6     The bench ended a cut burst only when the     Moderate  The bench ends a cut burst at the cut   make bench-cut-drop-hold at
+        next burst's first sample was accepted,                 and checks the hold grant both ways:    both periods (CI), and its
+        while the block grants the hold once the                never while a burst is open and not     negative run on two patched
+        cut has happened, so a correct block failed             cut, and within four ring cycles once   copies of the RTL
+        the hold rule and no checked traffic reached            it is due. The case cut_drop_hold
+        the dropping cut.                                       reaches the branch in checked traffic.
+======  ============================================  ========  ======================================  ==============================

@@ -884,7 +884,8 @@ the four ceiling flops and their load muxes, two buffers for each ceiling
 bit and 23 clamp cells for each state. From release 1.3 the same 200
 cells, with one more buffer and a diode, are spares of the base (section 11),
 and at 12.12 ns the paths keep 3.262 ns in the base and 1.509 ns in the
-ECO revision, so the clamp costs 1.753 ns.
+ECO revision, so the clamp costs 1.753 ns. On the rebuilt base of release
+1.4 they keep 3.171 ns and 1.241 ns, so the clamp costs 1.930 ns.
 
 8.3 Verification of the revision
 --------------------------------
@@ -1047,29 +1048,28 @@ into the trellis loops.
 The tree is built for 11.11 ns. Each SRAM clock pin keeps within 2% of
 the period of the mean latency of its read-data registers, 0.222 ns at
 11.11 ns. The mean latency of the gated registers of ``clk`` keeps within
-0.05 ns of that of the free ones at every corner. In release 1.1 the
-tree's estimate had the two level (-0.004 ns) and the routed layout read
-+0.075 ns at the slow corner, because the gated branches lie in the
-crowded trellis region, where routed clock wires come out longer than the
-estimate. After the tree is built, the free leaves of ``clk`` that it
-clocks earliest each take one clock buffer, one leaf at a time, until the
-gated mean lies 0.04 ns below the free mean by the estimate at the slow
-corner, which leaves room for the drift seen in release 1.1 at every
-corner. Only the clock pins of free registers move behind such a buffer.
-A clock gate or an SRAM clock pin on the same leaf stays on the leaf's
-own net, so neither a gated branch nor an SRAM pin is delayed. The buffer
-takes the size of the leaf's driver and drives the leaf's wire, so the
-clock slew at the registers is unchanged. Timing repair, hold included,
-follows with the buffers in place, and the clock report checks that
-every such buffer clocks free registers alone.
+0.05 ns of that of the free ones at every corner. The routed wires move
+single leaves by up to 0.12 ns against the estimate that the tree is
+built on, and the free registers came out about 0.08 ns before the gated
+ones at the slow corner where the estimate had them level. After the tree
+is built, the free leaves of ``clk`` that it clocks earliest therefore
+take one clock buffer each, one leaf at a time, until the gated mean lies
+0.02 ns below the free mean by the estimate at the slow corner. Only the
+clock pins of free registers move behind such a buffer. A clock gate or
+an SRAM clock pin on the same leaf stays on the leaf's own net, so
+neither a gated branch nor an SRAM pin is delayed. The buffer takes the
+size of the leaf's driver and drives the leaf's wire, so the clock slew
+at the registers is unchanged. Each buffer adds about 0.2 ns at ss, so a
+target of -0.04 ns made the delayed leaves the tree's latest at ff. The
+routed tree is trimmed once more after detailed routing (section 10.5).
 
 The functional ECO keeps room for the clamp in the grade too. The placed
 clamp of release 1.2 cost 1.54 ns on the routed paths from the metric
 difference into the rows, so the base keeps at least 1.54 + 0.5 =
 2.04 ns of slack at 11.11 ns on every path from ``delta`` into the rows
-and into the exit value. The clamp built from spares in release 1.3
-costs 1.753 ns there; the base keeps 2.252 ns, 0.001 ns short of that
-clamp's delay plus 0.5 ns, and the ECO revision closes with +0.499 ns.
+and into the exit value. The clamp built from spares costs 1.930 ns there
+on the base of release 1.4, which keeps 2.161 ns, 0.269 ns short of that
+clamp's delay plus 0.5 ns, and the ECO revision closes with +0.231 ns.
 
 10.5 Clock-tree bounds
 ----------------------
@@ -1113,17 +1113,21 @@ and its latencies are the same in each. The SRAM and branch bounds are
 judged in ``func``, where the gates work. Spare flops exchange no data, so
 the gated and free means leave them out, as they leave out the SRAM pins.
 
-Spare flops are real clock sinks, so each joins a leaf net that clocks
-registers near it, never a net that drives a clock gate or a tree buffer,
-and no leaf is delayed for spare flops alone. In release 1.3 the spare
-flops ``spare_coarse31_2`` and ``_3`` hang behind ``clock_leaf_delay_1``
-on ``clknet_leaf_1_clk``, which drives the matched filter's and the
-sequencer's clock gates and a tree buffer, and ``spare_coarse9_1`` and
-``_2`` behind ``clock_leaf_delay_2`` on ``clknet_leaf_9_clk``, which
-drives the read gate of ring bank 0. They arrive at 2.03 and 2.22 ns at
-ss, about 0.7 ns before the registers, so both revisions of release 1.3
-read a global skew of 0.94 ns against 0.33 ns. The registers alone read
-0.253 ns.
+The tree is balanced by its construction, in four steps. The tree builder
+clusters every register and spare flop of a clock, balances the branches
+behind the clock gates and at the SRAM clock pins with the free leaves,
+and spends no skew on purpose, so that timing repair leaves the tree as
+built. An SRAM port gate whose pin still comes more than 0.1 ns after its
+read-data registers by the estimate takes its clock from above its leaf
+buffer, and moves beside that buffer's driver. The earliest free leaves
+then take one buffer each until the gated mean lies 0.02 ns below the
+free mean by the estimate. After detailed routing the flow extracts the
+tree, and each register leaf that still starts more than 0.20 ns before
+the latest register takes a buffer, as do the earliest free leaves while
+the gated registers lie more than 0.03 ns after the free ones, as long as
+the leaf's own latest register stays before the tree's latest. Spare flops exchange no data, but they are
+clock sinks that sign-off counts, so they are clustered like registers and
+never joined to a net that drives a clock gate or a tree buffer.
 
 The report also gives, without a bound of its own, the worst local skew of
 timed register pairs (the capture latency less the launch latency over the
@@ -1192,9 +1196,12 @@ output. Outputs stay open and diodes unconnected. Gates, tie cells and tie
 nets are dont_touch, so that timing repair leaves them alone. Spare flops
 are not, because the clock tree builder stops on a dont_touch flop. From
 the start of global routing the spares are fixed in place, and each open
-spare pin keeps met1 off it, 0.2 um around, during the base's route, so
-that a metal-only ECO can reach it through a new mcon. These routing
-blockages are removed once the base is routed.
+spare pin keeps met1 off it, 0.1 um around, during the base's route, so
+that a metal-only ECO can reach it through a new mcon. The left li1 port
+of each spare flop's set pin keeps contacts off it as well, because a
+router contact beside the cell's own contact there reads as one contact
+longer than 0.17 um (rule ct.1_b). These routing blockages are removed
+once the base is routed.
 
 A register whose clock pin is tied or open has no clock in timing
 analysis, and sign-off's check of constrained endpoints fails on it (32
@@ -1202,10 +1209,10 @@ register clock pins without a clock in a trial layout). The spare flops
 are therefore clocked: the ring group's by ``ring_clk`` and the others by
 ``clk``. Their data, scan data and scan enable stay tied low, so they
 never change state. They sit on the clock nets from their placement on,
-leave them for the tree's own step, so that the tree is clustered on the
-registers alone, and then join its leaves: the ring group the ``ring_clk``
-leaf of ``chain[187]``, the others the leaf of the nearest free register
-of ``clk``.
+and the tree builder clusters and balances them like any register, so
+they fall under the clock-tree bounds of section 10.5. After the tree,
+the ring group's flops move to the ``ring_clk`` leaf of ``chain[187]``,
+where the ECO turns four of them into ceiling flops.
 
 11.3 Mix
 --------

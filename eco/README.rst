@@ -423,7 +423,7 @@ type agree. It prints the spares by type, total, used and left, over the
 block and in the reliability groups, and fails on a type of which fewer
 than half are left (2 x left < total) in either. A spare found in one
 revision only, or of another type in each, fails as an input error. On the
-1.3 base the ECO uses 200 of 851 spares. The tightest types are
+1.4 base the ECO uses 202 of 851 spares. The tightest types are
 ``sdfstp_1`` over the block (4 of 8 used) and ``nand2_1`` in the
 reliability groups (24 of 51 used).
 
@@ -448,11 +448,11 @@ as rerouted fails as an input error.
 ``eco-check-leaves`` takes the ceiling flops from the change list (notes
 ``ceiling flop chain[N]``), each under the name of ring bit N that its
 ``renamed`` row gives it. They are ring-type spares of the base, which
-joined the ring clock leaf of chain[187] when the base's clock tree was
-built, so the ECO changes no clock net. The check traces both clock trees
+join the ring clock leaf of chain[187] right after the base's clock tree
+is built, so the ECO changes no clock net. The check traces both clock trees
 from ``clk`` and ``ring_clk`` and fails on a clock net that gains or loses
 a load, on a sink that changes, and on a clock cell that is added, moved or
-resized. On the 1.3 ECO the 716 clock nets keep their 3,967 sinks.
+resized. On the 1.4 ECO the 562 clock nets keep their 3,968 sinks.
 
 ``eco-check-clock-wires`` finds the clock nets in the design. They are the
 nets marked as clock, and the nets traced from ``clk`` and ``ring_clk``
@@ -461,8 +461,8 @@ flip-flops, latches and SRAMs. The check fails unless both sets agree in
 each revision, and also on a clock net that appears or disappears and on a
 DEF that it cannot read. The ring clock leaf fails if it loses a sink. Wires are compared as sets of segments and vias,
 each with its layer, taper rule and mask, together with the net's
-non-default rule and the definitions of its rule and vias. On the 1.3 ECO
-all 716 clock nets keep their 12,663 wire segments and 13,481 vias, and the
+non-default rule and the definitions of its rule and vias. On the 1.4 ECO
+all 562 clock nets keep their 12,278 wire segments and 12,732 vias, and the
 ring clock leaf at the ring's head takes no new sinks.
 
 ``eco-check-held-wires`` reads both DEFs as a stream and compares, net by
