@@ -66,6 +66,17 @@ area includes the 851 spares), and runs 68 to 71 are ``make signoff`` and
 ``signoff run --release`` of all four in a fresh clone of the release
 commit.
 
+Runs 72 to 97 belong to release 1.4, the clock tree mended at its cause
+(``release_1_4.rst``). Runs t1 to t18, x2, f4 and a1 are base layouts
+judged by sign-off's timing checks alone at 11.11 ns and the project's
+clock report, on working trees that led to the commit shown; f4 also ran
+sign-off's DRC alone, and a1 carried the ECO as well. Run 88 is the first
+whole sign-off of the four configurations on the working tree, which
+failed DRC at two spare flops' set pins. Runs 89 to 92 are ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of the commit shown, and runs
+93 to 96 ``signoff run --release`` of all four in that clone at the
+release commit.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -148,10 +159,45 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 69   grade90-4        dd40105  release PASS        +0.487    0         +0.135     not read  0 (35)    325,027     release_1_3.rst
 70   signoff-eco-8    dd40105  release PASS        +1.497    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
 71   grade90-eco-4    dd40105  release PASS        +0.487    0         +0.134     not read  0 (35)    325,027     release_1_3.rst
+72   t1               dc7c6cc  GDS, clocks FAIL    +0.396    0         +0.117     not read  not read  not read    release_1_4.rst
+73   x2               dc7c6cc  GDS, clocks FAIL    +0.320    0         +0.119     not read  not read  not read    release_1_4.rst
+74   t4               dc7c6cc  GDS, clocks FAIL    +0.486    0         +0.117     not read  not read  not read    release_1_4.rst
+75   t5               dc7c6cc  GDS, clocks FAIL    +0.411    0         +0.114     not read  not read  not read    release_1_4.rst
+76   t7               dc7c6cc  GDS, clocks FAIL    +0.184    0         +0.082     not read  not read  not read    release_1_4.rst
+77   t8               dc7c6cc  GDS, clocks FAIL    +0.439    0         +0.120     not read  not read  not read    release_1_4.rst
+78   t9               dc7c6cc  GDS, clocks FAIL    +0.484    0         +0.123     not read  not read  not read    release_1_4.rst
+79   t10              dc7c6cc  GDS, clocks FAIL    +0.430    0         +0.121     not read  not read  not read    release_1_4.rst
+80   t11              dc7c6cc  GDS, clocks FAIL    +0.484    0         +0.117     not read  not read  not read    release_1_4.rst
+81   t12              dc7c6cc  GDS, clocks FAIL    +0.428    0         +0.110     not read  not read  not read    release_1_4.rst
+82   t13              dc7c6cc  GDS, clocks FAIL    +0.484    0         +0.130     not read  not read  not read    release_1_4.rst
+83   t14              dc7c6cc  GDS, clocks FAIL    +0.484    0         +0.113     not read  not read  not read    release_1_4.rst
+84   t16              dc7c6cc  GDS, clocks FAIL    +0.484    0         +0.130     not read  not read  not read    release_1_4.rst
+85   t17              dc7c6cc  GDS, clocks PASS    +0.485    0         +0.117     not read  not read  not read    release_1_4.rst
+86   t18              dc7c6cc  GDS, clocks FAIL    +0.485    0         +0.113     not read  not read  not read    release_1_4.rst
+87   f4               dc7c6cc  GDS, DRC PASS       +0.482    0         +0.114     not read  0 (35)    not read    release_1_4.rst
+88   signoff-full1    dc7c6cc  GDS, sign-off FAIL  +1.492    0         +0.114     not read  6 (35)    321,929     release_1_4.rst
+89   signoff-14       52b32a9  GDS, sign-off PASS  +1.492    0         +0.114     not read  0 (35)    321,929     release_1_4.rst
+90   grade90-5        52b32a9  GDS, sign-off PASS  +0.482    0         +0.114     not read  0 (35)    321,929     release_1_4.rst
+91   signoff-eco-9    52b32a9  ECO, sign-off PASS  +1.241    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
+92   grade90-eco-5    52b32a9  ECO, sign-off PASS  +0.231    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
+93   sova.release     c4b9691  release PASS        +1.492    0         +0.114     not read  0 (35)    321,929     release_1_4.rst
+94   sova_90mhz.rel.  c4b9691  release PASS        +0.482    0         +0.114     not read  0 (35)    321,929     release_1_4.rst
+95   sova_eco.rel.    c4b9691  release PASS        +1.241    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
+96   sova_eco_90.rel  c4b9691  release PASS        +0.231    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
+97   a1               dc7c6cc  ECO, timing PASS    +0.485    0         +0.113     not read  not read  not read    release_1_4.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
+
+Release 1.4 was signed off in runs signoff-14, grade90-5, signoff-eco-9
+and grade90-eco-5, and released in runs 93 to 96 (``release_1_4.rst``):
+both revisions at both grades, with the clock tree within the new skew
+bounds at every corner. Every project check passed, and
+``signoff/pending`` is empty. The clamp's reserve at 11.11 ns stays open,
+missed by 0.269 ns (section 6 of that record, with trial a1, which kept
+it); the gated-less-free mean and the skew at ff hold with 3 and 8 ps to
+spare.
 
 Release 1.3 was signed off in runs signoff-13, grade90-4,
 signoff-eco-8 and grade90-eco-4 (``release_1_3.rst``): both
