@@ -495,8 +495,10 @@ which has no locked copy beside it.
    SIGNOFF PASS sova_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
    SIGNOFF PASS sova_eco_90mhz: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-CI (``.ci/run`` on a clean clone of 52b32a9, HOME empty) passed 27 steps
-and failed none, in 12.4 minutes beside the sign-off runs.
+``make views`` then wrote both revisions' hand-off views in that clone in
+13 minutes, and its SDC checks agreed with the block's timing within
+6.73 ps at every corner. CI (``.ci/run`` on a clean clone of 6c60a1c,
+HOME empty) passed 27 steps and failed none, in 11.1 minutes.
 
 
 
