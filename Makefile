@@ -185,13 +185,15 @@ picture: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.tcl
 		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # Leaf buffers and gates of clk coloured by the insertion delay of their
-# registers at ss, from the parasitics of the base's sign-off run.
+# registers at ss, from the parasitics of the base's sign-off run, over the
+# whole die with a legend in the notch. Without -exit the viewer waits after
+# an error instead of failing.
 clock-picture: $(FINAL_DIR)/$(TOP).def scripts/clock_tree_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen CORE_PERIOD=$(FAST_PERIOD) PICTURE_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_SPEF=build/signoff/$(TOP)/parasitics/ss_100C_1v60.spef \
 	PICTURE_SDC=$(FUNC_SDC) PICTURE_RESOLUTION=0.8 PICTURE_PNG=doc/images/$(TOP)_clock_tree.png \
-		openroad -gui -no_splash scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
+		openroad -gui -no_splash -exit scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/clock_picture.log; exit 1; }
 	grep '^group' $(FINAL_DIR)/clock_picture.log
 
