@@ -128,7 +128,7 @@ $(eval $(call restart,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart,3_2_place_iop,flow/outline.tcl flow/pins.tcl))
 $(eval $(call restart,3_3_place_gp,flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_mix.tcl))
 $(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl flow/pre_detail_place.tcl))
-$(eval $(call restart,4_1_cts,tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC) $(PERIOD_STAMP)))
+$(eval $(call restart,4_1_cts,tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clamp_reserve.tcl $(FUNC_SDC) $(PERIOD_STAMP)))
 $(eval $(call restart,5_1_grt,flow/pre_global_route.tcl flow/tie_padding.tcl flow/spare_access.tcl flow/post_global_route.tcl))
 $(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/clock_trim.tcl flow/sram_antenna_check.tcl flow/spare_access.tcl))
 

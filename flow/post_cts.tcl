@@ -8,6 +8,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(SOVA_SDC_FILE)
 
+# The clamp's reserve, for repair only
+source [file join [file dirname [info script]] clamp_reserve.tcl]
+
 # Ring spares at the ring's head
 # The ECO turns four ring-type spares into ceiling flops just ahead of
 # chain[187], on that flop's own clock leaf, so the tree's clustering of
