@@ -16,6 +16,7 @@ WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 PROPERTIES = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP",
               "FREQUENCY", "PROPERTY"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+CEILING_BITS = [188, 189, 190, 191]
 
 
 def arguments():
@@ -25,8 +26,8 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--changes", required=True, help="change list of the layout ECO")
     parser.add_argument("--clocks", default="clk,ring_clk", help="clock ports")
-    parser.add_argument("--ring-clock", default="ring_clk", help="clock whose leaf may take new sinks")
-    parser.add_argument("--ring-head", default="u_config_ring.chain[187]", help="flop on that leaf")
+    parser.add_argument("--ring-clock", default="ring_clk", help="clock of the ring's leaves")
+    parser.add_argument("--ring-head", default="u_config_ring.chain[187]", help="flop at the ring's head")
     return parser.parse_args()
 
 
@@ -509,34 +510,41 @@ def compare(options):
         if faults:
             changed[net] = faults
 
-    # The ring clock leaf at the ring's head may gain sinks, each reached
-    # by its new wires, and keeps its base sinks. It alone may be routed
-    # again. Renamed spares carry their base names here.
-    heads = [name for name in eco.components if plain(name).startswith(options.ring_head + "$")]
-    leaf = eco.pin_net.get((heads[0], "CLK")) if len(heads) == 1 else None
-    leaves = {}
+    # The ring clock leaves of the ring's head and of the ceiling flops may
+    # gain sinks, each reached by its new wires, and keep their base sinks.
+    # They alone may be routed again. Renamed spares carry their base names
+    # here, so a rename that the change list lacks shows as a lost sink.
+    found = {options.ring_head: [name for name in eco.components if plain(name).startswith(options.ring_head + "$")]}
     faults = []
-    if leaf is None or leaf not in nets["base"] & nets["eco"] or traced["eco"].ports.get(leaf) != options.ring_clock:
-        faults.append(f"{len(heads)} flops {options.ring_head}, none on a {options.ring_clock} net of both layouts")
-    else:
-        before = set(base.nets[leaf].connections)
-        after = set(eco.nets[leaf].connections)
-        if before - after:
-            lost = (f"{plain(instance)}/{pin}" for instance, pin in before - after)
-            faults.append(f"{plain(leaf)} loses {first_items(lost)}")
-        elif after - before:
+    for bit in CEILING_BITS:
+        spare = changes.ceiling.get(bit)
+        if spare is None:
+            faults.append(f"no ceiling flop chain[{bit}] in the change list")
+        else:
+            found[f"chain[{bit}] ({spare})"] = [name for name in eco.components if plain(name) == spare]
+    leaves = {}
+    for head, names in found.items():
+        leaf = eco.pin_net.get((names[0], "CLK")) if len(names) == 1 else None
+        if leaf is None or leaf not in nets["base"] & nets["eco"] or traced["eco"].ports.get(leaf) != options.ring_clock:
+            faults.append(f"{len(names)} flops {head}, none on a {options.ring_clock} net of both layouts")
+        elif leaf not in leaves:
+            before = set(base.nets[leaf].connections)
+            after = set(eco.nets[leaf].connections)
+            if before - after:
+                lost = (f"{plain(instance)}/{pin}" for instance, pin in before - after)
+                faults.append(f"{plain(leaf)} loses {first_items(lost)}")
             leaves[leaf] = sorted(after - before)
     for net, added in leaves.items():
         unreached = [f"{plain(instance)}/{pin}" for instance, pin in added
                      if not reaches(eco_wiring[net], pin_boxes(eco, macros, instance, pin))]
         if unreached:
             faults.append(f"{plain(net)} has no wire to {first_items(unreached)}")
+    gained = sum(len(added) for added in leaves.values())
     if faults:
         text = "; ".join(faults)
-    elif leaves:
-        text = f"{plain(leaf)} at the ring's head is wired to its {len(leaves[leaf])} new sinks"
     else:
-        text = f"{plain(leaf)} at the ring's head takes no new sinks"
+        text = (f"{len(leaves)} {options.ring_clock} leaves of the ring's head and the ceiling flops "
+                f"({first_items(plain(net) for net in leaves)}) keep their base sinks and gain {gained}")
     report("ring_leaf", not faults, text)
 
     others = {net: faults for net, faults in changed.items() if net not in leaves}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # check_leaves.py
-# Ceiling flops on the ring head's clock leaf
+# Ceiling flops on the ring clock's leaves, and clock trees as in the base
 # ----------------------------------------------------------------------
 
 import argparse
@@ -12,7 +12,6 @@ from change_list import ChangeError, read_changes
 from def_reader import DefError, plain, read_def, read_lef_pins, rename_instances
 
 SPARE = re.compile(r"^spare_ring\d+_\d+$")
-HEAD = "u_config_ring.chain[187]"
 RING_FIELD = "u_config_ring.chain[{}]$"
 CEILING_BITS = [188, 189, 190, 191]
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)")
@@ -165,32 +164,32 @@ def main():
     if faults:
         return verdict(verdicts)
 
-    # each on the ring clock leaf of chain[187], in the base and in the ECO
-    heads = [name for name in eco.components if plain(name).startswith(HEAD + "$")]
-    faults = [] if len(heads) == 1 and heads[0] in base.components else [f"{len(heads)} flops {HEAD}"]
-    leaf = None
+    # each on a leaf of the ring clock's tree where the tree's build put it,
+    # the same net in the base and in the ECO. The tree clusters and
+    # balances the ring's spare flops like its registers, so a ceiling
+    # flop need not share the leaf of chain[187]; its hold into
+    # chain[187] is timed by sign-off.
     ring = base_trees[options.ring_clock]
-    if not faults:
-        head = heads[0]
-        leaf = base.pin_net.get((head, "CLK"))
+    leaves = []
+    faults = []
+    for bit, flop in zip(CEILING_BITS, flops):
+        leaf = base.pin_net.get((flop, "CLK"))
         base_driver = driver(base, masters, leaf) if leaf in base.nets else None
-        if eco.pin_net.get((head, "CLK")) != leaf:
-            faults.append(f"{HEAD}/CLK is on {eco.pin_net.get((head, 'CLK'))} in the ECO, {leaf} in the base")
+        if eco.pin_net.get((flop, "CLK")) != leaf:
+            faults.append(f"chain[{bit}] {plain(flop)}/CLK is on {eco.pin_net.get((flop, 'CLK'))} in the ECO, "
+                          f"{leaf} in the base")
         elif base_driver is None or base_driver[0] not in ring.cells \
                 or not is_repeater(masters[base.components[base_driver[0]][0]]):
-            faults.append(f"{HEAD}/CLK is on {leaf}, not a net driven by a buffer or inverter "
-                          f"of the {options.ring_clock} tree")
+            faults.append(f"chain[{bit}] {plain(flop)}/CLK is on {leaf}, not a net driven by a buffer or "
+                          f"inverter of the {options.ring_clock} tree")
         elif any(load[0] in ring.cells and masters[base.components[load[0]][0]].get(load[1]) == "INPUT"
                  for load in base.nets[leaf]):
             faults.append(f"{plain(leaf)} drives the {options.ring_clock} tree on, it is no leaf")
-    for bit, flop in zip(CEILING_BITS, flops):
-        for label, design in (("base", base), ("ECO", eco)):
-            net = design.pin_net.get((flop, "CLK"))
-            if leaf is not None and net != leaf:
-                faults.append(f"chain[{bit}] {plain(flop)}/CLK on {net and plain(net)} in the {label}")
+        else:
+            leaves.append(f"chain[{bit}] on {plain(leaf)}")
     report("leaf_net", not faults,
-           f"the ceiling flops are sinks of {plain(leaf)} with {HEAD}, driven by "
-           f"{plain(driver(base, masters, leaf)[0])}, in both layouts" if not faults else first_items(faults, 3))
+           f"the ceiling flops are sinks of {options.ring_clock} leaves as built in the base, in both layouts: "
+           + ", ".join(leaves) if not faults else first_items(faults, 3))
 
     # clock nets and their loads as in the base
     faults = []

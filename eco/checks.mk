@@ -28,14 +28,14 @@ ECO_CHANGES     = $(ECO_LAYOUT)/changes.tsv
 eco-check-spares: eco/check_spares.py eco/change_list.py eco/def_reader.py
 	python3 eco/check_spares.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --changes $(ECO_CHANGES)
 
-# The ceiling flops on the ring clock leaf of chain[187] in both layouts,
+# The ceiling flops on their ring clock leaves of the base in both layouts,
 # and every clock net with exactly its base loads and cells.
 eco-check-leaves: eco/check_leaves.py eco/change_list.py eco/def_reader.py $(SRAM_LEFS)
 	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
 		--changes $(ECO_CHANGES)
 
-# Every clock net wired as in the base, but the ring clock leaf at the
-# ring's head, which may gain sinks.
+# Every clock net wired as in the base, but the ring clock leaves of the
+# ring's head and the ceiling flops, which may gain sinks.
 eco-check-clock-wires: eco/check_clock_wires.py eco/change_list.py eco/def_reader.py $(SRAM_LEFS)
 	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
 		--changes $(ECO_CHANGES)

@@ -340,8 +340,32 @@ set scan_en  [pin_net $head SCE]
 set ring_enable $hold_net
 
 # The ceiling flops are ring-type spares at the head, already sinks of
-# its ring_clk leaf. They join chain 8 just ahead of chain[187], so that
-# every scan link stays beside the ring's head.
+# the ring_clk leaves that the tree's build gave them, where they are
+# clustered and balanced like the ring's registers. They join chain 8
+# just ahead of chain[187], so that every scan link stays beside the
+# ring's head.
+proc ring_clock_leaf {net} {
+  # A leaf net of ring_clk: driven by a buffer or inverter of the tree,
+  # reached from the ring_clk port through buffers and inverters only.
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "ring_clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$} $cell]} {
+      return 0
+    }
+    set net [pin_net [$driver getInst] A]
+    if {$net eq "NULL" || $net eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
 set predecessor_net [pin_net $head SCD]
 set head_target [location $head]
 set ceiling_nets [dict create]
@@ -351,8 +375,8 @@ set previous_serial $serial_net
 
 foreach bit {191 190 189 188} {
   set flop [take_spare [list $head_master] $head_target "ceiling flop chain\[$bit\]"]
-  if {[pin_net $flop CLK] ne $leaf_net} {
-    fail "[$flop getName] is not on the ring leaf [$leaf_net getName] of chain\[187\]"
+  if {![ring_clock_leaf [pin_net $flop CLK]]} {
+    fail "[$flop getName] is not on a leaf of the ring_clk tree"
   }
   set mux [take_spare {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2} [location $flop] "load mux of chain\[$bit\]"]
   set q    [new_net "u_config_ring.chain\\\[$bit\\\]"]

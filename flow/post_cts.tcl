@@ -11,25 +11,6 @@ read_sdc $::env(SOVA_SDC_FILE)
 # The clamp's reserve, for repair only
 source [file join [file dirname [info script]] clamp_reserve.tcl]
 
-# Ring spares at the ring's head
-# The ECO turns four ring-type spares into ceiling flops just ahead of
-# chain[187], on that flop's own clock leaf, so the tree's clustering of
-# the ring spares is undone for that leaf. The ring's leaves lie within
-# 0.02 ns of each other.
-set block [ord::get_db_block]
-set ring_head [[[$block findNet {u_config_ring.chain[187]}] getFirstOutput] getInst]
-set ring_leaf [[$ring_head findITerm CLK] getNet]
-set rejoined 0
-foreach inst [$block getInsts] {
-  if {[string match spare_ring* [$inst getName]] && [[$inst getMaster] isSequential]
-      && [[$inst findITerm CLK] getNet] ne $ring_leaf} {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $ring_leaf
-    incr rejoined
-  }
-}
-puts "Ring spares joined to the leaf of chain\[187\]: $rejoined"
-
 # A gate that clocks an SRAM port alone stands beside that pin and hangs
 # from a leaf buffer, so its pin lands one cell later than the registers
 # on that leaf. Routed, two such pins came 0.22 and 0.25 ns after their
