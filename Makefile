@@ -130,7 +130,7 @@ $(eval $(call restart,3_3_place_gp,flow/post_global_place.tcl flow/scan_stitch.t
 $(eval $(call restart,3_5_place_dp,flow/tie_padding.tcl flow/pre_detail_place.tcl))
 $(eval $(call restart,4_1_cts,tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clamp_reserve.tcl $(FUNC_SDC) $(PERIOD_STAMP)))
 $(eval $(call restart,5_1_grt,flow/pre_global_route.tcl flow/tie_padding.tcl flow/spare_access.tcl flow/post_global_route.tcl))
-$(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/clock_trim.tcl flow/sram_antenna_check.tcl flow/spare_access.tcl))
+$(eval $(call restart,5_2_route,flow/post_detail_route.tcl flow/clock_trim.tcl flow/clock_extract.tcl flow/sram_antenna_check.tcl flow/spare_access.tcl))
 
 RESTARTS    := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 5_2_route
 FLOW_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS) \
