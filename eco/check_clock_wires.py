@@ -512,7 +512,7 @@ def compare(options):
 
     # The ring clock leaves of the ring's head and of the ceiling flops may
     # gain sinks, each reached by its new wires, and keep their base sinks.
-    # They alone may be routed again. Renamed spares carry their base names
+    # Such a leaf alone may be routed again. Renamed spares carry their base names
     # here, so a rename that the change list lacks shows as a lost sink.
     found = {options.ring_head: [name for name in eco.components if plain(name).startswith(options.ring_head + "$")]}
     faults = []
@@ -547,8 +547,10 @@ def compare(options):
                 f"({first_items(plain(net) for net in leaves)}) keep their base sinks and gain {gained}")
     report("ring_leaf", not faults, text)
 
-    others = {net: faults for net, faults in changed.items() if net not in leaves}
-    kept = nets["base"] & nets["eco"] - set(leaves)
+    # Only a leaf that gains sinks may be routed again.
+    rerouted = {net for net, added in leaves.items() if added}
+    others = {net: faults for net, faults in changed.items() if net not in rerouted}
+    kept = nets["base"] & nets["eco"] - rerouted
     segments = sum(shape[0] == "wire" for net in kept for shape in base_wiring[net].elements())
     vias = sum(shape[0] == "via" for net in kept for shape in base_wiring[net].elements())
     report("clock_wiring", not others,
