@@ -34,8 +34,8 @@ eco-check-leaves: eco/check_leaves.py eco/change_list.py eco/def_reader.py $(SRA
 	python3 eco/check_leaves.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
 		--changes $(ECO_CHANGES)
 
-# Every clock net wired as in the base, but the ring clock leaves of the
-# ring's head and the ceiling flops, which may gain sinks.
+# Every clock net wired as in the base, but a ring clock leaf of the
+# ring's head or of a ceiling flop that gains sinks.
 eco-check-clock-wires: eco/check_clock_wires.py eco/change_list.py eco/def_reader.py $(SRAM_LEFS)
 	python3 eco/check_clock_wires.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL)/$(TOP).def --lef $(ECO_LEFS) \
 		--changes $(ECO_CHANGES)
