@@ -393,3 +393,41 @@ C-6     The bench ended a cut burst only when the     Moderate  The bench ends a
         the hold rule and no checked traffic reached            it is due. The case cut_drop_hold
         the dropping cut.                                       reaches the branch in checked traffic.
 ======  ============================================  ========  ======================================  ==============================
+
+Release 1.5: the clamp's reserve and clock bounds with room
+===========================================================
+
+Release 1.5 builds the clamp's reserve into the base and gives the clock
+bounds room at their cause. The review read the 1.4 records and layouts,
+and its findings are D-1 to D-5. Each is listed below with its failing
+case, severity, fix and cover. The function and the testbench do not
+change.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+D-1     The clamp's reserve missed by 0.269 ns at     Serious   Repair after the tree works against a   The clamp classes of both
+        11.11 ns in the released base (+2.161 ns                maximum delay of the period less the    revisions at both periods in
+        against 1.930 + 0.5 ns), and the ECO kept               reserve (1.930 + 0.5 ns) on the paths   the release record, section 3,
+        +0.231 ns there. The worst clamp path starts            from the delta registers into the rows  from make worst-paths and make
+        at a drive-1 delta register that the                    and the survivor word, in the flow      eco-worst-paths in make
+        metal-only ECO cannot resize.                           only (Block Specification, section      signoff
+                                                                8.2).
+D-2     The gated-less-free mean of clk held by 3 ps  Moderate  The routed trim sizes the cells of the  make clock-report at every
+        at ss and the ff skew by 8 ps. The routed               tree one step at a time on an           corner, mode and period, with
+        trim moved a leaf by a whole buffer stage               extraction that matches sign-off's      each figure's margin in the
+        (about 0.2 ns at ss), four times the offset             (OpenROAD, the kit's rules of each      release record, section 4
+        bound.                                                  corner), in two rounds.
+D-3     The ring's spare flops joined the leaf of     Minor     They stay where the tree's build        The ring branch of the clock
+        chain[187] after the tree (ring_clk skew                clusters them. The ECO's ceiling flops  report; make eco-check-leaves
+        0.080 ns), against the specification's rule             need only be sinks of a ring_clk leaf,  and eco-check-clock-wires with
+        that spare flops are clustered like                     and sign-off times their hold into      their negative runs
+        registers.                                              chain[187].
+D-4     The clock-tree picture was cropped and had    Minor     The picture frames the whole die, with  make clock-picture, the
+        no legend.                                              a ring at each leaf driver, a square    picture in the README
+                                                                at each gate and a legend in the
+                                                                notch.
+D-5     All eight verdicts of release 1.4 read the    Minor     The release clone stands beside the     The lock line of every verdict
+        lock check as not applicable, because the               locked copy.                            in the release record,
+        release clone had no locked copy beside it.                                                     section 8
+======  ============================================  ========  ======================================  ==============================

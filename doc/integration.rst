@@ -259,24 +259,24 @@ is signed off at both. The functional constraints take the grade's core
 period from ``CORE_PERIOD`` and are otherwise the same for both grades.
 
 The insertion delay of each clock from its port to the clock pins of its
-registers, spare flops included, is listed below for release 1.4's base
+registers, spare flops included, is listed below for release 1.5's base
 at each corner. The figures are the arrival midway between early and
-late, on sign-off's extraction (run signoff-14); the mean is sign-off's
+late, on sign-off's extraction (run signoff-15); the mean is sign-off's
 mean clock arrival, from which the port budgets count. Both modes and both
 grades use the same tree, and the ECO revision keeps it, within 0.002 ns.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Earliest    Mean        Latest      Skew
 ============  ======  ==========  ==========  ==========  ==========
-``clk``       ss      2.618 ns    2.757 ns    2.894 ns    0.276 ns
-``clk``       tt      1.468 ns    1.541 ns    1.610 ns    0.142 ns
-``clk``       ff      0.978 ns    1.045 ns    1.090 ns    0.112 ns
-``ring_clk``  ss      0.783 ns    0.838 ns    0.864 ns    0.080 ns
-``ring_clk``  tt      0.450 ns    0.485 ns    0.501 ns    0.052 ns
-``ring_clk``  ff      0.310 ns    0.337 ns    0.349 ns    0.039 ns
+``clk``       ss      2.731 ns    2.827 ns    2.915 ns    0.184 ns
+``clk``       tt      1.532 ns    1.596 ns    1.654 ns    0.122 ns
+``clk``       ff      1.035 ns    1.086 ns    1.126 ns    0.090 ns
+``ring_clk``  ss      0.825 ns    0.839 ns    0.849 ns    0.024 ns
+``ring_clk``  tt      0.476 ns    0.486 ns    0.491 ns    0.014 ns
+``ring_clk``  ff      0.331 ns    0.338 ns    0.341 ns    0.010 ns
 ============  ======  ==========  ==========  ==========  ==========
 
-The SRAM clock pins lie within +0.145 ns of their read-data registers at
+The SRAM clock pins lie within +0.168 ns of their read-data registers at
 ss. The tree's bounds are derived in the Block Specification, section
 10.5.
 

@@ -887,6 +887,43 @@ and at 12.12 ns the paths keep 3.262 ns in the base and 1.509 ns in the
 ECO revision, so the clamp costs 1.753 ns. On the rebuilt base of release
 1.4 they keep 3.171 ns and 1.241 ns, so the clamp costs 1.930 ns.
 
+Release 1.4 missed the reserve at 11.11 ns by 0.269 ns, because repair
+knew nothing of the clamp and left the delta paths small. From release 1.5
+the reserve is built into the base by timing repair. After the tree is
+built, repair works against a maximum delay on every path from the delta
+registers into the reliability rows and the survivor word, of the faster
+period less the reserve::
+
+    bound = 11.11 - (1.930 + 0.5) = 8.68 ns
+
+The clamp's cost is the largest measured on a routed layout (release 1.4,
+paths into the rows), 0.5 ns is the reserve, and the faster period is the
+one for which the layout is built, so at 12.12 ns the reserve holds with
+1.01 ns more. The bound is set without ``-ignore_clock_latency``. The
+launch clock's latency then enters the arrival, and the capture clock's
+latency, the uncertainty, the reconvergence credit and the setup time enter
+the required time, exactly as in the period's check, so the slack on the
+bound is the period's slack less 2.43 ns. On one path of the release 1.4
+base the two read 3.251 and 5.681 ns. Repair's setup margin of 0.4 ns
+applies on top. The bound lives in the flow alone, where repair runs after
+the tree. Sign-off and the hand-off constraints keep the full period on
+these paths, because the reserve is the project's provision for its own
+ECO and no constraint of the block's user. Release 1.5's figures are listed
+below at 11.11 ns, where the reserve binds.
+
+=========================================  ===============  ===============
+Paths at 11.11 ns                          Release 1.4      Release 1.5
+=========================================  ===============  ===============
+Delta to rows, base                        +2.161           +3.752
+Delta to rows, ECO revision                +0.231           +2.007
+Clamp's cost on the rows                   1.930            1.745
+Reserve on the rows (cost plus 0.5)        misses by 0.269  holds by 1.507
+Delta through the exit value, base         +3.399           +3.913
+Delta through the exit value, ECO          +2.125           +2.526
+Clamp's cost through the exit value        1.274            1.387
+Reserve through the exit value             holds by 1.625   holds by 2.026
+=========================================  ===============  ===============
+
 8.3 Verification of the revision
 --------------------------------
 
@@ -1061,15 +1098,13 @@ neither a gated branch nor an SRAM pin is delayed. The buffer takes the
 size of the leaf's driver and drives the leaf's wire, so the clock slew
 at the registers is unchanged. Each buffer adds about 0.2 ns at ss, so a
 target of -0.04 ns made the delayed leaves the tree's latest at ff. The
-routed tree is trimmed once more after detailed routing (section 10.5).
+routed tree is trimmed once more after detailed routing, by buffers and
+by cell sizes (section 10.5).
 
-The functional ECO keeps room for the clamp in the grade too. The placed
-clamp of release 1.2 cost 1.54 ns on the routed paths from the metric
-difference into the rows, so the base keeps at least 1.54 + 0.5 =
-2.04 ns of slack at 11.11 ns on every path from ``delta`` into the rows
-and into the exit value. The clamp built from spares costs 1.930 ns there
-on the base of release 1.4, which keeps 2.161 ns, 0.269 ns short of that
-clamp's delay plus 0.5 ns, and the ECO revision closes with +0.231 ns.
+The functional ECO keeps room for the clamp in the grade too. The base
+keeps the clamp's delay plus 0.5 ns of slack at 11.11 ns on every path
+from ``delta`` into the rows and into the exit value. From release 1.5
+repair holds it, with a bound derived in section 8.2.
 
 10.5 Clock-tree bounds
 ----------------------
@@ -1125,9 +1160,49 @@ free mean by the estimate. After detailed routing the flow extracts the
 tree, and each register leaf that still starts more than 0.20 ns before
 the latest register takes a buffer, as do the earliest free leaves while
 the gated registers lie more than 0.03 ns after the free ones, as long as
-the leaf's own latest register stays before the tree's latest. Spare flops exchange no data, but they are
-clock sinks that sign-off counts, so they are clustered like registers and
-never joined to a net that drives a clock gate or a tree buffer.
+the leaf's own latest register stays before the tree's latest.
+
+A buffer stage moves a leaf by about 0.2 ns at ss, four times the bound on
+the gated less free mean, so the routed trim ends with a finer step. Each
+cell of the tree of ``clk`` (buffers, inverters and clock gates, the SRAM
+port gates aside) may take another size of its own kind, which moves the
+registers below it by 0.01 to 0.05 ns. The cells are taken one at a time,
+and a size is kept where the global skew at ss and at ff and the gated
+less free mean at ss, each divided by its bound, fall in the sum of their
+fourth powers. A size is refused where it slows the slew at any load of
+the cell or of its driver past 0.16 ns at ss, or past what it was, or
+where an SRAM clock pin comes later behind its read-data registers than
+0.15 ns or than before. The nets of the changed cells and of any cell that
+legalisation moved are routed again, and a second round runs on the new
+routing. The trim times the layout on parasitics that OpenROAD extracts
+from it with the rules of each corner that sign-off uses (max at ss, min
+at ff) and the kit's contact resistances, which reproduce sign-off's skew
+to the picosecond. The router's own extraction read the skew 0.06 ns
+short at ss.
+
+Spare flops exchange no data, but they are clock sinks that sign-off
+counts, so they are clustered like registers and never joined to a net
+that drives a clock gate or a tree buffer. From release 1.5 the ring's
+eight spare flops also stay on the ``ring_clk`` leaves where the tree's
+build clusters them. Release 1.4 moved them to the leaf of ``chain[187]``
+after the tree, and the ring's skew rose from 0.02 to 0.08 ns at ss.
+
+The figures of release 1.5 after each step are listed below for ``clk`` in
+``func`` at 11.11 ns (the skew midway, the mean difference on late
+arrivals). After the tree they are estimated from the placement, the rest
+are on sign-off's extraction.
+
+=====================================  ===================  ===================  =====================
+Step                                   Skew ss / tt / ff    Gated less free, ss  ``ring_clk`` skew, ss
+=====================================  ===================  ===================  =====================
+After the tree and its leaf buffers    0.199 / 0.146 /      -0.022               0.008
+                                       0.118
+Routed, before the trim                0.287 / 0.138 /      +0.045               0.024
+                                       0.111
+Routed and trimmed (release)           0.184 / 0.122 /      +0.011               0.024
+                                       0.090
+Bound                                  0.33 / 0.18 / 0.12   0.05                 1.00
+=====================================  ===================  ===================  =====================
 
 The report also gives, without a bound of its own, the worst local skew of
 timed register pairs (the capture latency less the launch latency over the
@@ -1210,9 +1285,9 @@ are therefore clocked: the ring group's by ``ring_clk`` and the others by
 ``clk``. Their data, scan data and scan enable stay tied low, so they
 never change state. They sit on the clock nets from their placement on,
 and the tree builder clusters and balances them like any register, so
-they fall under the clock-tree bounds of section 10.5. After the tree,
-the ring group's flops move to the ``ring_clk`` leaf of ``chain[187]``,
-where the ECO turns four of them into ceiling flops.
+they fall under the clock-tree bounds of section 10.5. The ring group's
+flops stay on the ``ring_clk`` leaves where the tree's build puts them,
+and the ECO turns four of them into ceiling flops there.
 
 11.3 Mix
 --------

@@ -278,11 +278,12 @@ moves, resizes and removes nothing, fill included.
    clamped value. A clamped bit whose net spans more than 200 um takes a
    drive-8 buffer of the kits behind its output cell.
 #. Four ring-type spare flops at the ring's head become ring bits 191 to
-   188. They are sinks of chain[187]'s ``ring_clk`` leaf already, take its
-   set and scan enable nets, each takes a spare mux2 as its load mux, and
-   they join the ring clock's scan chain just ahead of chain[187] (chain
-   8, 197 flops). ``ring_in`` moves to chain[191], and chain[187] loads
-   chain[188]. Each takes the name of the ring register that it becomes.
+   188. They are sinks of the ``ring_clk`` leaves on which the base's tree
+   clustered them already, take chain[187]'s set and scan enable nets, each
+   takes a spare mux2 as its load mux, and they join the ring clock's scan
+   chain just ahead of chain[187] (chain 8, 197 flops). ``ring_in`` moves
+   to chain[191], and chain[187] loads chain[188]. Each takes the name of
+   the ring register that it becomes.
 #. Each ceiling bit reaches the clamps through a buffer of the ring group
    beside its flop and a drive-8 buffer of the kits.
 #. The used spares leave their tie nets. The nets whose pins changed lose
@@ -326,13 +327,14 @@ cell's master, place and orientation with the base and stops on any cell
 that is added, removed, moved or resized.
 
 The log gives one line for each faulty net with its pins and its cure,
-and the change list has an ``antenna`` row with the same note. The one
-fault of the 1.3 base's ECO, on a clamped bit whose met3 run breaks the
-side-area ratio (421 against 400), reads as follows::
+and the change list has an ``antenna`` row with the same note. The two
+faults of the 1.5 base's ECO, on a far ceiling buffer's input and on a
+clamped bit, read as follows::
 
-    ECO: antenna eco_clamp0_delta4 at rebuffer5771/A: layer change, met4 bridge at (1030.8, 1214.1), 69.2 um from the pin
+    ECO: antenna eco_ceiling_far0 at spare_kit6_9/A: layer change, met4 bridge at (942.2, 1209.4), 2.7 um from the pin
+    ECO: antenna eco_clamp0_delta4 at rebuffer5771/A: layer change, met4 bridge at (954.0, 1219.6), 3.3 um from the pin
 
-A diode cure reads ``diode spare_coarse73_2, 104.9 um from
+A diode cure reads ``diode spare_coarse72_3, 157.9 um from
 rebuffer5771/A`` in its place. Diode spares stand only in the
 reliability, coarse and ring groups, so the nearest free one can lie
 100 um or more from the pin, and the diode is the second choice.
@@ -391,13 +393,13 @@ Target                      Check
                             each spare type stays unused over the block and in
                             the reliability groups
 ``eco-check-leaves``        The four ceiling flops that the change list names
-                            are sinks of the ring clock leaf of chain[187] in
+                            are sinks of their base ``ring_clk`` leaves in
                             both revisions, every clock net keeps exactly its
                             base loads, and no clock cell differs
 ``eco-check-clock-wires``   The wire segments, vias, widths and rules of every
-                            clock net equal to the base's, but the ring clock
-                            leaf at the ring's head, which may only gain sinks
-                            and must then reach each of them
+                            clock net equal to the base's, but a ring clock
+                            leaf of the ring's head or of a ceiling flop that
+                            gains sinks, which must then reach each of them
 ``eco-check-held-wires``    The wiring of every net, supply nets included, equal
                             to the base's, but the nets that the change list
                             names as rerouted
@@ -423,7 +425,7 @@ type agree. It prints the spares by type, total, used and left, over the
 block and in the reliability groups, and fails on a type of which fewer
 than half are left (2 x left < total) in either. A spare found in one
 revision only, or of another type in each, fails as an input error. On the
-1.4 base the ECO uses 202 of 851 spares. The tightest types are
+1.5 base the ECO uses 201 of 851 spares. The tightest types are
 ``sdfstp_1`` over the block (4 of 8 used) and ``nand2_1`` in the
 reliability groups (24 of 51 used).
 
@@ -447,23 +449,28 @@ as rerouted fails as an input error.
 
 ``eco-check-leaves`` takes the ceiling flops from the change list (notes
 ``ceiling flop chain[N]``), each under the name of ring bit N that its
-``renamed`` row gives it. They are ring-type spares of the base, which
-join the ring clock leaf of chain[187] right after the base's clock tree
-is built, so the ECO changes no clock net. The check traces both clock trees
-from ``clk`` and ``ring_clk`` and fails on a clock net that gains or loses
-a load, on a sink that changes, and on a clock cell that is added, moved or
-resized. On the 1.4 ECO the 562 clock nets keep their 3,968 sinks.
+``renamed`` row gives it. They are ring-type spares of the base, which the
+base's tree clusters and balances on ``ring_clk`` leaves like the ring's
+registers, so the ECO changes no clock net. Each must stay on its base
+leaf, and that net must be a leaf of the ``ring_clk`` tree. The check
+traces both clock trees from ``clk`` and ``ring_clk`` and fails on a clock
+net that gains or loses a load, on a sink that changes, and on a clock cell
+that is added, moved or resized. On the 1.5 ECO the 563 clock nets keep
+their 3,968 sinks.
 
 ``eco-check-clock-wires`` finds the clock nets in the design. They are the
 nets marked as clock, and the nets traced from ``clk`` and ``ring_clk``
 through buffers, inverters and clock gates down to the clock pins of
-flip-flops, latches and SRAMs. The check fails unless both sets agree in
-each revision, and also on a clock net that appears or disappears and on a
-DEF that it cannot read. The ring clock leaf fails if it loses a sink. Wires are compared as sets of segments and vias,
-each with its layer, taper rule and mask, together with the net's
-non-default rule and the definitions of its rule and vias. On the 1.4 ECO
-all 562 clock nets keep their 12,278 wire segments and 12,732 vias, and the
-ring clock leaf at the ring's head takes no new sinks.
+flip-flops, latches and SRAMs. The check fails unless both sets agree in each
+revision, and also on a clock net that appears or disappears and on a DEF
+that it cannot read. The ring clock leaves of the ring's head and of the
+ceiling flops fail if they lose a sink, so a rename that the change list
+lacks shows as a lost sink. Wires are compared as sets of segments and
+vias, each with its layer, taper rule and mask, together with the net's
+non-default rule and the definitions of its rule and vias. Only a ring
+leaf that gains sinks may be routed again. On the 1.5 ECO all 563 clock
+nets keep their 13,187 wire segments and 13,308 vias, and the two ring
+clock leaves keep their sinks and take no new ones.
 
 ``eco-check-held-wires`` reads both DEFs as a stream and compares, net by
 net, every token after the connections (properties, routing status, layers,

@@ -77,6 +77,16 @@ SIGNOFF_FLAGS=--record`` in a fresh clone of the commit shown, and runs
 93 to 96 ``signoff run --release`` of all four in that clone at the
 release commit.
 
+Runs 98 to 110 belong to release 1.5, the clamp's reserve held by repair
+and the sized clock trim (``release_1_5.rst``). Runs r1 to r5 are base
+layouts with the ECO on each, judged by sign-off's timing checks alone at
+11.11 ns, the project's clock report and the worst paths. r1 was made on
+the tree of the commit shown, and r2 to r4 on working trees that carried
+drafts of the trim on top of it. Runs 103 to 106 are ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of the commit shown, beside the
+locked copy, and runs 107 to 110 ``signoff run --release`` of all four in
+that clone at the release commit.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -185,10 +195,31 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 95   sova_eco.rel.    c4b9691  release PASS        +1.241    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
 96   sova_eco_90.rel  c4b9691  release PASS        +0.231    0         +0.115     not read  0 (35)    321,929     release_1_4.rst
 97   a1               dc7c6cc  ECO, timing PASS    +0.485    0         +0.113     not read  not read  not read    release_1_4.rst
+98   r1               dbac8bb  ECO, timing PASS    +0.486    0         +0.114     not read  not read  not read    release_1_5.rst
+99   r2               dbac8bb  ECO, timing PASS    +0.486    0         +0.106     not read  not read  not read    release_1_5.rst
+100  r3               dbac8bb  ECO, timing PASS    +0.486    0         +0.103     not read  not read  not read    release_1_5.rst
+101  r4               dbac8bb  ECO, timing PASS    +0.486    0         +0.113     not read  not read  not read    release_1_5.rst
+102  r5               ce24ab2  ECO, timing PASS    +0.486    0         +0.110     not read  not read  not read    release_1_5.rst
+103  signoff-15       bc7d40b  GDS, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+104  grade90-6        bc7d40b  GDS, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+105  signoff-eco-10   bc7d40b  ECO, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+106  grade90-eco-6    bc7d40b  ECO, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+107  sova.release     1391c8f  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+108  sova_90mhz.rel.  1391c8f  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+109  sova_eco.rel.    1391c8f  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+110  sova_eco_90.rel  1391c8f  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
+
+Release 1.5 was signed off in runs signoff-15, grade90-6, signoff-eco-10
+and grade90-eco-6, and released in runs 107 to 110 (``release_1_5.rst``):
+both revisions at both grades with the lock check passed, the clamp's
+reserve held by 1.507 ns at 11.11 ns, and every clock figure with at
+least 24% of its bound. Every project check passed, and
+``signoff/pending`` is empty. Open weaknesses are listed in that record,
+section 8.
 
 Release 1.4 was signed off in runs signoff-14, grade90-5, signoff-eco-9
 and grade90-eco-5, and released in runs 93 to 96 (``release_1_4.rst``):

@@ -18,7 +18,7 @@ cells, and the ECO revision is built from them in metal only.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of the base in release 1.4 (drawn by
+The picture shows the final layout of the base in release 1.5 (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer. The picture below shows the ECO
 revision's rerouted wires over the spare cells (yellow) in the trellis and
@@ -26,34 +26,35 @@ reliability region (`scripts/eco_picture.tcl`, `make eco-picture`).
 
 ![ECO wires over the spares](doc/images/sova_eco_wires.png)
 
-The picture below shows the leaf drivers and clock gates of `clk`, each
-coloured by the mean insertion delay of its registers at ss: green within
-0.05 ns of the latest leaf, then yellow, cyan, magenta, red and dark green
-in steps of 0.05 ns (`scripts/clock_tree_picture.tcl`, `make
+The picture below frames the whole die. Each leaf driver of `clk` carries a
+ring and each clock gate a square, coloured by the mean insertion delay of
+its registers at ss in bins of 0.05 ns back from the latest leaf, as its
+legend in the notch gives (`scripts/clock_tree_picture.tcl`, `make
 clock-picture`, on the parasitics of the release run).
 
 ![Clock tree of clk by insertion delay](doc/images/sova_clock_tree.png)
 
 ## Targets and results
 
-This is release 1.4, commit c4b9691: release 1.3 with its clock tree
-rebuilt to be balanced by construction, the ECO's antenna faults cured by
-a layer change, and the testbench's hold rule after a cut mended. The RTL
-is that of release 1.3 (`git diff dd40105 -- rtl/` is empty). Each
-revision is laid out once and signed off at 12.12 ns (82.5 MHz) and
-11.11 ns (90 MHz). Every figure below comes from the runs made in a fresh
-clone of commit 52b32a9, whose layouts c4b9691 records
-(`runs/release_1_4.rst`): runs signoff-14 (base, 82.5 MHz), grade90-5
-(base, 90 MHz), signoff-eco-9 (ECO, 82.5 MHz) and grade90-eco-5 (ECO,
-90 MHz), unless the row names another source. Paths into and out of the
-SRAMs rest on their typical-only timing views with a 10% derate, so those
-parts of the slack, and the SRAM share of power and IR drop, are
-estimates.
+This is release 1.5, commit 1391c8f: release 1.4 with the clamp's reserve
+built into the base by timing repair, the routed clock tree trimmed by
+cell sizes on an extraction that matches sign-off's, and the ring's spare
+flops left where the tree's build clusters them. The function and the
+testbench are those of release 1.4: `git diff c4b9691 -- rtl/ tb/
+tests/cases/` is empty. Each revision is laid out once and signed off at
+12.12 ns (82.5 MHz) and 11.11 ns (90 MHz). Every figure below comes from
+the runs made in a fresh clone of commit bc7d40b beside the locked copy,
+whose layouts 1391c8f records (`runs/release_1_5.rst`): runs signoff-15
+(base, 82.5 MHz), grade90-6 (base, 90 MHz), signoff-eco-10 (ECO,
+82.5 MHz) and grade90-eco-6 (ECO, 90 MHz), unless the row names another
+source. Paths into and out of the SRAMs rest on their typical-only timing
+views with a 10% derate, so those parts of the slack, and the SRAM share
+of power and IR drop, are estimates.
 
 | Target | Specification | Base, 82.5 MHz | Base, 90 MHz | ECO, 82.5 MHz | ECO, 90 MHz |
 |---|---|---|---|---|---|
-| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns or 11.11 ns, 0.3 ns uncertainty, 5% OCV | +1.492 ns | +0.482 ns | +1.241 ns | +0.231 ns |
-| Hold at every corner | 50 ps uncertainty, 5% OCV | +0.114 ns (ff) | +0.114 ns (ff) | +0.115 ns (ff) | +0.115 ns (ff) |
+| Core clock `clk`, setup at ss 100C 1.60V | 12.12 ns or 11.11 ns, 0.3 ns uncertainty, 5% OCV | +1.496 ns | +0.486 ns | +1.496 ns | +0.486 ns |
+| Hold at every corner | 50 ps uncertainty, 5% OCV | +0.110 ns (ff) | +0.110 ns (ff) | +0.110 ns (ff) | +0.110 ns (ff) |
 | Clock gate enables, every corner in `func` | met | met | met | met | met |
 | Scan shift mode | 40 ns, both clocks | +2.976 ns (ss) | +2.976 ns (ss) | +2.976 ns (ss) | +2.976 ns (ss) |
 | Ring clock `ring_clk` | 100 ns, asynchronous | met | met | met | met |
@@ -61,95 +62,100 @@ estimates.
 | Soft-bit stream budget | 6.0 ns in and out | met | met | met | met |
 | Ring ports | 45% of 100 ns | met | met | met | met |
 | Burst of 256 symbols, 8 hypotheses | at most 2,400 cycles | 2,353 cycles | 2,353 cycles | 2,353 cycles | 2,353 cycles |
-| Workload power at tt (`power_mw`, 40 mW assumed for the SRAMs) | at most 75 mW (82.5 MHz), 78.2 mW (90 MHz) | 69.3 mW | 71.8 mW | 69.3 mW | 71.8 mW |
-| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 25.0 mW (82.5 MHz), 27.3 mW (90 MHz) | 22.7 mW | 24.7 mW | 22.7 mW | 24.7 mW |
+| Workload power at tt (`power_mw`, 40 mW assumed for the SRAMs) | at most 75 mW (82.5 MHz), 78.2 mW (90 MHz) | 69.55 mW | 72.08 mW | 69.56 mW | 72.09 mW |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 25.0 mW (82.5 MHz), 27.3 mW (90 MHz) | 22.97 mW | 24.95 mW | 22.99 mW | 24.97 mW |
 | Static IR drop per rail | at most 3% | 0.24% | 0.25% | 0.24% | 0.25% |
 | Signal layers | met1 to met4, met5 power only | met | met | met | met |
 | Outline | L, die area at most 6,961,405 um2 | 6,961,404 um2 (2972.52 um x 2341.92 um) | same | same, frozen | same |
 | Utilization on the L core at first placement | 44% | 44.55% (floorplan check, spares left out) | same layout | not placed again | same layout |
 | SRAM area | at least 1,926,000 um2 | 1,926,125 um2 | same | same | same |
 | Cells | about 25,300 planned, at most 51,000 | 27,209 cells, buffers, ties and spares aside | same layout | 26,266 cells in the patched netlist | same layout |
-| Spare cells (ECO provision, not counted above) | about 700 to 800 planned | 851 spares and 180 tie cells | same layout | 202 used, at least half of every type free | same layout |
+| Spare cells (ECO provision, not counted above) | about 700 to 800 planned | 851 spares and 180 tie cells | same layout | 201 used, at least half of every type free | same layout |
 | ECO change | metal only: mcon, met1 to met4, vias | | | sign-off's frozen check with base layers: PASS, no cell added, moved, removed or resized (four spares renamed) | same layout |
-| Clock tree and its wiring | unchanged by the ECO | | | 562 clock nets unchanged, every sink kept | same layout |
-| Global skew of `clk` over its registers (own check, sign-off's measure) | 0.33 ns at ss, 0.18 at tt, 0.12 at ff | 0.276 / 0.142 / 0.112 ns | same layout | 0.274 / 0.142 / 0.112 ns | same layout |
-| Gated against free mean latency of `clk` (own check) | 0.05 ns or less at every corner | +0.047 ns (ss) | same layout | +0.047 ns (ss) | same layout |
-| SRAM clock pin against its read-data registers (own check) | 2% of the period | +0.145 ns (ss) | same layout | +0.145 ns (ss) | same layout |
+| Clock tree and its wiring | unchanged by the ECO | | | 563 clock nets keep their loads, every sink kept | same layout |
+| Clamp's reserve on the delta paths (own report, Block Specification 8.2) | base slack at least the clamp's cost plus 0.5 ns | holds by 2.52 ns (rows) | holds by 1.51 ns (rows) | clamp costs 1.745 ns (rows) | same layout |
+| Global skew of `clk` over its registers (own check, sign-off's measure) | 0.33 ns at ss, 0.18 at tt, 0.12 at ff | 0.184 / 0.122 / 0.090 ns | same layout | 0.185 / 0.123 / 0.090 ns | same layout |
+| Gated against free mean latency of `clk` (own check) | 0.05 ns or less at every corner | +0.011 ns (ss), -0.010 (tt), -0.004 (ff) | same layout | +0.012 ns (ss) | same layout |
+| SRAM clock pin against its read-data registers (own check) | 2% of the period | +0.168 ns (ss) | same layout | +0.168 ns (ss) | same layout |
 | DRC and LVS | clean | 0, clean (SRAMs as black boxes) | same layout | 0, clean (SRAMs as black boxes) | same layout |
 
-Sign-off's clock skew figure is 0.276 ns in the base and 0.274 ns in the
-ECO revision (0.942 and 0.944 ns in release 1.3, set by five spare flops
-that were joined to the tree after it was built). The clamp's own classes
-at 11.11 ns in the ECO revision: metric difference to the rows +0.231 ns
-(1.3: +0.499 ns), through the exit value +2.125 ns, ceiling field into
-the core +10.710 ns against a bound of 22.22 ns (`runs/release_1_4.rst`,
-section 6).
+The clamp's classes at 11.11 ns: the base keeps +3.752 ns on the paths
+into the rows (1.4: +2.161 ns) and +3.913 ns through the exit value, and
+the ECO revision +2.007 ns and +2.526 ns (1.4: +0.231 and +2.125 ns). The
+clamp costs 1.745 ns on the rows, so the reserve holds by 1.507 ns at
+11.11 ns (1.4: missed by 0.269 ns) and by 2.517 ns at 12.12 ns. The
+ceiling field reaches the core with +12.619 ns against a bound of
+22.22 ns (`runs/release_1_5.rst`, sections 2 and 3). Every clock figure
+of the Block Specification, section 10.5, keeps at least 24% of its
+bound at every corner, mode and period in both revisions
+(`runs/release_1_5.rst`, section 4.4), so none is within 10%. The
+standard-cell power at 90 MHz, 24.95 mW in the base and 24.97 mW in the
+ECO revision against 27.3 mW, keeps 8.5% of its goal; it rose by 0.28 mW
+with the stronger delta paths and the sized tree.
 
-Release 1.3 is commit dd40105 and stays buildable from it. It was signed
-off at both grades in runs signoff-13, grade90-4, signoff-eco-8 and
-grade90-eco-4: setup +1.497 and +0.487 ns in both revisions, hold
-+0.135 ns, 69.2 and 71.7 mW of workload power, and the ECO in metal only
-from 202 spares. Release 1.2 is commit 4f11921, release 1.1 commit 5fe03b9
-and release 1.0 commit d2fc233.
+Release 1.4 is commit c4b9691 and stays buildable from it. It was signed
+off at both grades in runs signoff-14, grade90-5, signoff-eco-9 and
+grade90-eco-5: setup +1.492 and +0.482 ns in the base and +1.241 and
++0.231 ns in the ECO revision, hold +0.114 ns, 69.3 and 71.8 mW of
+workload power, and the clamp's reserve missed by 0.269 ns at 11.11 ns.
+Release 1.3 is commit dd40105, release 1.2 commit 4f11921, release 1.1
+commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-Release 1.4 is commit c4b9691. In a fresh clone of 52b32a9, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
-ECO revision in metal only on the base's routed database; all four
-sign-off configurations ended with SIGNOFF PASS (28, 28, 29 and 29 checks
-passed; the lock check had no locked copy beside the fresh clone), every
-project check of both revisions passed, and the target ended with status
-0. Its renewed `runs/signoff.csv` and the pictures are commit c4b9691,
-and `signoff run --release` then passed on all four configurations in
-that clone at c4b9691 (29, 29, 30 and 30 checks passed). `make views`
-built the hand-off views of both revisions. Later commits change only
-documents and records. `signoff/pending` is empty.
+Release 1.5 is commit 1391c8f. In a fresh clone of bc7d40b beside the
+locked copy, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base to GDS
+with its spares and the ECO revision in metal only on the base's routed
+database; all four sign-off configurations ended with SIGNOFF PASS (29,
+29, 30 and 30 checks passed, the lock check among them), every project
+check of both revisions passed, and the target ended with status 0. Its
+renewed `runs/signoff.csv` and the pictures are commit 1391c8f, and
+`signoff run --release` then passed on all four configurations in that
+clone at 1391c8f (30, 30, 31 and 31 checks passed, the lock and record
+checks among them). `make views` built the hand-off views of both
+revisions. Later commits change documents and records, and tighten one
+project check of the ECO (the clock-wire check), which was then run on the
+release layouts and passed. `signoff/pending` is empty.
 
-Release 1.4 mends the clock tree at its cause (Block Specification,
-sections 10.4 and 10.5, and `runs/release_1_4.rst`):
+Release 1.5 holds the clamp's reserve and gives the clock bounds room at
+their cause (Block Specification, sections 8.2, 10.4 and 10.5, and
+`runs/release_1_5.rst`):
 
-- The project's clock report gives each clock's latency by branch (free
-  leaves, each gated bank, SRAM clock pins, spare flops, the ring), the
-  global skew on sign-off's measure, the worst local skew of timed
-  register pairs and the clock-pin slew, at every corner, mode and
-  period, and `make signoff` fails on any bound. Its negative run moves
-  one leaf a level up and must be rejected (`make clock-report-negative`,
-  in `make signoff`).
-- Release 1.3's skew of 0.94 ns came from five spare flops that were
-  joined after the tree to nets that feed clock gates; its registers alone
-  spread 0.253 ns.
-- Spare flops now stay on the clock through the tree's step and are
-  clustered and balanced like registers. The tree builder spends no skew
-  on purpose, so repair keeps the tree as built. SRAM port gates that the
-  tree clocked late take their clock from above their leaf buffer and
-  stand beside that buffer's driver. After detailed routing the
-  extracted tree's earliest leaves are delayed once more.
-- The repair margin of 0.4 ns stays, on its own measured reason: single
-  paths lose up to 0.31 ns between the estimate after the tree and the
-  routed layout.
-- The ECO's antenna fault is cured by a met4 bridge 13.9 um from the gate,
-  and no diode spare is used.
-- The testbench ends a cut burst at the cut (Interface Specification,
-  section 5.3) and checks the hold grant both ways. The new case
-  `cut_drop_hold` reaches the dropping cut in checked traffic at both
-  periods (`make bench-cut-drop-hold`, in CI, with a negative run on two
-  patched copies of the RTL).
+- Repair after the tree works against a maximum delay of the period less
+  the reserve, 11.11 - (1.930 + 0.5) = 8.68 ns, on every path from the
+  delta registers into the rows and the survivor word. The bound keeps
+  clock latency at both ends, so its slack is the period's slack less
+  the reserve. It lives in the flow alone (`flow/clamp_reserve.tcl`);
+  sign-off's and the hand-off constraints keep the full period.
+- The routed trim ends with a step finer than the offset bound: each cell
+  of the tree of `clk` may take another size, one cell at a time, in two
+  rounds, where the skew at ss and ff and the gated-less-free mean come
+  nearer their bounds. It times the layout on parasitics that OpenROAD
+  extracts with sign-off's rules of each corner, which reproduce
+  sign-off's skew to the picosecond; the router's own extraction read it
+  0.06 ns short.
+- The ring's spare flops stay on the leaves where the tree's build
+  clusters them, and `ring_clk` spreads 0.024 ns at ss (1.4: 0.080 ns).
+  The ECO's ceiling flops are sinks of a `ring_clk` leaf of the base, and
+  sign-off times their hold into `chain[187]`.
+- The ECO is rebuilt on the new base with the rules of release 1.4. Its
+  two antenna faults are cured by met4 bridges 2.7 and 3.3 um from the
+  gates, and no diode spare is used.
+- The clock-tree picture frames the whole die with a legend.
 
 What is open or covered with reservations:
 
-- The clamp's reserve (its delay plus 0.5 ns, Block Specification,
-  section 8.2) holds at 12.12 ns but misses at 11.11 ns by 0.269 ns: the
-  base keeps +2.161 ns on the paths into the rows, and the clamp costs
-  1.930 ns there (1.753 ns in 1.3). Both revisions close at both grades;
-  the ECO's worst path at 90 MHz is the clamp's, +0.231 ns. One attempt
-  was made: with the reserve handed to repair as a bound on the delta
-  paths, a trial base kept +3.592 ns and the ECO +1.916 ns there (the
-  reserve held by 1.4 ns), but that layout was not signed off in this
-  release (`runs/release_1_4.rst`, section 6).
-- The gated-less-free mean latency holds with 3 ps to spare at ss
-  (+0.047 ns against 0.05 ns), and the skew of `clk` at ff with 8 ps
-  (0.112 ns against 0.12 ns).
+- The trim's own figures read lower than sign-off's after each round of
+  sizing (by up to 0.046 ns at ss after the first), because the sized
+  cells' nets are routed again after the sizes are judged. The second
+  round's change is judged by the clock report alone.
+- The control layout of `make clock-report-negative`, which is judged on
+  wires estimated from the placement, reads a skew of 0.296 ns against
+  0.33 ns; sign-off's extraction reads 0.184 ns on the same layout.
+- The clock-wire check of the ECO was tightened after the release commit.
+  The release's `make signoff` ran its earlier form, which compared 561 of
+  the 563 clock nets wire for wire; the new form passed on the release
+  layouts with all 563.
 - The SRAMs have typical-only views, which charge every clock edge whatever
   the select does, so the SRAM share of power, and of slack and IR drop,
   is an estimate.
@@ -157,7 +163,7 @@ What is open or covered with reservations:
   the density rules were not run; fill is left to chip integration
   (`doc/integration.rst`).
 - Sign-off's comparison of the final netlist with the RTL proves the next
-  states of 3,766 of 3,951 registers and rests on random runs for the
+  states of 3,767 of 3,951 registers and rests on random runs for the
   rest. The project's own proof (`make equivalence-final`) covers the
   whole netlist.
 - The stuck-at faults inside the unused spares and of the spare flops,
@@ -225,4 +231,5 @@ synthesis, layout, simulation and equivalence programs named in
 - `runs/release_1_2.rst`: the release runs of 1.2, with excerpts of the sign-off reports
 - `runs/release_1_3.rst`: release 1.3, the spares and the metal-only ECO, with its trials, figures and excerpts of the sign-off reports
 - `runs/release_1_4.rst`: release 1.4, the clock tree's trace, trials and figures, the repair margin, the clamp's reserve, the ECO's antenna cure and the testbench's hold rule, with excerpts of the sign-off reports
+- `runs/release_1_5.rst`: release 1.5, the clamp's reserve held by repair, the sized clock trim and its trials, the ring spares, with the clock figures' margins and excerpts of the sign-off reports
 - `runs/carried_1_3.rst`: the items carried from release 1.2 (coverage at 90 MHz, mutant 31, the link's load)
