@@ -408,11 +408,11 @@ ID      Failing case                                  Severity  Fix, or reason f
 ======  ============================================  ========  ======================================  ==============================
 D-1     The clamp's reserve missed by 0.269 ns at     Serious   Repair after the tree works against a   The clamp classes of both
         11.11 ns in the released base (+2.161 ns                maximum delay of the period less the    revisions at both periods in
-        against 1.930 + 0.5 ns), and the ECO kept               reserve (1.930 + 0.5 ns) on the paths   the release record, section 3,
-        +0.231 ns there. The worst clamp path starts            from the delta registers into the rows  from make worst-paths and make
-        at a drive-1 delta register that the                    and the survivor word, in the flow      eco-worst-paths in make
-        metal-only ECO cannot resize.                           only (Block Specification, section      signoff
-                                                                8.2).
+        against 1.930 + 0.5 ns), and the ECO kept               reserve (1.930 + 0.5 ns) on the paths   the release record, sections
+        +0.231 ns there. The worst clamp path starts            from the delta registers into the rows  2 and 3, from make
+        at a drive-1 delta register that the                    and the survivor word, in the flow      worst-paths and make
+        metal-only ECO cannot resize.                           only (Block Specification, section      eco-worst-paths in make
+                                                                8.2). The reserve holds by 1.507 ns.    signoff
 D-2     The gated-less-free mean of clk held by 3 ps  Moderate  The routed trim sizes the cells of the  make clock-report at every
         at ss and the ff skew by 8 ps. The routed               tree one step at a time on an           corner, mode and period, with
         trim moved a leaf by a whole buffer stage               extraction that matches sign-off's      each figure's margin in the
@@ -429,5 +429,5 @@ D-4     The clock-tree picture was cropped and had    Minor     The picture fram
                                                                 notch.
 D-5     All eight verdicts of release 1.4 read the    Minor     The release clone stands beside the     The lock line of every verdict
         lock check as not applicable, because the               locked copy.                            in the release record,
-        release clone had no locked copy beside it.                                                     section 8
+        release clone had no locked copy beside it.                                                     section 7
 ======  ============================================  ========  ======================================  ==============================

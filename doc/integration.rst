@@ -308,28 +308,28 @@ both modes time the same clock tree.
 ============  =========  ========  ========  ========  ========  ========  ========
 Clock         Mode       Base ss   Base tt   Base ff   ECO ss    ECO tt    ECO ff
 ============  =========  ========  ========  ========  ========  ========  ========
-``clk``       func       2.9125    1.5992    1.0753    2.9142    1.6000    1.0758
-``clk``       shift      2.9125    1.5992    1.0753    2.9142    1.6000    1.0758
-``ring_clk``  func       1.0553    0.5959    0.4093    1.0599    0.5987    0.4112
-``ring_clk``  shift      1.0553    0.5959    0.4093    1.0599    0.5987    0.4112
+``clk``       func       2.7772    1.5527    1.0531    2.7781    1.5531    1.0533
+``clk``       shift      2.7772    1.5527    1.0531    2.7781    1.5531    1.0533
+``ring_clk``  func       0.8096    0.4678    0.3245    0.8099    0.4680    0.3247
+``ring_clk``  shift      0.8096    0.4678    0.3245    0.8099    0.4680    0.3247
 ============  =========  ========  ========  ========  ========  ========  ========
 
 All arrivals are in ns, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, on
-the layouts of release 1.1 (``make views`` in the release run). The
+the layouts of release 1.5 (``make views`` in the release run). The
 reference pins are listed below.
 
 ============  =================================================  =================================================
 Clock         Base                                               ECO
 ============  =================================================  =================================================
-``clk``       ``u_nco.sine_even[4]$_DFF_P_/CLK``                 ``u_nco.sine_even[0]$_DFF_P_/CLK``
-``ring_clk``  ``u_config_ring.chain[55]$_DFFE_PP0P_/CLK``        ``u_config_ring.chain[12]$_DFFE_PP0P_/CLK``
+``clk``       ``u_traceback.tail_index[3]$_DFFE_PP_/CLK``        ``u_traceback.tail_index[3]$_DFFE_PP_/CLK``
+``ring_clk``  ``u_config_ring.chain[68]$_DFFE_PP0P_/CLK``        ``u_config_ring.chain[67]$_DFFE_PP0P_/CLK``
 ============  =================================================  =================================================
 
 ``make views`` reads each hand-off SDC into a fresh session of the open
 timer with the hand-off netlist and the parasitics of each corner, and
 compares the slack of every port with that of the original constraints on the
-same layout. The two agreed within 5.5 ps at every corner, in both modes and
-both revisions.
+same layout. The two agreed within 7.70 ps at every corner, in both modes and
+both revisions (release 1.5).
 
 6.3 Port budgets
 ----------------

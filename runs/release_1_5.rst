@@ -79,13 +79,15 @@ Clamp's cost through the exit value        1.274            1.387
 Reserve through the exit value             holds by 1.625   holds by 2.026
 =========================================  ===============  ===============
 
-The worst clamp path of the ECO now starts at ``u_acs_array.delta[23]``,
-as in release 1.4, but repair gave the delta paths stronger cells, so
-the clamp costs 1.745 ns on the rows against 1.930 ns. The trial a1 of
-release 1.4 (period less 2.3 ns) kept the rows at +3.592 ns; the release
-bound keeps +3.752 ns. The rows' bound was taken from the largest measured
-cost, so the next base will not read it lower, and no further attempt
-was needed.
+The worst clamp path of the ECO still starts at ``u_acs_array.delta[23]``,
+a register of drive 1 (0.791 ns from clock to output). Repair gave three
+more delta registers a stronger drive (16 of 48 at drive 2 or 4, against
+13 in release 1.4) and raised the base's slack on the rows by 1.591 ns,
+and the clamp, which the ECO puts behind those registers, costs 1.745 ns
+on the rows against 1.930 ns. Trial a1 of release 1.4 (the period less
+2.3 ns) kept the rows at +3.592 ns; the released bound keeps +3.752 ns.
+The signed-off layout holds the reserve with 1.507 ns to spare at
+11.11 ns, so no further attempt was made.
 
 3 Timing classes
 ================
@@ -358,6 +360,13 @@ below, the lock and record checks passing in each.
    SIGNOFF PASS sova_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS sova_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS sova_eco_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views`` then wrote both revisions' hand-off views in that clone in
+13 minutes, each corner's timing view in a session of its own, and its SDC
+checks agreed with the block's timing within 7.70 ps at every corner (8.20
+ps allowed). No hand-off SDC holds the reserve's bound. CI (``.ci/run`` on
+a clean clone of 8748ea9, HOME empty) passed 27 steps and failed none, in
+10.8 minutes; the later commits change only documents and records.
 
 
 8 Failed or unchecked
