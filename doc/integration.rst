@@ -442,6 +442,9 @@ release the block behaves as follows (Interface Specification, section 7):
 * The ring ignores shift edges while in reset and on the first two
   ``ring_clk`` edges after ``ring_rst_n`` rises. A third edge can be lost when
   the pin rises within the recovery time of the first.
+* ``ring_clk`` may stop while the host does not use the ring. After a ring
+  reset the ring then keeps its reset fields until ``ring_clk`` has run two
+  edges.
 * The ring fields hold their reset values, which search bursts of up to 256
   symbols with one hypothesis at zero Doppler and timing offset. The ECO
   revision's ceiling resets to 15, at which it clamps nothing.
@@ -449,7 +452,7 @@ release the block behaves as follows (Interface Specification, section 7):
 7.2 Ring programming
 --------------------
 
-The host writes the ring only under the hold handshake of the Interface
+The host writes the ring under the hold handshake of the Interface
 Specification, section 5.3, in this sequence:
 
 #. With ``ring_en`` low, raise ``ring_hold``.
@@ -463,12 +466,15 @@ Specification, section 5.3, in this sequence:
 #. Before raising ``ring_hold`` again, wait until ``ring_out`` shows held = 0
    with ``ring_en`` low.
 
+A write made while ``rst_n`` is low, with its last shift edge before
+``rst_n`` rises, needs no hold.
+
 The core reads the ring fields without a copy. Their wires into the core are
 timed to two core periods (24.24 ns) in ``func``, which is enough only because
 the release of ``ring_hold`` after the last shift edge reaches the core
-through a two-flop synchronizer. A shift without the hold is not supported,
-and the bursts that it overlaps take unspecified values (Interface
-Specification, section 5.4).
+through a two-flop synchronizer. A shift without the hold outside a core
+reset is not supported, and the bursts that it overlaps take unspecified
+values (Interface Specification, section 5.4).
 
 A read-back is itself a shift of the whole image, since after the k-th shift
 edge ``ring_out`` shows the old ``chain[k-1]``. The fields are listed in the

@@ -151,13 +151,15 @@ burst is 129 beats.
 Bursts leave in the order in which their first samples were accepted, and a
 dropped burst leaves nothing. A burst leaves after the traceback of its last
 hypothesis. Each soft bank has one read port, and the stream reads one soft
-bit per cycle, so while ``soft_ready`` stays high the beats of a burst are
-two cycles apart. With ``soft_ready`` held high, the last beat of a
-256-symbol burst is transferred 258 cycles after its header. After the sink
-has held ``soft_ready`` low, a beat that waited can be followed by the next
-in the following cycle, because reads go on while a beat waits. The header
-of a burst is transferred two cycles or more after the last beat of the
-burst ahead of it.
+bit per cycle, so while ``soft_ready`` stays high the data beats of a
+burst are two cycles apart, and the first follows the header by four
+cycles. With ``soft_ready`` held high, the last beat of a 256-symbol burst
+is transferred 258 cycles after its header. After the sink has held
+``soft_ready`` low, a beat that waited can be followed by the next in the
+following cycle, because reads go on while a beat waits. Once
+``soft_ready`` is high again, each beat follows the one before within three
+cycles, or four after the header. The header of a burst is transferred two
+cycles or more after the last beat of the burst ahead of it.
 
 ======================
 5 Configuration ring
@@ -178,6 +180,10 @@ After the k-th shift edge ``ring_out`` shows the old ``chain[k-1]``, so a
 full read-back takes ``RING_LENGTH`` edges. With ``ring_en`` low,
 ``ring_out`` shows the held flag after a two-flop synchronizer on
 ``ring_clk``.
+
+``ring_clk`` may stop while the host does not use the ring. After a ring
+reset the ring then keeps its reset fields until ``ring_clk`` has run two
+edges.
 
 5.2 Fields
 ----------
@@ -208,8 +214,8 @@ searched with one hypothesis at zero Doppler and zero timing offset, up to
 ------------------
 
 The fields must not change while the core uses them, so the host writes the
-ring only under a hold. The core keeps a register ``held``, which is set when
-all of the following are true:
+ring only under a hold or in a core reset. The core keeps a register
+``held``, which is set when all of the following are true:
 
 * ``hold_sync`` is high.
 * The writer is idle.
@@ -234,6 +240,10 @@ flops and the output register. A release of one ring cycle lets the core
 start a burst, and a host that raised ``ring_hold`` again at once could see
 the old held = 1.
 
+A write made while ``rst_n`` is low, with its last shift edge before
+``rst_n`` rises, needs no hold. The core uses no field in reset, and
+``chan_ready`` stays low for six cycles after the release (section 7).
+
 While a burst is open, a hold is granted only after that burst has ended,
 at its limit or by a cut. A first sample that waits at the port during the
 hold cuts the open burst (section 3.2), so the hold is granted without it
@@ -242,12 +252,13 @@ and the sample is accepted after the release.
 5.4 Shifting without a hold
 ---------------------------
 
-Shifting without a hold is not supported, because the fields then change
-under a running core at any point of a ``clk`` cycle. Bursts that have left
-the block before the first shift edge are not affected, and bursts whose
-first sample is accepted after the last shift edge use the new fields. The
-values of every other burst are not specified, but each still leaves as one
-complete frame of 1 + ceil(N / 2) beats, or is dropped.
+Shifting without a hold outside a core reset is not supported, because the
+fields then change under a running core at any point of a ``clk`` cycle.
+Bursts that have left the block before the first shift edge are not
+affected, and bursts whose first sample is accepted after the last shift
+edge use the new fields. The values of every other burst are not specified,
+but each still leaves as one complete frame of 1 + ceil(N / 2) beats, or is
+dropped.
 
 =============================
 6 Shared resources
@@ -290,7 +301,7 @@ Soft-store roles            The role flag of a slot changes only when the traceb
                             last traceback, so the flag is stable while the burst is sent.
 Stream order                A burst whose last traceback has ended waits until the burst ahead
                             of it has been completely sent.
-Ring fields                 The host shifts only under a hold (section 5.3).
+Ring fields                 The host shifts only under a hold or in a core reset (section 5.3).
 Hold and burst start        While ``hold_sync`` is high, the first sample of a burst waits.
                             Samples of an open burst are still accepted.
 ==========================  ===================================================================

@@ -102,7 +102,7 @@ Branch metrics        ``branch_metric``          1 step per cycle         3     
 ACS array             ``acs_array``              1 step per cycle         1           2,009   139
 Reliability update    ``reliability_update``     1 step per cycle         1           7,156   1,400
 Survivor store        ``survivor_store``         1 half-word per cycle    1           188     85
-Traceback             ``traceback``              1 step per cycle         N + 3       594     236
+Traceback             ``traceback``              1 step per cycle         2⌈N/2⌉ + 3  594     236
                                                                           cycles
 Soft store            ``soft_store``             1 write, 1 read a cycle              48      22
 Soft stream           ``soft_stream``            1 beat in 2 cycles                   163     56
@@ -358,6 +358,10 @@ hypothesis that matches the burst. The main Laurent pulse of bit k-1 then
 lies on matched-filter output k, and branch j of step k covers bits k-3
 (j[3]) to k (j[0]).
 
+A matching hypothesis decodes a noise-free burst without error for Doppler
+words f from -8,000 to 8,000 at any timing word. Beyond a magnitude of
+about 8,500 the interpolation ahead of the derotator costs bits.
+
 3.11 Best hypothesis
 --------------------
 
@@ -446,8 +450,9 @@ N = 256 and eight hypotheses. It must stay below 2,400 cycles.
 
 The workload run measured 2,353 cycles at commit 58b42e1, against 2,354
 planned. The eight hypotheses start N + 3 cycles apart, and the tracebacks
-of the first seven run while later hypotheses are read, because a traceback
-takes N + 3 cycles. Only the last traceback adds to the figure. The measured
+of the first seven run while later hypotheses are read. Only the last
+traceback adds to the figure. A traceback takes 2⌈N/2⌉ + 3 cycles, so for
+an odd N the header comes H cycles later than the spans give. The measured
 spans for N = 256 are listed below.
 
 ======================================================  ========
@@ -458,13 +463,16 @@ Starts of hypotheses 1 to 7, 7 x (N + 3)                1,813
 Front latency, last start to its first step             14
 First to last trellis step, N - 1                       255
 Last trellis step to the traceback start                3
-Traceback, N + 3                                        259
+Traceback, 2⌈N/2⌉ + 3                                   259
 Traceback end to the header transfer                    2
 Total                                                   2,353
 ======================================================  ========
 
 The first span covers the CIC stages and the last ring write, the stored
-flag and the search start. The three cycles after the last step are the
+flag and the search start. For a burst ended by a cut, an idle engine
+starts the first hypothesis 3 cycles after the cut, or 7 cycles after the
+input transfer of the burst's last stored decimated sample (input sample
+8k + 7) if that is later. The three cycles after the last step are the
 decision register, the tail capture and the traceback start. The traceback
 writes its first soft bit 4 cycles after it starts. The header is presented
 in the cycle after the traceback ends and transferred in the next.
@@ -603,7 +611,8 @@ Signal              Direction         Treatment
 ==================  ================  ============================================
 ``ring_hold``       ring to core      Two-flop synchronizer (hold_sync)
 held                core to ring      Two-flop synchronizer (held_sync)
-Ring fields         ring to core      No copy. Static while held or in core reset
+Ring fields         ring to core      No copy. Written only while held or in
+                                      core reset
 ``ring_rst_n``      ring to core      Asserts the core reset, released on ``clk``
 ==================  ================  ============================================
 
