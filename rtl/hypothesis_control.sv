@@ -430,8 +430,23 @@ module hypothesis_control
   // Checks
   // ==================================================================
 
-  start_front_end_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hyp_start || hyp_start_ready);
-  pending_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hyp_start && pending == 2'd3));
-  front_latency_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_valid && step_first) || $past(hyp_start, FRONT_LATENCY));
+  // A shift leaves every register undefined until the core reset that
+  // must follow it, so the checks rest from the first shift edge to that
+  // reset. Synthesis leaves the checks and their flag out.
+`ifndef SYNTHESIS
+  logic shifted = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  start_front_end_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !hyp_start || hyp_start_ready);
+  pending_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(hyp_start && pending == 2'd3));
+  front_latency_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(step_valid && step_first) || $past(hyp_start, FRONT_LATENCY));
+`endif
 
 endmodule

@@ -227,7 +227,22 @@ module sample_ring
     end
   end
 
+  // A shift leaves every register undefined until the core reset that
+  // must follow it, so the checks rest from the first shift edge to that
+  // reset. Synthesis leaves the checks and their flag out.
+`ifndef SYNTHESIS
+  logic shifted = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
   // control must wait for hyp_start_ready
-  start_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hyp_start || hyp_start_ready);
+  start_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !hyp_start || hyp_start_ready);
+`endif
 
 endmodule

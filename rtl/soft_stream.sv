@@ -146,7 +146,22 @@ module soft_stream
   // Checks
   // ==================================================================
 
-  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stream_start && stream_busy));
-  beat_not_lost : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival[1] && staged));
+  // A shift leaves every register undefined until the core reset that
+  // must follow it, so the checks rest from the first shift edge to that
+  // reset. Synthesis leaves the checks and their flag out.
+`ifndef SYNTHESIS
+  logic shifted = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(stream_start && stream_busy));
+  beat_not_lost : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(arrival[1] && staged));
+`endif
 
 endmodule

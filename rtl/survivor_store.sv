@@ -118,6 +118,21 @@ module survivor_store
     end
   end
 
-  bank_read_before_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && write_step == 9'd0 && unread[write_bank]));
+  // A shift leaves every register undefined until the core reset that
+  // must follow it, so the checks rest from the first shift edge to that
+  // reset. Synthesis leaves the checks and their flag out.
+`ifndef SYNTHESIS
+  logic shifted = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  bank_read_before_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(write_enable && write_step == 9'd0 && unread[write_bank]));
+`endif
 
 endmodule

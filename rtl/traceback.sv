@@ -315,7 +315,22 @@ module traceback
   // Checks
   // ==================================================================
 
-  one_trace_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(trace_start && trace_busy));
-  tail_kept_until_used : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture && (tail_waiting || (trace_busy && tail_phase))));
+  // A shift leaves every register undefined until the core reset that
+  // must follow it, so the checks rest from the first shift edge to that
+  // reset. Synthesis leaves the checks and their flag out.
+`ifndef SYNTHESIS
+  logic shifted = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  one_trace_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(trace_start && trace_busy));
+  tail_kept_until_used : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || shifted) !(capture && (tail_waiting || (trace_busy && tail_phase))));
+`endif
 
 endmodule
