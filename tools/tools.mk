@@ -97,11 +97,15 @@ CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_h
 
 # $(call build_bench,FOLDER,EXTRA_FILES): the testbench as one program,
 # with the quiet SRAM models and the kit's cell models.
-build_bench = mkdir -p $(1) && $(SIMULATOR_TOOL) verilate --binary --timing --timescale 1ns/1ps \
+build_bench = $(call build_bench_top,$(1),$(TOP)_tb,$(BENCH_FILES) $(2))
+
+# $(call build_bench_top,FOLDER,TOP_MODULE,FILES): another testbench top
+# with the design and the same models.
+build_bench_top = mkdir -p $(1) && $(SIMULATOR_TOOL) verilate --binary --timing --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --assert \
-	--top-module $(TOP)_tb --Mdir $(1) -o bench -j 2 -O1 \
-	$(RTL_FILES) $(wildcard tb/models/*.sv) $(CELL_MODELS) $(BENCH_FILES) $(2) > $(1)/build.log 2>&1
+	--top-module $(2) --Mdir $(1) -o bench -j 2 -O1 \
+	$(RTL_FILES) $(wildcard tb/models/*.sv) $(CELL_MODELS) $(3) > $(1)/build.log 2>&1
 
 # ======================================================================
 # Equivalence of a restructured unit
