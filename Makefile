@@ -374,14 +374,15 @@ signoff: gds eco-layout eco-sources $(FAST_DESIGNS)
 CI_STEPS  := bench bench-90mhz four-state assertions-negative synth place check-placed equivalence early check-floorplan scan-shift-placed trace-compare loop-equivalence \
              gate-equivalence gate-equivalence-negative soft-write-proof soft-write-proof-negative port-proofs port-proofs-negative \
              window-proofs window-proofs-negative front-equivalence front-equivalence-negative mutant-31-negative bench-cut-drop-negative \
-             bench-cut-drop-hold bench-cut-drop-hold-negative
+             bench-cut-drop-hold bench-cut-drop-hold-negative bench-shift-reset bench-shift-reset-negative
 CI_PLACED := -o $(PLACED_DB)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "==== $$step"; \
-		case $$step in synth|place|bench|bench-90mhz|four-state|assertions-negative|mutant-31-negative|bench-cut-drop-negative|bench-cut-drop-hold|bench-cut-drop-hold-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
+		case $$step in synth|place|bench|bench-90mhz|four-state|assertions-negative|mutant-31-negative|bench-cut-drop-negative|bench-cut-drop-hold|bench-cut-drop-hold-negative|\
+		     bench-shift-reset|bench-shift-reset-negative) options= ;; *) options="$(CI_PLACED)" ;; esac; \
 		if $(MAKE) --no-print-directory $$options $$step; then \
 			passed=$$((passed + 1)); \
 		else \
@@ -410,6 +411,7 @@ include tests/gating/windows.mk
 include tests/grade/grade.mk
 include tests/mutants/mutants.mk
 include tests/cut_drop/cut_drop.mk
+include tests/shift_reset/shift_reset.mk
 
 # ======================================================================
 # Functional ECO
