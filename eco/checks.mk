@@ -6,6 +6,7 @@
 .PHONY: eco-own-checks eco-checks-negative eco-check-spares eco-check-leaves eco-check-clock-wires
 .PHONY: eco-check-held-wires eco-scan-shift eco-equivalence
 .PHONY: eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates eco-antenna-negative
+.PHONY: eco-bench-shift-reset
 
 # The checks read what eco-layout and eco-sources built and never build
 # it themselves, so a missing input fails the check that reads it.
@@ -105,6 +106,11 @@ eco-four-state:
 
 # The ceiling run is not among the runs that sign-off simulates on the
 # netlists, so it runs here on both.
+# The shift and reset case on the patched copy, whose case the copy writes
+# from the patched model when it is made.
+eco-bench-shift-reset:
+	$(ECO_MAKE) bench-shift-reset bench-shift-reset-negative
+
 eco-ceiling-gates: eco/ceiling_gates.py
 	status=0; \
 	for netlist in $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_NETLIST); do \
@@ -119,7 +125,7 @@ eco-ceiling-gates: eco/ceiling_gates.py
 # ======================================================================
 
 ECO_OWN_CHECKS := eco-check-spares eco-check-leaves eco-check-clock-wires eco-check-held-wires eco-scan-shift \
-	eco-equivalence eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates
+	eco-equivalence eco-four-state eco-power-sources eco-check-floorplan eco-ceiling-gates eco-bench-shift-reset
 
 eco-own-checks:
 	@passed=0; failed=0; \

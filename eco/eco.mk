@@ -33,6 +33,7 @@ $(ECO_TREE)/patched: $(ECO_PATCH) $(ECO_DIR)/base.commit
 	git archive $(ECO_BASE) | tar -x -C $(ECO_TREE)
 	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
 	cd $(ECO_TREE) && python3 model/gen_cases.py > $(abspath $(ECO_DIR))/gen_cases.log
+	cd $(ECO_TREE) && python3 tests/shift_reset/gen_case.py >> $(abspath $(ECO_DIR))/gen_cases.log
 	cat $(ECO_DIR)/gen_cases.log
 	touch $@
 
