@@ -22,16 +22,16 @@ gds   = "build/sova/eco/final/sova.gds"
 # stays in its place. The four ceiling flops are ring-type spares that
 # were sinks of the ring clock's leaf at the ring's head in the base
 # already. They take the names of the ring registers that they become, so
-# the clock tree sees four sinks renamed.
+# the clock tree sees four sinks renamed. Each line of the exception
+# pairs a spare's base name with its new one.
 [frozen]
 start  = "build/sova/final/sova.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 except = [
-  "spare_ring0_*",
-  "u_config_ring.chain[188]$_DFFE_PP1P_",
-  "u_config_ring.chain[189]$_DFFE_PP1P_",
-  "u_config_ring.chain[190]$_DFFE_PP1P_",
-  "u_config_ring.chain[191]$_DFFE_PP1P_",
+  "spare_ring0_21", "u_config_ring.chain[188]$_DFFE_PP1P_",
+  "spare_ring0_22", "u_config_ring.chain[189]$_DFFE_PP1P_",
+  "spare_ring0_23", "u_config_ring.chain[190]$_DFFE_PP1P_",
+  "spare_ring0_20", "u_config_ring.chain[191]$_DFFE_PP1P_",
 ]
 reason = "the four ceiling flops are ring-type spares of the base at the ring's head, renamed to the ring registers chain[188] to chain[191]; each keeps its cell, place and clock leaf"
 
