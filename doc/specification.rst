@@ -672,7 +672,10 @@ and one on ``ring_clk`` (``scan_in[8]``), and no chain crosses a clock. The
 layout flow replaces the flops after the floorplan and stitches the chains
 by location after the first global placement, which gives eight chains of
 the ``clk`` flops and one of 193 on ``ring_clk``. The chain lengths of each
-layout are in its chain record (``scan_chains.tsv``).
+layout are in its chain record (``scan_chains.tsv``). A shift leaves every
+register undefined until the core reset that must follow it, so the
+functional assertions of the RTL and of the testbench rest from the first
+shift edge to that reset.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper, with the test enable tied to ``scan_en``, so
