@@ -336,7 +336,7 @@ R-3     The plan ties the spare flops' clocks, and a  Minor     Spare flops join
         trial with open clock pins failed sign-off's            built tree with data and scan tied. No  on the base; sign-off's frozen
         constrained check on all 32 spare flops.                clock net changes in the ECO, so the    check (clock tree) and make
                                                                 frozen exception covers only the four   eco-check-held-wires on the
-                                                                ceiling flops' new names.               ECO
+                                                                ceiling flops, by base and new name.    ECO
 R-4     The held-wire method is noted to crash when   Minor     The route was run on the database and   The ECO stage's own
         run on the database, and a DEF streamed from            did not crash. Held nets are compared   comparison and make
         elsewhere loses its vias.                               with the base after the route, and the  eco-check-held-wires; LVS of

@@ -411,6 +411,8 @@ Target                      Check
 ``eco-check-floorplan``     The floorplan and scan targets on the final database
 ``eco-ceiling-gates``       The ceiling run on the patched netlist and on the
                             final netlist
+``eco-bench-shift-reset``   The shift and reset case and its negative run on
+                            the patched RTL
 ==========================  ===================================================
 
 A spare is a cell named ``spare_<group><n>_<k>``, where the group is

@@ -87,6 +87,12 @@ SIGNOFF_FLAGS=--record`` in a fresh clone of the commit shown, beside the
 locked copy, and runs 107 to 110 ``signoff run --release`` of all four in
 that clone at the release commit.
 
+Runs 111 to 114 belong to release 1.6, the assertions after a scan shift
+and the narrowed frozen exception of the ECO (``release_1_6.rst``). They
+are ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the
+commit shown, beside the locked copy. The layouts are those of release
+1.5, byte for byte.
+
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
 sign-off, and from the flow's final report otherwise. Overflow is the
@@ -208,10 +214,22 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 108  sova_90mhz.rel.  1391c8f  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
 109  sova_eco.rel.    1391c8f  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
 110  sova_eco_90.rel  1391c8f  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_5.rst
+111  signoff-16       a35d61b  GDS, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+112  grade90-7        a35d61b  GDS, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+113  signoff-eco-11   a35d61b  ECO, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+114  grade90-eco-7    a35d61b  ECO, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
+
+Release 1.6 was signed off in runs signoff-16, grade90-7, signoff-eco-11
+and grade90-eco-7 (``release_1_6.rst``) with the layouts and figures of
+release 1.5: both revisions at both grades with the lock check passed,
+every functional assertion resting from a scan shift to the next core
+reset, and the ECO's frozen check excusing exactly the four renamed
+spares. Every project check passed, and ``signoff/pending`` is empty.
+Open weaknesses are listed in that record, section 6.
 
 Release 1.5 was signed off in runs signoff-15, grade90-6, signoff-eco-10
 and grade90-eco-6, and released in runs 107 to 110 (``release_1_5.rst``):

@@ -18,7 +18,7 @@ cells, and the ECO revision is built from them in metal only.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of the base in release 1.5 (drawn by
+The picture shows the final layout of the base in release 1.6 (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer. The picture below shows the ECO
 revision's rerouted wires over the spare cells (yellow) in the trellis and
@@ -36,17 +36,18 @@ clock-picture`, on the parasitics of the release run).
 
 ## Targets and results
 
-This is release 1.5, commit 1391c8f: release 1.4 with the clamp's reserve
-built into the base by timing repair, the routed clock tree trimmed by
-cell sizes on an extraction that matches sign-off's, and the ring's spare
-flops left where the tree's build clusters them. The function and the
-testbench are those of release 1.4: `git diff c4b9691 -- rtl/ tb/
-tests/cases/` is empty. Each revision is laid out once and signed off at
-12.12 ns (82.5 MHz) and 11.11 ns (90 MHz). Every figure below comes from
-the runs made in a fresh clone of commit bc7d40b beside the locked copy,
-whose layouts 1391c8f records (`runs/release_1_5.rst`): runs signoff-15
-(base, 82.5 MHz), grade90-6 (base, 90 MHz), signoff-eco-10 (ECO,
-82.5 MHz) and grade90-eco-6 (ECO, 90 MHz), unless the row names another
+This is release 1.6: release 1.5 with every functional assertion resting
+from a scan shift to the core reset that must follow it, a bench case
+that shifts between checked traffic and that reset, the ECO's frozen
+exception narrowed to the four spares that the ECO renames, and corrected
+documents. The layout is that of release 1.5. The synthesized netlist and
+the final DEF and netlist of both revisions are byte for byte those of a
+build of commit 3e43d48, the last of release 1.5. Each revision is laid
+out once and signed off at 12.12 ns (82.5 MHz) and 11.11 ns (90 MHz).
+Every figure below comes from the runs made in a fresh clone of commit
+a35d61b beside the locked copy (`runs/release_1_6.rst`): runs signoff-16
+(base, 82.5 MHz), grade90-7 (base, 90 MHz), signoff-eco-11 (ECO,
+82.5 MHz) and grade90-eco-7 (ECO, 90 MHz), unless the row names another
 source. Paths into and out of the SRAMs rest on their typical-only timing
 views with a 10% derate, so those parts of the slack, and the SRAM share
 of power and IR drop, are estimates.
@@ -85,41 +86,60 @@ the ECO revision +2.007 ns and +2.526 ns (1.4: +0.231 and +2.125 ns). The
 clamp costs 1.745 ns on the rows, so the reserve holds by 1.507 ns at
 11.11 ns (1.4: missed by 0.269 ns) and by 2.517 ns at 12.12 ns. The
 ceiling field reaches the core with +12.619 ns against a bound of
-22.22 ns (`runs/release_1_5.rst`, sections 2 and 3). Every clock figure
-of the Block Specification, section 10.5, keeps at least 24% of its
-bound at every corner, mode and period in both revisions
-(`runs/release_1_5.rst`, section 4.4), so none is within 10%. The
+22.22 ns. Every clock figure of the Block Specification, section 10.5,
+keeps at least 24% of its bound at every corner, mode and period in both
+revisions, so none is within 10%. These equal release 1.5's figures, whose
+record derives them (`runs/release_1_5.rst`, sections 2 to 4). The
 standard-cell power at 90 MHz, 24.95 mW in the base and 24.97 mW in the
 ECO revision against 27.3 mW, keeps 8.5% of its goal; it rose by 0.28 mW
 with the stronger delta paths and the sized tree.
 
-Release 1.4 is commit c4b9691 and stays buildable from it. It was signed
-off at both grades in runs signoff-14, grade90-5, signoff-eco-9 and
-grade90-eco-5: setup +1.492 and +0.482 ns in the base and +1.241 and
-+0.231 ns in the ECO revision, hold +0.114 ns, 69.3 and 71.8 mW of
-workload power, and the clamp's reserve missed by 0.269 ns at 11.11 ns.
+Release 1.5 is commit 1391c8f and stays buildable from it. It was
+signed off in runs signoff-15, grade90-6, signoff-eco-10 and
+grade90-eco-6 with the same layouts and figures as release 1.6, and its
+frozen check excused the whole ring spare group. Release 1.4 is commit
+c4b9691 and stays buildable from it. It was signed off at both grades in
+runs signoff-14, grade90-5, signoff-eco-9 and grade90-eco-5: setup
++1.492 and +0.482 ns in the base and +1.241 and +0.231 ns in the ECO
+revision, hold +0.114 ns, 69.3 and 71.8 mW of workload power, and the
+clamp's reserve missed by 0.269 ns at 11.11 ns.
 Release 1.3 is commit dd40105, release 1.2 commit 4f11921, release 1.1
 commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-Release 1.5 is commit 1391c8f. In a fresh clone of bc7d40b beside the
-locked copy, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base to GDS
-with its spares and the ECO revision in metal only on the base's routed
-database; all four sign-off configurations ended with SIGNOFF PASS (29,
-29, 30 and 30 checks passed, the lock check among them), every project
-check of both revisions passed, and the target ended with status 0. Its
-renewed `runs/signoff.csv` and the pictures are commit 1391c8f, and
-`signoff run --release` then passed on all four configurations in that
-clone at 1391c8f (30, 30, 31 and 31 checks passed, the lock and record
-checks among them). `make views` built the hand-off views of both
-revisions. Later commits change documents and records, and tighten one
-project check of the ECO (the clock-wire check), which was then run on the
-release layouts and passed. `signoff/pending` is empty.
+Release 1.6 is the commit that adds `runs/release_1_6.rst`. In a fresh
+clone of a35d61b beside the locked copy, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
+ECO revision in metal only on the base's routed database; all four
+sign-off configurations ended with SIGNOFF PASS (29, 29, 30 and 30 checks
+passed, the lock check among them), every project check of both
+revisions passed, and the target ended with status 0. The figures equal release 1.5's, so `runs/signoff.csv` is unchanged. The
+release runs of `signoff run --release` follow the release commit in the
+same clone. `signoff/pending` is empty.
 
-Release 1.5 holds the clamp's reserve and gives the clock bounds room at
-their cause (Block Specification, sections 8.2, 10.4 and 10.5, and
-`runs/release_1_5.rst`):
+Release 1.6 changes the following (`runs/release_1_6.rst`):
+
+- Every functional assertion of the RTL and of the testbench rests from
+  the first shift edge to the next core reset, because a shift leaves
+  every register undefined until that reset (Block Specification,
+  section 6.4). The flag that marks a shift and the checks stand under
+  `ifndef SYNTHESIS`, and synthesis gives the same netlist as before.
+- The project's bench case `tests/shift_reset` runs checked traffic,
+  shifts while a burst is searched, leaves shift mode, resets the core
+  and checks traffic again, at both periods and in both revisions. With
+  the traceback's tail check gated by the reset alone it fails on that
+  check, as the RTL of release 1.5 did.
+- The frozen check of both ECO configurations excuses exactly the four
+  spares that become `chain[188]` to `chain[191]`, beside their new
+  names, and passes.
+- The documents give the traceback of an odd N, the beat spacing, the
+  search start after a cut, a stopped `ring_clk`, ring writes in a core
+  reset and the Doppler range of an error-free decode.
+
+The layout, from release 1.5, holds the clamp's reserve and gives the
+clock bounds room at their cause (Block Specification, sections 8.2, 10.4
+and 10.5, and `runs/release_1_5.rst`):
 
 - Repair after the tree works against a maximum delay of the period less
   the reserve, 11.11 - (1.930 + 0.5) = 8.68 ns, on every path from the
@@ -141,7 +161,6 @@ their cause (Block Specification, sections 8.2, 10.4 and 10.5, and
 - The ECO is rebuilt on the new base with the rules of release 1.4. Its
   two antenna faults are cured by met4 bridges 2.7 and 3.3 um from the
   gates, and no diode spare is used.
-- The clock-tree picture frames the whole die with a legend.
 
 What is open or covered with reservations:
 
@@ -152,10 +171,6 @@ What is open or covered with reservations:
 - The control layout of `make clock-report-negative`, which is judged on
   wires estimated from the placement, reads a skew of 0.296 ns against
   0.33 ns; sign-off's extraction reads 0.184 ns on the same layout.
-- The clock-wire check of the ECO was tightened after the release commit.
-  The release's `make signoff` ran its earlier form, which compared 561 of
-  the 563 clock nets wire for wire; the new form passed on the release
-  layouts with all 563.
 - The SRAMs have typical-only views, which charge every clock edge whatever
   the select does, so the SRAM share of power, and of slack and IR drop,
   is an estimate.
@@ -173,10 +188,17 @@ What is open or covered with reservations:
   bench builds. Sign-off's bench takes twelve runs at most, so the
   mutant-31 case and the two dropping-cut cases stay outside it
   (`runs/mutants.rst`, `runs/carried_1_3.rst`).
-- At 90 MHz sign-off's bench reaches 718 of 720 RTL lines. The two lines
-  (a cut burst that drops its slot) are reached at both grades, in checked
-  traffic, by the case `cut_drop_hold` (`make bench-cut-drop-hold`), which
-  sign-off's bench list of twelve runs cannot take.
+- Sign-off's bench reaches 740 of 750 RTL lines at 12.12 ns and 738 at
+  11.11 ns. The five flags that mark a shift are set only by the case
+  `shift_reset` (`make bench-shift-reset`), and the two lines of a cut
+  burst that drops its slot at 11.11 ns only by the case `cut_drop_hold`
+  (`make bench-cut-drop-hold`). Sign-off's bench list of twelve runs can
+  take neither.
+- The RTL has no scan chains, so the shift of the case `shift_reset` opens
+  the clock gates but scrambles no register. The mended assertions are
+  judged after a shift on a consistent state only. The tail check gated
+  by the reset alone fires after the shift only for shift delays of 144 to
+  149 cycles, so the negative run rests on the cycle timing of the search.
 - The SRAM port assertions run in the project's RTL bench builds only.
 
 The reliability depth is 28, the largest that the architecture allows. The
@@ -198,8 +220,9 @@ the placed netlist, the early sign-off, the floorplan and scan target
 check, the scan shift of the placed netlist, the trace comparison, the
 loop proofs, the clock gating proofs, the proof of the restructured unit
 against release 1.1 and the mutant 31 case, each with its negative run,
-the bench at 90 MHz, the dropping-cut runs and the cut-under-hold case
-with its negative run, and ends with a line of passed and failed steps.
+the bench at 90 MHz, the dropping-cut runs, the cut-under-hold case and
+the shift-and-reset case, each with its negative run, and ends with a
+line of passed and failed steps.
 
 `make signoff` rebuilds both revisions from a clean checkout, the base to
 GDS with its spares and then the metal-only ECO on the base's routed
@@ -231,5 +254,6 @@ synthesis, layout, simulation and equivalence programs named in
 - `runs/release_1_2.rst`: the release runs of 1.2, with excerpts of the sign-off reports
 - `runs/release_1_3.rst`: release 1.3, the spares and the metal-only ECO, with its trials, figures and excerpts of the sign-off reports
 - `runs/release_1_4.rst`: release 1.4, the clock tree's trace, trials and figures, the repair margin, the clamp's reserve, the ECO's antenna cure and the testbench's hold rule, with excerpts of the sign-off reports
+- `runs/release_1_6.rst`: release 1.6, the assertions after a scan shift and their case, the ECO's narrowed frozen exception and the document corrections, with the sign-off verdicts
 - `runs/release_1_5.rst`: release 1.5, the clamp's reserve held by repair, the sized clock trim and its trials, the ring spares, with the clock figures' margins and excerpts of the sign-off reports
 - `runs/carried_1_3.rst`: the items carried from release 1.2 (coverage at 90 MHz, mutant 31, the link's load)
