@@ -30,7 +30,7 @@ The two revisions are compared below.
 Revision    Ring         Chain 8     Layout
 ==========  ===========  ==========  ==========================================
 Base        188 bits     193 flops   Routed layout of the frozen RTL
-ECO         192 bits     197 flops   The base's cells in their places, 200 spares
+ECO         192 bits     197 flops   The base's cells in their places, 201 spares
                                      used; metal and vias changed
 ==========  ===========  ==========  ==========================================
 
@@ -329,7 +329,7 @@ Clock         Base                                               ECO
 timer with the hand-off netlist and the parasitics of each corner, and
 compares the slack of every port with that of the original constraints on the
 same layout. The two agreed within 7.70 ps at every corner, in both modes and
-both revisions (release 1.5).
+both revisions (releases 1.5 and 1.6).
 
 6.3 Port budgets
 ----------------

@@ -90,8 +90,11 @@ that clone at the release commit.
 Runs 111 to 114 belong to release 1.6, the assertions after a scan shift
 and the narrowed frozen exception of the ECO (``release_1_6.rst``). They
 are ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the
-commit shown, beside the locked copy. The layouts are those of release
-1.5, byte for byte.
+commit shown, beside the locked copy, and runs 115 to 119 ``signoff run
+--release`` in that clone at the release commit. Run 115 stopped on the
+routing check when a rule-check tile ran out of memory beside CI, and run
+116 repeated it alone. The layouts are those of release 1.5, byte for
+byte.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -218,13 +221,19 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 112  grade90-7        a35d61b  GDS, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
 113  signoff-eco-11   a35d61b  ECO, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
 114  grade90-eco-7    a35d61b  ECO, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+115  sova.release     81b3bbe  release FAIL        +1.496    0         +0.110     not read  not run   323,426     release_1_6.rst
+116  sova.release     81b3bbe  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+117  sova_90mhz.rel.  81b3bbe  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+118  sova_eco.rel.    81b3bbe  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
+119  sova_eco_90.rel  81b3bbe  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_6.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
 Release 1.6 was signed off in runs signoff-16, grade90-7, signoff-eco-11
-and grade90-eco-7 (``release_1_6.rst``) with the layouts and figures of
+and grade90-eco-7, and released in runs 116 to 119 (``release_1_6.rst``),
+with the layouts and figures of
 release 1.5: both revisions at both grades with the lock check passed,
 every functional assertion resting from a scan shift to the next core
 reset, and the ECO's frozen check excusing exactly the four renamed

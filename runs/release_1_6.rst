@@ -168,8 +168,36 @@ case. The proofs of the final netlists against the changed RTL
 (``make equivalence-final`` for the base, ``eco-equivalence`` against the
 patched RTL for the ECO revision) both ended with status 0.
 
-The release commit adds this record and the documents to a35d61b and
-changes nothing that sign-off or the flow reads.
+The release commit 81b3bbe adds this record and the documents to a35d61b
+and changes nothing that sign-off or the flow reads. In the same clone at
+that commit ``signoff run --release`` (4 threads each) gave the lines
+below, the lock and record checks passing in each.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sova_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sova_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sova_eco_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+The first release run of the base failed its routing check, because the
+kernel stopped one tile of the rule check for want of memory while CI ran
+beside three release runs; the run of the base was made again alone and
+passed, as above.
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 449 s
+         error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 354 STEP 6614 ;; see .../routing/tile46.log
+   SIGNOFF FAIL sova (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+``make views`` then wrote both revisions' hand-off views in that clone in
+19 minutes, and its SDC checks agreed with the block's timing within
+7.70 ps at every corner (8.20 ps allowed), as in release 1.5.
+
+CI (``.ci/run`` on clean clones, HOME empty) passed 29 steps and failed
+none at a35d61b (14.1 minutes) and at 81b3bbe (14.8 minutes), each beside
+other runs.
 
 6 Failed or unchecked
 =====================

@@ -36,7 +36,7 @@ clock-picture`, on the parasitics of the release run).
 
 ## Targets and results
 
-This is release 1.6: release 1.5 with every functional assertion resting
+This is release 1.6, commit 81b3bbe: release 1.5 with every functional assertion resting
 from a scan shift to the core reset that must follow it, a bench case
 that shifts between checked traffic and that reset, the ECO's frozen
 exception narrowed to the four spares that the ECO renames, and corrected
@@ -108,15 +108,19 @@ commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-Release 1.6 is the commit that adds `runs/release_1_6.rst`. In a fresh
-clone of a35d61b beside the locked copy, `make signoff
+Release 1.6 is commit 81b3bbe. In a fresh clone of a35d61b beside the locked copy, `make signoff
 SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
 ECO revision in metal only on the base's routed database; all four
 sign-off configurations ended with SIGNOFF PASS (29, 29, 30 and 30 checks
 passed, the lock check among them), every project check of both
-revisions passed, and the target ended with status 0. The figures equal release 1.5's, so `runs/signoff.csv` is unchanged. The
-release runs of `signoff run --release` follow the release commit in the
-same clone. `signoff/pending` is empty.
+revisions passed, and the target ended with status 0. The figures equal release 1.5's, so `runs/signoff.csv` is unchanged. In that
+clone at 81b3bbe `signoff run --release` then passed on all four
+configurations (30, 30, 31 and 31 checks passed, the lock and record
+checks among them), the base on its second run after the first lost a
+rule-check tile to a lack of memory. `make views` then
+built the hand-off views of both revisions in that clone, whose SDC
+checks agreed within 7.70 ps as in release 1.5. `signoff/pending` is
+empty.
 
 Release 1.6 changes the following (`runs/release_1_6.rst`):
 
