@@ -108,19 +108,19 @@ commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-Release 1.6 is commit 81b3bbe. In a fresh clone of a35d61b beside the locked copy, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
-ECO revision in metal only on the base's routed database; all four
-sign-off configurations ended with SIGNOFF PASS (29, 29, 30 and 30 checks
-passed, the lock check among them), every project check of both
-revisions passed, and the target ended with status 0. The figures equal release 1.5's, so `runs/signoff.csv` is unchanged. In that
+Release 1.6 is commit 81b3bbe. In a fresh clone of a35d61b beside the
+locked copy, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base to GDS
+with its spares and the ECO revision in metal only on the base's routed
+database; all four sign-off configurations ended with SIGNOFF PASS (29,
+29, 30 and 30 checks passed, the lock check among them), every project
+check of both revisions passed, and the target ended with status 0. The
+figures equal release 1.5's, so `runs/signoff.csv` is unchanged. In that
 clone at 81b3bbe `signoff run --release` then passed on all four
 configurations (30, 30, 31 and 31 checks passed, the lock and record
 checks among them), the base on its second run after the first lost a
-rule-check tile to a lack of memory. `make views` then
-built the hand-off views of both revisions in that clone, whose SDC
-checks agreed within 7.70 ps as in release 1.5. `signoff/pending` is
-empty.
+rule-check tile to a lack of memory. `make views` then built the hand-off
+views of both revisions in that clone, whose SDC checks agreed within 7.70
+ps as in release 1.5. `signoff/pending` is empty.
 
 Release 1.6 changes the following (`runs/release_1_6.rst`):
 
