@@ -16,7 +16,7 @@ import sova_model as model
 # Case settings
 # ======================================================================
 
-CASE_NAME  = "traffic"
+CASE_NAME  = "shift_reset"
 MODEL_SEED = 43
 
 # The first configuration runs before the scan shift: eight hypotheses
@@ -55,7 +55,7 @@ def main():
             print("burst 0 has %d samples, outside 592 to 607" % count)
             return 1
 
-    gen_cases.write_case(case, built, HERE)
+    gen_cases.write_case(case, built, gen_cases.CASES_PATH)
     winners = " ".join(str(result.best_index) for _, _, result in built.results)
     print("%s: %d bursts, %d samples, %d beats, best %s"
           % (CASE_NAME, len(built.rows), len(built.samples), len(built.expect), winners))

@@ -7,7 +7,7 @@
 
 SHIFT_RESET_DIR     := build/shift_reset
 SHIFT_RESET_PERIODS := 12.12 11.11
-SHIFT_RESET_CASE    := +case=tests/shift_reset/traffic
+SHIFT_RESET_CASE    := +case=tests/cases/shift_reset
 
 # The shift starts a number of cycles after the last sample before it,
 # while the last burst is still searched. The search goes on through the

@@ -205,7 +205,7 @@ module shift_reset_tb;
 
   task automatic read_settings();
     if (!$value$plusargs("case=%s", case_folder)) begin
-      case_folder = "tests/shift_reset/traffic";
+      case_folder = "tests/cases/shift_reset";
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 12.12;
