@@ -367,10 +367,13 @@ about 8,500 the interpolation ahead of the derotator costs bits.
 
 Hypothesis 0 of a burst is always the best so far. Hypothesis h > 0 becomes
 the best when its score is strictly below the best score, so a tie keeps the
-earlier hypothesis. The index and score of the best are kept for each burst.
-When a hypothesis becomes the best, the role flag of the slot is set to the
-bank that its traceback wrote, once that traceback ends. The output beats
-are specified in the Interface Specification, section 4.
+earlier hypothesis. For \|f\| up to 6,000 the matching hypothesis scores below
+every hypothesis whose Doppler word differs from it by 5,000 or more. Nearer
+±8,000 such a hypothesis can score lower on a few bursts in a hundred, and
+its soft bits are then sent. The index and score of the best are kept for
+each burst. When a hypothesis becomes the best, the role flag of the slot is
+set to the bank that its traceback wrote, once that traceback ends. The
+output beats are specified in the Interface Specification, section 4.
 
 =============================
 4 Scheduling and cycle budget
@@ -451,9 +454,9 @@ N = 256 and eight hypotheses. It must stay below 2,400 cycles.
 The workload run measured 2,353 cycles at commit 58b42e1, against 2,354
 planned. The eight hypotheses start N + 3 cycles apart, and the tracebacks
 of the first seven run while later hypotheses are read. Only the last
-traceback adds to the figure. A traceback takes 2⌈N/2⌉ + 3 cycles, so for
-an odd N the header comes H cycles later than the spans give. The measured
-spans for N = 256 are listed below.
+traceback adds to the figure. A traceback takes 2⌈N/2⌉ + 3 cycles and waits
+for the one before, so for an odd N the header comes H - 1 cycles later than
+the spans give. The measured spans for N = 256 are listed below.
 
 ======================================================  ========
 Span                                                    Cycles

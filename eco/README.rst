@@ -47,8 +47,9 @@ A host must shift exactly 192 bits for every write, and a full read-back
 takes 192 edges. The ceiling is shifted in last. A host that still sends a
 188-bit frame leaves the ceiling holding the first four bits of the previous
 image, and reads back every field four bits late. Like every ring field the
-ceiling is read by the core without a copy, so it may only change under the
-hold protocol. It is used at every trellis step.
+ceiling is read by the core without a copy, so it may only change under a
+hold or in a core reset (Interface Specification, section 5.3). It is used
+at every trellis step.
 
 3 Implementation
 ================
