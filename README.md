@@ -18,7 +18,8 @@ cells, and the ECO revision is built from them in metal only.
 
 ![Final layout](doc/images/sova_layout.png)
 
-The picture shows the final layout of the base in release 1.6 (drawn by
+The picture shows the final layout of the base in release 1.7, which
+keeps the layout of release 1.5 (drawn by
 `scripts/layout_picture.tcl`, `make picture`). The north-east quarter of the
 bounding box is left to the channelizer. The picture below shows the ECO
 revision's rerouted wires over the spare cells (yellow) in the trellis and
@@ -36,21 +37,19 @@ clock-picture`, on the parasitics of the release run).
 
 ## Targets and results
 
-This is release 1.6, commit 81b3bbe: release 1.5 with every functional assertion resting
-from a scan shift to the core reset that must follow it, a bench case
-that shifts between checked traffic and that reset, the ECO's frozen
-exception narrowed to the four spares that the ECO renames, and corrected
-documents. The layout is that of release 1.5. The synthesized netlist and
-the final DEF and netlist of both revisions are byte for byte those of a
-build of commit 3e43d48, the last of release 1.5. Each revision is laid
-out once and signed off at 12.12 ns (82.5 MHz) and 11.11 ns (90 MHz).
-Every figure below comes from the runs made in a fresh clone of commit
-a35d61b beside the locked copy (`runs/release_1_6.rst`): runs signoff-16
-(base, 82.5 MHz), grade90-7 (base, 90 MHz), signoff-eco-11 (ECO,
-82.5 MHz) and grade90-eco-7 (ECO, 90 MHz), unless the row names another
-source. Paths into and out of the SRAMs rest on their typical-only timing
-views with a 10% derate, so those parts of the slack, and the SRAM share
-of power and IR drop, are estimates.
+This is release 1.7: release 1.6 with three corrected statements of the
+documents and the shift and reset case's inputs kept under `tests/cases`.
+The layout is that of release 1.5. The synthesized netlist and the final
+DEF and netlist of both revisions are byte for byte those of release
+1.6's release clone. Each revision is laid out once and signed off at
+12.12 ns (82.5 MHz) and 11.11 ns (90 MHz). Every figure below comes from
+the runs made in a fresh clone of commit 58a1905 beside the locked copy
+(`runs/release_1_7.rst`): runs signoff-17 (base, 82.5 MHz), grade90-8
+(base, 90 MHz), signoff-eco-12 (ECO, 82.5 MHz) and grade90-eco-8 (ECO,
+90 MHz), unless the row names another source. Paths into and out of the
+SRAMs rest on their typical-only timing views with a 10% derate, so those
+parts of the slack, and the SRAM share of power and IR drop, are
+estimates.
 
 | Target | Specification | Base, 82.5 MHz | Base, 90 MHz | ECO, 82.5 MHz | ECO, 90 MHz |
 |---|---|---|---|---|---|
@@ -94,9 +93,20 @@ standard-cell power at 90 MHz, 24.95 mW in the base and 24.97 mW in the
 ECO revision against 27.3 mW, keeps 8.5% of its goal; it rose by 0.28 mW
 with the stronger delta paths and the sized tree.
 
+Release 1.6 is commit 81b3bbe and stays buildable from it. It was
+signed off in runs signoff-16, grade90-7, signoff-eco-11 and
+grade90-eco-7 with the same layouts and figures as release 1.7. It made
+every functional assertion rest from a scan shift to the next core reset
+(Block Specification, section 6.4), added the shift and reset case,
+narrowed the ECO's frozen exception to the four spares that become
+`chain[188]` to `chain[191]`, and corrected the documents on the
+traceback of an odd N, the beat spacing, the search start after a cut, a
+stopped `ring_clk`, ring writes in a core reset and the Doppler range of
+an error-free decode (`runs/release_1_6.rst`).
+
 Release 1.5 is commit 1391c8f and stays buildable from it. It was
 signed off in runs signoff-15, grade90-6, signoff-eco-10 and
-grade90-eco-6 with the same layouts and figures as release 1.6, and its
+grade90-eco-6 with the same layouts and figures as release 1.7, and its
 frozen check excused the whole ring spare group. Release 1.4 is commit
 c4b9691 and stays buildable from it. It was signed off at both grades in
 runs signoff-14, grade90-5, signoff-eco-9 and grade90-eco-5: setup
@@ -108,38 +118,28 @@ commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-Release 1.6 is commit 81b3bbe. In a fresh clone of a35d61b beside the
-locked copy, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base to GDS
-with its spares and the ECO revision in metal only on the base's routed
-database; all four sign-off configurations ended with SIGNOFF PASS (29,
-29, 30 and 30 checks passed, the lock check among them), every project
-check of both revisions passed, and the target ended with status 0. The
-figures equal release 1.5's, so `runs/signoff.csv` is unchanged. In that
-clone at 81b3bbe `signoff run --release` then passed on all four
-configurations (30, 30, 31 and 31 checks passed, the lock and record
-checks among them), the base on its second run after the first lost a
-rule-check tile to a lack of memory. `make views` then built the hand-off
-views of both revisions in that clone, whose SDC checks agreed within 7.70
-ps as in release 1.5. `signoff/pending` is empty.
+In a fresh clone of 58a1905 beside the locked copy, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
+ECO revision in metal only on the base's routed database; all four
+sign-off configurations ended with SIGNOFF PASS (29, 29, 30 and 30 checks
+passed, the lock check among them), every project check of both revisions
+passed, and the target ended with status 0 after 100 minutes. The figures
+equal release 1.6's, so `runs/signoff.csv` is unchanged. `signoff/pending`
+is empty.
 
-Release 1.6 changes the following (`runs/release_1_6.rst`):
+Release 1.7 changes the following (`runs/release_1_7.rst`):
 
-- Every functional assertion of the RTL and of the testbench rests from
-  the first shift edge to the next core reset, because a shift leaves
-  every register undefined until that reset (Block Specification,
-  section 6.4). The flag that marks a shift and the checks stand under
-  `ifndef SYNTHESIS`, and synthesis gives the same netlist as before.
-- The project's bench case `tests/shift_reset` runs checked traffic,
-  shifts while a burst is searched, leaves shift mode, resets the core
-  and checks traffic again, at both periods and in both revisions. With
-  the traceback's tail check gated by the reset alone it fails on that
-  check, as the RTL of release 1.5 did.
-- The frozen check of both ECO configurations excuses exactly the four
-  spares that become `chain[188]` to `chain[191]`, beside their new
-  names, and passes.
-- The documents give the traceback of an odd N, the beat spacing, the
-  search start after a cut, a stopped `ring_clk`, ring writes in a core
-  reset and the Doppler range of an error-free decode.
+- The Block Specification, section 4.3, gives the header of an odd N
+  H - 1 cycles after the sum of the spans, since each traceback waits for
+  the one before; section 3.11 gives the Doppler range in which the
+  matching hypothesis scores below every hypothesis 5,000 or more away in
+  Doppler, and says that nearer ±8,000 such a hypothesis can win on a few
+  bursts in a hundred and its soft bits are then sent.
+- The ECO note lets the ceiling change under a hold or in a core reset,
+  as the Interface Specification, section 5.3, lets every ring field.
+- The shift and reset case's inputs stand in `tests/cases/shift_reset`,
+  written there by `tests/shift_reset/gen_case.py`, in the base and in the
+  ECO revision's patched copy.
 
 The layout, from release 1.5, holds the clamp's reserve and gives the
 clock bounds room at their cause (Block Specification, sections 8.2, 10.4
@@ -204,6 +204,13 @@ What is open or covered with reservations:
   by the reset alone fires after the shift only for shift delays of 144 to
   149 cycles, so the negative run rests on the cycle timing of the search.
 - The SRAM port assertions run in the project's RTL bench builds only.
+- The Test cases README under `tests/cases` is a locked copy and says
+  that `model/gen_cases.py` writes every folder there. The folders
+  `cut_drop`, `cut_drop_hold`, `reliability_merge` and `shift_reset` are
+  written by generators of their own, each named in the folder's README.
+- The Doppler range in which the matching hypothesis wins (Block
+  Specification, section 3.11) rests on random noise-free bursts of the
+  reference model, not on a bound.
 
 The reliability depth is 28, the largest that the architecture allows. The
 planned size was corrected after trial synthesis to about 25,300 cells at
@@ -258,6 +265,7 @@ synthesis, layout, simulation and equivalence programs named in
 - `runs/release_1_2.rst`: the release runs of 1.2, with excerpts of the sign-off reports
 - `runs/release_1_3.rst`: release 1.3, the spares and the metal-only ECO, with its trials, figures and excerpts of the sign-off reports
 - `runs/release_1_4.rst`: release 1.4, the clock tree's trace, trials and figures, the repair margin, the clamp's reserve, the ECO's antenna cure and the testbench's hold rule, with excerpts of the sign-off reports
+- `runs/release_1_7.rst`: release 1.7, the document corrections and the shift and reset case's folder, with the sign-off verdicts
 - `runs/release_1_6.rst`: release 1.6, the assertions after a scan shift and their case, the ECO's narrowed frozen exception and the document corrections, with the sign-off verdicts
 - `runs/release_1_5.rst`: release 1.5, the clamp's reserve held by repair, the sized clock trim and its trials, the ring spares, with the clock figures' margins and excerpts of the sign-off reports
 - `runs/carried_1_3.rst`: the items carried from release 1.2 (coverage at 90 MHz, mutant 31, the link's load)
