@@ -96,11 +96,12 @@ routing check when a rule-check tile ran out of memory beside CI, and run
 116 repeated it alone. The layouts are those of release 1.5, byte for
 byte.
 
-Runs 120 to 123 belong to release 1.7, the document corrections and the
-shift and reset case's folder (``release_1_7.rst``). They are ``make
-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the commit shown,
-beside the locked copy. The layouts are those of release 1.5, byte for
-byte.
+Runs 120 to 127 belong to release 1.7, the document corrections and the
+shift and reset case's folder (``release_1_7.rst``). Runs 120 to 123 are
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the commit
+shown, beside the locked copy, and runs 124 to 127 ``signoff run
+--release`` in that clone at the release commit. The layouts are those of release
+1.5, byte for byte.
 
 WNS and hold are the worst setup and hold slack, positive where met, and
 come from sign-off with extracted parasitics where the stage is a
@@ -236,18 +237,22 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 121  grade90-8        58a1905  GDS, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
 122  signoff-eco-12   58a1905  ECO, sign-off PASS  +1.496    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
 123  grade90-eco-8    58a1905  ECO, sign-off PASS  +0.486    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
+124  sova.release     b34ca0c  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
+125  sova_90mhz.rel.  b34ca0c  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
+126  sova_eco.rel.    b34ca0c  release PASS        +1.496    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
+127  sova_eco_90.rel  b34ca0c  release PASS        +0.486    0         +0.110     not read  0 (35)    323,426     release_1_7.rst
 ===  ===============  =======  ==================  ========  ========  =========  ========  ========  ==========  =================
 
 2 Open items
 ============
 
 Release 1.7 was signed off in runs signoff-17, grade90-8, signoff-eco-12
-and grade90-eco-8 (``release_1_7.rst``), with the layouts and figures of
-release 1.5: both revisions at both grades with the lock check passed.
-It corrects three statements of the documents and keeps the shift and
-reset case's inputs under ``tests/cases``. Every project check passed,
-and ``signoff/pending`` is empty. Open weaknesses are listed in that
-record, section 6.
+and grade90-eco-8, and released in runs 124 to 127 (``release_1_7.rst``),
+with the layouts and figures of release 1.5: both revisions at both
+grades with the lock check passed. It corrects three statements of the
+documents and keeps the shift and reset case's inputs under
+``tests/cases``. Every project check passed, and ``signoff/pending`` is
+empty. Open weaknesses are listed in that record, section 6.
 
 Release 1.6 was signed off in runs signoff-16, grade90-7, signoff-eco-11
 and grade90-eco-7, and released in runs 116 to 119 (``release_1_6.rst``),

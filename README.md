@@ -37,19 +37,19 @@ clock-picture`, on the parasitics of the release run).
 
 ## Targets and results
 
-This is release 1.7: release 1.6 with three corrected statements of the
-documents and the shift and reset case's inputs kept under `tests/cases`.
-The layout is that of release 1.5. The synthesized netlist and the final
-DEF and netlist of both revisions are byte for byte those of release
-1.6's release clone. Each revision is laid out once and signed off at
-12.12 ns (82.5 MHz) and 11.11 ns (90 MHz). Every figure below comes from
-the runs made in a fresh clone of commit 58a1905 beside the locked copy
-(`runs/release_1_7.rst`): runs signoff-17 (base, 82.5 MHz), grade90-8
-(base, 90 MHz), signoff-eco-12 (ECO, 82.5 MHz) and grade90-eco-8 (ECO,
-90 MHz), unless the row names another source. Paths into and out of the
-SRAMs rest on their typical-only timing views with a 10% derate, so those
-parts of the slack, and the SRAM share of power and IR drop, are
-estimates.
+This is release 1.7, commit b34ca0c: release 1.6 with three corrected
+statements of the documents and the shift and reset case's inputs kept
+under `tests/cases`. The layout is that of release 1.5. The synthesized
+netlist and the final DEF and netlist of both revisions are byte for byte
+those of release 1.6's release clone. Each revision is laid out once and
+signed off at 12.12 ns (82.5 MHz) and 11.11 ns (90 MHz). Every figure
+below comes from the runs made in a fresh clone of commit 58a1905 beside
+the locked copy (`runs/release_1_7.rst`): runs signoff-17 (base, 82.5
+MHz), grade90-8 (base, 90 MHz), signoff-eco-12 (ECO, 82.5 MHz) and
+grade90-eco-8 (ECO, 90 MHz), unless the row names another source. Paths
+into and out of the SRAMs rest on their typical-only timing views with a
+10% derate, so those parts of the slack, and the SRAM share of power and
+IR drop, are estimates.
 
 | Target | Specification | Base, 82.5 MHz | Base, 90 MHz | ECO, 82.5 MHz | ECO, 90 MHz |
 |---|---|---|---|---|---|
@@ -118,13 +118,17 @@ commit 5fe03b9 and release 1.0 commit d2fc233.
 
 ## Status
 
-In a fresh clone of 58a1905 beside the locked copy, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the base to GDS with its spares and the
-ECO revision in metal only on the base's routed database; all four
-sign-off configurations ended with SIGNOFF PASS (29, 29, 30 and 30 checks
-passed, the lock check among them), every project check of both revisions
-passed, and the target ended with status 0 after 100 minutes. The figures
-equal release 1.6's, so `runs/signoff.csv` is unchanged. `signoff/pending`
+Release 1.7 is commit b34ca0c. In a fresh clone of 58a1905 beside the
+locked copy, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base to GDS
+with its spares and the ECO revision in metal only on the base's routed
+database; all four sign-off configurations ended with SIGNOFF PASS (29,
+29, 30 and 30 checks passed, the lock check among them), every project
+check of both revisions passed, and the target ended with status 0 after
+100 minutes. The figures equal release 1.6's, so `runs/signoff.csv` is
+unchanged. In that clone at b34ca0c `signoff run --release` then passed on
+all four configurations (30, 30, 31 and 31 checks passed, the lock and
+record checks among them), and `make views` built the hand-off views of
+both revisions, whose SDC checks agreed within 7.70 ps. `signoff/pending`
 is empty.
 
 Release 1.7 changes the following (`runs/release_1_7.rst`):
