@@ -131,6 +131,16 @@ record checks among them), and `make views` built the hand-off views of
 both revisions, whose SDC checks agreed within 7.70 ps. `signoff/pending`
 is empty.
 
+The commits after release 1.7 change documents only. The Test cases
+README under `tests/cases` is the renewed locked copy, which leaves each
+folder with a README of its own to the generator that its README names,
+and the folder `shift_reset` describes its case. The lock check, run
+alone on all four configurations of the later tree, passed. The same
+check fails on release 1.7's tree, which holds the earlier copy of that
+README. No layout or full sign-off run was made for this change, so the
+verdicts and figures above are those of release 1.7 (`runs/index.rst`,
+section 2).
+
 Release 1.7 changes the following (`runs/release_1_7.rst`):
 
 - The Block Specification, section 4.3, gives the header of an odd N
@@ -208,10 +218,6 @@ What is open or covered with reservations:
   by the reset alone fires after the shift only for shift delays of 144 to
   149 cycles, so the negative run rests on the cycle timing of the search.
 - The SRAM port assertions run in the project's RTL bench builds only.
-- The Test cases README under `tests/cases` is a locked copy and says
-  that `model/gen_cases.py` writes every folder there. The folders
-  `cut_drop`, `cut_drop_hold`, `reliability_merge` and `shift_reset` are
-  written by generators of their own, each named in the folder's README.
 - The Doppler range in which the matching hypothesis wins (Block
   Specification, section 3.11) rests on random noise-free bursts of the
   reference model, not on a bound.
