@@ -246,6 +246,18 @@ No.  Run              Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)
 2 Open items
 ============
 
+After release 1.7 the locked Test cases README was renewed. Commit
+4002edd takes it unchanged, and b0ec650 describes the shift and reset
+case in its own folder, as that README asks of a folder with a README of
+its own. Both change documents alone, so no layout or full sign-off run
+was made for them. ``signoff run --only lock`` passed at b0ec650 on all
+four configurations (3, 3, 2 and 2 items), and the same check of ``sova``
+at 8400d81 failed on ``tests/cases/README.rst`` alone (1 of 102 locked
+files changed). The ECO patch applies to the new text at an offset of
+two lines. CI (``.ci/run`` on a clean clone, HOME empty) passed 29 steps
+and failed none at b0ec650 in 17.0 minutes. The first weakness of release
+1.7's record, section 6, is closed by these commits, and the others stand.
+
 Release 1.7 was signed off in runs signoff-17, grade90-8, signoff-eco-12
 and grade90-eco-8, and released in runs 124 to 127 (``release_1_7.rst``),
 with the layouts and figures of release 1.5: both revisions at both
